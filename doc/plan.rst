@@ -1,0 +1,752 @@
+Receive placement engine design plan
+====================================
+
+``rpe`` writes the payload of received TCP segments straight into buffers that the application has posted in host memory.
+A segment arrives from the TCP parser with its connection, sequence number, length and the partial checksum of its headers.
+We check the checksum while the payload is staged on chip, look the connection up, cut the segment at buffer and 4 KB page
+edges, translate each piece's IO page to a host page and write the bytes with 256-bit AXI4 bursts. A buffer is completed
+once every byte in it has been written and acknowledged, in stream order. Bytes that fall in no posted buffer go to an
+anonymous page, which is completed as soon as it is written. This is the direct placement scheme of the NPEngine paper
+(sections 2.2 and 2.3), with one copy into host memory and checksum, connection state and data copy overlapped.
+
+One instance serves one 200G port and 256 connections. It runs at 1.0625 GHz (941 ps), places 32 bytes a cycle (272 Gb/s)
+and looks up one segment every two cycles. The chip has two instances. What is seen at the ports and registers is
+specified in the interface specification, and this plan describes how the block does it and derives its sizes and margins.
+
+
+Names
+-----
+
+These names are used by the specification's locked limits and do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name
+   * - level and top module
+     - ``rpe``, one flat level, no hardened partition
+   * - clocks (ports and SDC names)
+     - ``clk`` 1.0625 GHz, ``hclk`` 500 MHz, ``tck`` 50 MHz, asynchronous to each other
+   * - resets
+     - ``rst_n``, ``hresetn``, ``trst_n``, active low
+   * - modes
+     - ``func``, ``shift``, ``capture``, ``mbist``
+   * - sizing parameter
+     - ``LOOKUP_COMPARATORS``, 4 to 8, planned 8
+   * - sign-off files
+     - ``signoff/rpe.toml``, which includes ``signoff/rpe.limits.toml``
+   * - bench figures
+     - ``FIGURE placed_bytes_per_kcycle`` (workload run), ``FIGURE mbist_cycles``, ``FIGURE lookup_to_aw_cycles``
+       (uncontended run only)
+
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 42 10 10
+
+   * - unit
+     - module
+     - job
+     - macros
+     - cells (est.)
+   * - intake
+     - ``rpe_intake``
+     - accept beats, sum 16 one's-complement words a beat, check framing, write staging, queue a segment record at ``tlast``
+     -
+     - 3k
+   * - staging
+     - ``rpe_staging``
+     - 512-beat ring, even beats in bank 0 and odd beats in bank 1
+     - 4 × 256x128
+     - 1k
+   * - lookup
+     - ``rpe_lookup``
+     - command pipeline for segments, posts, edge updates and core commands, compare against eight descriptors, state bypass
+     - 256x64, 4 × 256x128
+     - 9k
+   * - split
+     - ``rpe_split``
+     - cut at buffer and page edges, take anonymous pages, emit records
+     -
+     - 4k
+   * - translation
+     - ``rpe_translate``
+     - IO page to host page, translation commands
+     - 2 × 2048x39
+     - 1k
+   * - write engine
+     - ``rpe_write``
+     - staging read, byte alignment, AW, W and B channels, retire records in order
+     -
+     - 8k
+   * - completion
+     - ``rpe_complete``
+     - range table, edge updates, edge reports, completion port
+     - 256x128
+     - 4k
+   * - registers
+     - ``rpe_regs``, ``rpe_command``
+     - AHB-Lite slave and registers (``hclk``), command dispatch and counters (``clk``), handshakes
+     -
+     - 3k
+   * - MBIST
+     - ``rpe_mbist``, ``rpe_mbist_collar``
+     - drain, March C- on all twelve macros at once, clear walk
+     -
+     - 9k
+   * - TAP
+     - ``rpe_tap``
+     - controller, instruction and data registers
+     -
+     - 1k
+
+Each macro sits in its own wrapper (``rpe_sram_256x128``, ``rpe_sram_256x64``, ``rpe_sram_2048x39``) with its BIST collar,
+and the macro instance is named ``u_ram`` inside it so that the flow finds macros by query. Clock gates (``rpe_clock_gate``
+around ``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``), synchronizers (``rpe_sync``) and reset synchronizers
+(``rpe_reset_sync``) are also behind wrappers. The estimate is about 43,000 cells before scan, so the planned 50,000 is met at
+``LOOKUP_COMPARATORS`` = 8 within the usual spread of synthesis.
+
+
+Data path
+---------
+
+Intake and staging
+~~~~~~~~~~~~~~~~~~
+
+The intake accepts one 32-byte beat a cycle and adds its sixteen big-endian words into the segment's one's-complement sum.
+It writes every beat into the staging ring, beat b in bank b mod 2 at word (b/2) mod 256, and each bank is a low and a high
+256x128 macro. At ``tlast`` it checks the length and the folded sum. A good segment enters the segment record queue (4 to 8
+entries) with its connection, sequence number, length and first beat. A bad one is dropped and the write pointer rewinds.
+The intake and the write engine each take one bank a cycle. When both want the same bank the intake wins and the reader
+slips one cycle, after which they alternate.
+
+Lookup
+~~~~~~
+
+The state macro (one 64-bit word a connection) and the four descriptor macros (eight 64-bit descriptors a connection,
+descriptor i in macro i/2, bits 63:0 for even i and 127:64 for odd i) are single-ported and have no write mask. Every lookup
+command reads its connection's state and whole ring and writes them back, so the lookup takes one command every two cycles.
+Reads fall on even cycles and writes on odd ones. A command's write therefore lands one cycle after the next command's read,
+and the next command takes the whole state word, and any descriptor word just written, from the command ahead through a
+one-deep bypass.
+
+.. list-table:: Two commands of one connection in adjacent slots
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - cycle
+     - command A
+     - command B
+   * - 0
+     - select, read state and ring
+     -
+   * - 1
+     - macro data, bypass, compare
+     -
+   * - 2
+     - classify, reserve pages, new state word formed
+     - select, read (returns the old word)
+   * - 3
+     - write state and descriptor words
+     - macro data, A's words taken from the bypass
+   * - 4
+     -
+     - classify
+   * - 5
+     -
+     - write
+
+Priority goes to a core command, then an edge update, and posts and segments alternate when both wait. A command is admitted
+only when the queue behind the lookup has room for its worst case (its pieces and eight buffer completions), so an admitted
+command never stalls in the pipeline. With fewer than eight comparators a segment needs two compare passes and the interval
+becomes four cycles. Posts, edge updates and core commands take slots too, so segments run at one every two cycles only while
+nothing else waits.
+
+Split, translation and write engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split turns each command's job into records, one a cycle, in lookup order: the segment's pieces, then one EDGE record,
+then its buffer completions. A piece is at most 4,096 bytes and never crosses a 4 KB IO page. Translation reads
+``{valid, host_page[37:0]}`` for the piece's IO page (bit 11 selects the macro, bits 10:0 address it). The write engine issues
+one INCR burst a piece on a single AXI ID, reads the piece's beats from staging, shifts them to the host byte lane and sends
+one W beat a cycle. Records retire in issue order: a piece when its response arrives, other records when everything ahead has
+retired. A segment's staging beats are freed when its last record has read them.
+
+Completion
+~~~~~~~~~~
+
+Completion takes retired records in order. It keeps four out-of-order ranges a connection in the range table (the low 16 bits
+of each start and end, so a window of 32 KB above the edge), sends edge updates to the lookup, merges edge reports, and drives
+the completion port.
+
+
+Ownership and order
+-------------------
+
+#. Only the lookup writes connection state and descriptors. A state word holds ``rcv_nxt`` (32 bits), the ring head (3) and
+   count (4), the open flag, ``anon_off`` (16) and 8 spare bits. A descriptor holds its start sequence number (32 bits),
+   length (16) and IO address bits 23 to 8 (16). The ring is in stream order, without overlap, with gaps allowed.
+#. Segments with a bad checksum or framing are dropped at intake and never looked up. The lookup drops a segment of a closed
+   connection, a duplicate (no byte at or above ``rcv_nxt``), a segment that ends more than 32 KB above ``rcv_nxt``, and a
+   segment for which too few anonymous pages are free. Every drop at the lookup leaves one RELEASE record, which frees the staging beats in
+   order with the other records.
+#. The write engine uses one AXI ID, so responses return in issue order. Pieces, EDGE records, buffer completions, refusals,
+   CLOSE records and releases enter one ordered record queue in lookup order, and completion acts on a record only after the
+   write responses of every record ahead of it.
+#. A buffer is popped when ``rcv_nxt`` reaches its end. The records of one command leave as its pieces, then its EDGE record,
+   then its pops, so a buffer's completion follows every piece of every command looked up before the pop and every piece of
+   the popping command itself. The application never receives a buffer with a write still in flight.
+#. Out-of-order bytes are placed at once and their range travels in the EDGE record, with the connection's new edge. When the
+   written edge reaches a range, completion merges it and sends an edge update to the lookup. The lookup applies it, pops
+   what it passes and returns it as an EDGE record with the new edge, so completion checks its ranges again against that edge.
+   A range that finds no slot is dropped, since its bytes are in place and the retransmission rewrites them before the buffer
+   completes. An EDGE record that advances the edge becomes an edge report on the completion port (status EDGE), merged per
+   connection while the port is busy, so a peer that acknowledges on the written edge never waits for a buffer to fill.
+#. Completion never waits on the lookup. An edge update that cannot be queued is flagged as pending in the connection's flops
+   and sent from an idle-time scan of the flags. One update at most is outstanding for a connection, and an EDGE record from
+   an update clears it. The lookup admits a command only with room for its worst case.
+#. Bytes in no posted buffer take a page from a 32-entry page queue, one page a piece, completed after their write response.
+   The lookup reserves every page that a segment needs before it writes state, and with too few free it drops the whole
+   segment with no state change, so its retransmission is accepted later. ``anon_off`` keeps the end of the furthest
+   anonymous byte above ``rcv_nxt``. A buffer post is refused when it starts below ``rcv_nxt``, below that mark, or below the
+   end of the ring's last buffer, so no buffer can complete with bytes that went to a page. A post to a full ring and a page
+   post to a full queue are refused too.
+#. CLOSE is a lookup command. It pops every buffer as ABORTED and sends a CLOSE record through the record queue. Completion
+   clears the range row, the pending and outstanding flags and any queued edge update of the connection, and only then
+   acknowledges the command. Software issues OPEN for a connection number only after its CLOSE has finished, so no range or
+   update of the old connection can act on the new one.
+#. After ``rst_n`` and after every MBIST run, a clear walk closes all 256 state words, empties the range rows and clears every
+   translation valid bit (2,048 cycles, both translation macros at once, through the collars). The page queue is emptied.
+   ``seg_tready``, ``post_ready`` and core commands stay inactive until the walk ends. The AXI4 slave must be reset with
+   ``rst_n``, since a burst cannot be finished across a reset.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 8 46
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - staging banks 0 and 1
+     - ``fakeram_256x128``
+     - 4
+     - two banks of 256 × 256 bits
+   * - connection state
+     - ``fakeram_256x64``
+     - 1
+     - one word a connection
+   * - descriptor ring
+     - ``fakeram_256x128``
+     - 4
+     - eight 64-bit descriptors a connection, read in one access
+   * - translation
+     - ``fakeram7_2048x39``
+     - 2
+     - 4,096 entries of a valid bit and a 38-bit host page
+   * - range table
+     - ``fakeram_256x128``
+     - 1
+     - four ranges a connection
+
+The abstracts give 16.72 × 84 um (256x128), 16.72 × 42 um (256x64) and 20.33 × 166.6 um (2048x39), with all signal pins on
+one long edge in M4 and obstructions on M1 to M4 only. The Liberty views are typical only (0.7 V, 25 C) and give a
+clock-to-output of 218 ps and a setup and hold of 50 ps. Every figure below that rests on these views is an estimate.
+
+The kit's behavioural models OR each write into the old word. We simulate the macros with our own models, whose writes
+replace the word, and name them to sign-off as the macros' models. A test writes ones and then zeros to one address and reads
+zeros back.
+
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs the data path, the command side of the registers, the counters, MBIST and the clear walk. ``hclk`` runs the
+AHB-Lite slave and its registers, and ``tck`` the TAP. They are asynchronous to each other.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 30 70
+
+   * - crossing
+     - scheme
+   * - core commands, ``hclk`` to ``clk``
+     - 4-phase request and acknowledge, each level through ``rpe_sync``. Opcode and arguments are held in ``hclk`` while the
+       request is high, the result in ``clk`` while the acknowledge is high.
+   * - MBIST start, ``tck`` to ``clk``
+     - 4-phase level request and acknowledge. Update-DR raises the request, which falls when the synchronized acknowledge is
+       seen. The ``clk`` side starts a run on the rising edge of its synchronized request only. The flop that holds the
+       previous value follows the synchronized request while the core is in reset, so no edge is seen at release.
+   * - MBIST start, ``hclk`` to ``clk``
+     - its own handshake of the same kind
+   * - MBIST status to ``hclk`` and ``tck``
+     - busy and done through ``rpe_sync``. The fail bits are static while done is 1 and are sampled only then.
+   * - ``core_ready`` and command status to ``hclk``
+     - through ``rpe_sync``
+
+Each of ``rst_n`` and ``hresetn`` goes through ``rpe_reset_sync``, asserted asynchronously and released on the second edge of
+its clock. ASAP7 has no scan flop with an asynchronous reset, so the flops of ``clk`` and ``hclk`` reset synchronously from
+their domain's synchronized reset, and that reset also forces the domain's ready and valid outputs low at once. Under
+``test_mode`` the synchronized resets follow their pins, so capture controls them. ``tck`` may be stopped while ``trst_n`` is
+low, so the TAP's flops and the ``tck`` side of its crossings reset asynchronously from ``trst_n`` and stay off the chains. A
+reset of each domain alone and the first access after it are specified in the interface specification, section Resets.
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 12 12 12 10 12 30
+
+   * - mode
+     - ``clk``
+     - ``hclk``
+     - ``tck``
+     - ``scan_en``
+     - ``test_mode``
+     - purpose
+   * - func
+     - 0.941 ns
+     - 2 ns
+     - 20 ns
+     - 0
+     - 0
+     - every functional path
+   * - shift
+     - 10 ns
+     - 10 ns
+     - 20 ns
+     - 1
+     - 1
+     - chains and lockup latches, hold across the tree
+   * - capture
+     - 0.941 ns
+     - 2 ns
+     - 20 ns
+     - 0
+     - 1
+     - at-speed capture
+   * - mbist
+     - 0.941 ns
+     - 2 ns
+     - 20 ns
+     - 0
+     - 0
+     - collars selected by case analysis on their select
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. Sign-off applies 5% derates, early and late, to cells and
+nets, and 10% to the macros, whose views are typical only.
+
+
+Timing budgets
+--------------
+
+Receive pointer path
+~~~~~~~~~~~~~~~~~~~~
+
+A connection's new ``rcv_nxt`` must feed its next segment in the following cycle. The path starts at the state macro's clock
+pin (or the bypass register), goes through the bypass select and the 32-bit compare and add, and ends at a register. It is the
+one single-cycle path that the architecture fixes, so the lookup logic sits beside the state macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - item
+     - ps
+   * - period
+     - 941.0
+   * - setup uncertainty, 3%
+     - −28.2
+   * - macro clock-to-output, 218 ps with 10% derate (estimate)
+     - −239.8
+   * - left for select, compare and add, wire and register setup, derated
+     - 673.0
+   * - the same as library delay, 673.0 / 1.05
+     - 641.0
+
+In the kit's slow LVT Liberty a two-input gate with a few fF of load and 20 to 40 ps input slew takes about 30 ps, and the
+scan flop's setup is about 30 ps. The expected use, as library delay, is then:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage (estimate)
+     - ps
+   * - bypass select on a registered select, with its buffering, 2 levels
+     - 60
+   * - 32-bit compare and add, parallel prefix, about 9 levels
+     - 290
+   * - result select into the register, 2 levels
+     - 60
+   * - scan flop setup
+     - 35
+   * - total
+     - 445
+   * - left for wire and the clock branches below their common point
+     - 196
+
+The margin holds only if the eight descriptor compares of the same cycle start from the segment's own sequence numbers and
+not from the selected ``rcv_nxt``, and if the state macro and the receive pointer registers share a leaf of the clock tree.
+The figure at the slow corner with extracted parasitics is the one that counts.
+
+Lookup latency
+~~~~~~~~~~~~~~
+
+.. list-table:: First piece of a segment, no contention
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - step
+   * - 0
+     - lookup command selected, state and descriptor addresses registered (read)
+   * - 1
+     - macro data (240 ps after the edge with derate), bypass, compare against all eight descriptors
+   * - 2
+     - classify (duplicate, in order, out of order, anonymous), reserve anonymous pages, first cut
+   * - 3
+     - state and descriptor write, piece formed, translation address registered
+   * - 4
+     - host page read, AXI address formed
+   * - 5
+     - ``axi_awvalid`` from a register
+
+The budget is 10 cycles from cycle 0 to ``axi_awvalid``. The schedule uses 5, which leaves 5 cycles for registered
+hand-offs between lookup, split, translation and the write engine (three boundaries) and for one more stage wherever timing
+needs it. ``FIGURE lookup_to_aw_cycles`` measures it in an uncontended run.
+
+Port budgets
+~~~~~~~~~~~~
+
+Budgets count from the mean clock arrival at the registers. The time left inside is the period less the outside delay and
+the setup uncertainty. Port registers may sit up to 5% of the period (47 ps) from the mean, and that comes from the same
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 12 12 12 20
+
+   * - group
+     - clock
+     - period (ps)
+     - outside (ps)
+     - uncertainty (ps)
+     - inside (ps)
+     - inside, far port register (ps)
+   * - ``seg_*`` in and out
+     - ``clk``
+     - 941
+     - 330
+     - 28
+     - 583
+     - 536
+   * - ``post_*``, ``cpl_*``
+     - ``clk``
+     - 941
+     - 420
+     - 28
+     - 493
+     - 446
+   * - ``axi_*``
+     - ``clk``
+     - 941
+     - 515
+     - 28
+     - 398
+     - 351
+   * - ``ahb_*``
+     - ``hclk``
+     - 2,000
+     - 900
+     - 60
+     - 1,040
+     -
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 20,000
+     - 6,000 (30%)
+     - 600
+     - 13,400
+     -
+   * - ``tdo`` (falling edge)
+     - ``tck``
+     - 10,000 (half)
+     - 6,000 (30%)
+     - 600
+     - 3,400
+     -
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 10,000
+     - 3,000 (30%)
+     - 300
+     - 6,700
+     -
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF, with minimum delays of 0. The AXI4 group is the
+tightest and its pins are across the translation macros from the write engine, so every ``axi_*`` output comes straight from
+a register placed beside the east macros, and ``axi_awready`` and ``axi_wready`` each drive a few registers (a skid stage)
+and not the 256-bit data path. ``scan_en`` and ``test_mode`` are held by case analysis.
+
+Throughput
+~~~~~~~~~~
+
+32 bytes at 1.0625 GHz is 272 Gb/s, 36% above the 200G line rate (23.5 bytes a cycle). Every segment starts a new beat, so the
+full rate needs payloads of whole beats and 32-byte aligned buffers. A 4,096-byte segment is 128 beats and needs one lookup
+slot in 128 cycles. The goal of 32,000 placed bytes a kilocycle leaves no room for a bubble: one lost cycle a segment gives
+31,752. The write engine must therefore send W beats back to back across pieces and segments, with the next AW issued under
+the current burst. A 1,460-byte segment takes 46 beats, so that run gives at most 31,739 and is reported beside the goal.
+Small segments share lookup slots with posts and edge updates, and 32 bytes a cycle is claimed only for payloads of three
+beats or more while nothing else waits.
+
+
+Test
+----
+
+Scan
+~~~~
+
+There are 16 chains whose lengths differ by at most 1%, stitched by location after placement by our own odb script, since the
+flow's scan insertion fails on ASAP7. Flops are swapped to SDFH, which has only QN, so chains invert and the shift test
+expects the inversion parity of each chain. A lockup latch is placed wherever a chain changes clock, and chains are ordered so
+that each changes clock at most once. The TAP and the reset synchronizers stay off the chains. ``scan_in`` and ``scan_out``
+are ports in the RTL, with ``scan_out`` driven low until stitching. For F scan flops each chain holds about F/16, and a
+pattern shifts in F/16 cycles of 10 ns. For example, 10,000 flops would give chains of 625 flops, 6.25 us a pattern and a
+spread of at most 6 flops. F is measured after synthesis. Scan wiring
+must stay under 4% of routed signal wire.
+
+MBIST
+~~~~~
+
+One controller runs March C- on all twelve macros in parallel: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
+up(r0), ten operations an address. The 256-word macros act on addresses below 256 and wait otherwise, so the 2048-word
+macros set the time. Each collar keeps a sticky fail bit. Either the TAP or AHB-Lite can start a run, and the first start
+wins. A start closes the segment and post ports, marks a part-received segment bad and waits until the segment queue, lookup,
+split, write engine and completion are empty, with busy set meanwhile. After done the clear walk runs.
+
+.. list-table:: ``FIGURE mbist_cycles``, from the start reaching ``clk`` to done
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - cycles
+   * - March C-, 10 operations × 2,048 addresses
+     - 20,480
+   * - read pipeline at each of the 6 elements, about 2 cycles each
+     - about 12
+   * - drain with ready ports: up to 512 staged beats, the pipeline and the slave's last responses (estimate)
+     - about 600
+   * - total
+     - about 21,100
+   * - limit
+     - 25,000
+   * - margin
+     - about 3,900 (16%)
+
+The drain depends on the AXI4 slave and ``cpl_ready``, so the figure is measured with both ready. A port that holds back
+holds the run.
+
+TAP
+~~~
+
+The TAP has IDCODE, BYPASS, MBIST control and MBIST status instructions. The instruction map and the chain definition are
+hand-off documents.
+
+
+Floorplan
+---------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - item
+     - count
+     - each (um²)
+     - total (um²)
+   * - ``fakeram_256x128``, 16.72 × 84
+     - 9
+     - 1,404.5
+     - 12,640.3
+   * - ``fakeram_256x64``, 16.72 × 42
+     - 1
+     - 702.2
+     - 702.2
+   * - ``fakeram7_2048x39``, 20.33 × 166.6
+     - 2
+     - 3,387.0
+     - 6,774.0
+   * - macros
+     -
+     -
+     - 20,116.5
+   * - standard cells, 50,000 at 0.14 um² (scan flops included)
+     -
+     -
+     - 7,000
+   * - total
+     -
+     -
+     - 27,116.5
+
+At 54% starting utilization the core is 27,116.5 / 0.54 = 50,216 um². At 3:2 the width is √(1.5 × 50,216) = 274.5 um and the
+height 183.0 um, so we take 274 × 183 um (50,142 um², 54.1%). Macros cover 40% of it, which leaves 30,025 um² for 7,000 um²
+of cells, a cell density of 23% before halos and blocked rows. Each further 1,000 um² of cells adds 1,852 um² of core. The
+outline is fixed at RTL freeze from the measured area. All of these figures rest on the macro abstracts and are estimates.
+
+Placement
+~~~~~~~~~
+
+Data flows west to east. Intake and staging are at the west, lookup and split in the middle, translation and the write
+engine at the east. Post and completion logic sit under the north edge, and the registers, TAP and MBIST controller along the
+south edge.
+
+- Staging: the four 256x128 macros in the west third as two stacked columns flush with the north and south core edges, pins
+  facing east, with the intake logic between them and the west pins. Two 84 um macros in 183 um leave a 15 um gap in each
+  column.
+- Lookup: the four descriptor macros and the state macro in the middle third near the north edge, pins facing the compare
+  logic in the channel between them.
+- Completion: the range table at the north edge, east of the lookup.
+- Translation: the two 2048x39 macros side by side against the east core edge, flush with the south core edge, pins facing
+  west, with a channel of at least 10 um in front of each pin edge. The write engine sits just west of them, so the staging
+  read bus stays south of the lookup macros, and the AXI4 signals cross the translation macros on M6 to the east pins (M4 is
+  inside their obstruction).
+- Channels are at least 10 um where pins face. Rows under 14 um next to a macro are blocked, since they get no taps. The 15 um
+  gap in the staging columns and the 16.4 um above the translation macros are just above that.
+
+Along the north half of the die the macro groups stand side by side, since the translation macros reach to 166.6 um:
+
+.. list-table:: East-west budget at the north edge (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - group
+     - um
+   * - staging, 2 × 16.72 + 2 channels of 10
+     - 53.4
+   * - lookup, 5 × 16.72 + a compare channel of about 25 (9k cells, 1,260 um², at 60% over 84 um)
+     - 108.6
+   * - range table, 16.72 + a channel of 10
+     - 26.7
+   * - translation, 2 × 20.33 + 2 channels of 10
+     - 60.7
+   * - total
+     - 249.4
+   * - left of 274 for the intake logic and spacing between groups
+     - 24.6
+
+Pins
+~~~~
+
+Pins are on M4 and M6 on the east and west edges and on M5 and M7 on the north and south edges, each group on the stretch of
+edge that faces its unit. The track pitches in the ASAP7 technology LEF are 48 nm on M4 and M5 and 64 nm on M6 and M7. Lengths
+are those of the core edges, and the die edges are longer by the margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 30 20 16
+
+   * - edge
+     - groups
+     - tracks on the stretch
+     - pins
+     - use of tracks
+   * - west, 183 um
+     - ``seg_*``
+     - M4 3,812, M6 2,859
+     - 329
+     - 4.9%
+   * - east, 183 um
+     - ``axi_*``
+     - M6 2,603 over the 166.6 um of translation macros (M4 blocked), M4 341 and M6 256 above them
+     - 355
+     - 13.6% of the M6 tracks over the macros
+   * - north, 274 um
+     - ``post_*``, ``cpl_*``
+     - M5 5,708, M7 4,281 (middle third facing the lookup: M5 1,902, M7 1,427)
+     - 152
+     - 1.5% (4.6% in the middle third)
+   * - south, 274 um
+     - ``ahb_*``, TAP, scan, clocks, resets, test controls
+     - M5 5,708, M7 4,281
+     - 133
+     - 1.3%
+
+The east edge is the one to watch. Its 355 pins at one per 0.47 um use every seventh M6 track over the translation macros, and
+the same M6 tracks also carry the AXI4 wires across the macros and the power straps. ``clk`` enters on the south edge at its
+west end, where the chip's clock spine ends beside the MAC. ``rst_n``, ``hclk``, ``hresetn``, ``tck`` and ``trst_n`` are on
+the south edge too.
+
+
+Clock tree
+----------
+
+The clock enters at the southwest corner, and the farthest sinks, the write engine and translation macros, are up to
+274 + 183 = 457 um away. Insertion delay must stay under 350 ps and skew under 80 ps at every corner, and the port registers
+within 5% of the period (47 ps) of the mean. We build our own trunk of strong buffers on M6 and M7 with double width and
+spacing from the entry to the middle of the die (137 + 91.5 = 228.5 um), and grow a balanced tree from its end, from which no
+sink is more than 228.5 um away. The SRAM clock pins hang on the register tree and not on a separate macro tree. LVT is the
+first library, so flops and clock buffers are LVT. SLVT is used only by repair and is capped at 28% of instances (14,000 of
+50,000).
+
+
+Power
+-----
+
+The grid has M1 and M2 rails, straps on M5 and M6 (M5 also over each macro, whose supply pins are on M4), and M7, M8 and M9
+straps up to bumps on a 50 um pitch, VDD and VSS alternating. The outline holds about 5 × 3 bump sites, depending on where the
+chip's bump grid falls. Sign-off feeds the grid at the bumps, each modelled over its pad on M9. ``rpe`` is one flat level, so
+the limit is not divided further inside the block.
+
+.. list-table:: Static IR drop at SS
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - value
+   * - supply at the slow corner
+     - 0.63 V
+   * - limit at 1.25 times the larger load, 3%
+     - 18.9 mV
+   * - the same at 1 times the load (drop scales with current), 3% / 1.25
+     - 2.4%, 15.1 mV
+   * - MBIST load, macros: 9 × 3 + 2 × 3 + 1 × 2 mW (estimate)
+     - 35 mW, 55.6 mA at 0.63 V
+   * - the same current at 0.7 V
+     - 50.0 mA (11% less)
+   * - workload load
+     - 35 mW of macros and the logic power of the workload run, to be measured
+
+Sign-off judges the drop at the workload's power, so the workload must be the larger of the two loads. The specification's
+figures charge each macro the same fixed power in both, so the comparison comes down to the logic. Both loads run the full clock tree at
+1.0625 GHz. In MBIST only the controller and the collars switch beyond it, while the workload also moves 32 bytes a cycle
+through staging, alignment and the AXI4 write port. Our own script reads both runs' power at SS and fails if the MBIST load
+is the larger. The figure that sign-off reads for the workload must stay under 2.4%, and it is judged at SS like every other
+target.
+
+
+Verification
+------------
+
+The interface specification and a Python reference model come first. The lookup reads connection state and writes it back
+after the next command has read it, and completion orders buffers against out-of-order data, retransmissions and reused
+connection numbers. Two Murphi models check them before the RTL, at the smallest size at which requests collide:
+``model/messages.m`` for posts, segments, writes, responses, edge updates and completions, and ``model/pipeline.m`` for the
+lookup pipeline cycle by cycle with its bypass and edge updates. ``make model`` runs them, and each counterexample becomes a
+bench test. The SystemVerilog testbench is written from the interface specification by someone other than the RTL's author,
+and one run is the sustained workload that gives ``placed_bytes_per_kcycle`` and the activity for power. Our own scripts
+cover a scan shift through every chain, a four-state reset simulation, the MBIST netlist simulation with an injected fault,
+and each target that ``signoff`` does not measure.
+
+The flow's results are recorded in ``runs/``, with a table of every run and a short record of each run that decided something.
