@@ -1,0 +1,1136 @@
+#!/usr/bin/env python3
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import rpe_model as rm
+
+OUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+# operation codes, as in the testbench package
+END = 0x00
+RESET_ALL = 0x01
+OPEN = 0x02
+CLOSE = 0x03
+XLATE = 0x04
+POST = 0x05
+SEG = 0x06
+SEG_REST = 0x07
+WAIT = 0x08
+SYNC = 0x09
+QUIET = 0x0A
+EXPECT_CPL = 0x0B
+EXPECT_STATE = 0x0C
+EXPECT_COUNTER = 0x0D
+EXPECT_EDGE = 0x0E
+MBIST = 0x0F
+RESET = 0x10
+CPL_MODE = 0x11
+AXI_MODE = 0x12
+AXI_ERROR = 0x13
+MARK_WRITES = 0x14
+EXPECT_WRITES = 0x15
+WAIT_DONE = 0x16
+STRICT = 0x17
+MEASURE_START = 0x18
+MEASURE_STOP = 0x19
+CMD_RAW = 0x1A
+EXPECT_XLATE = 0x1B
+TAP_IDCODE = 0x1C
+EXPECT_MBIST = 0x1D
+SEG_MODE = 0x1E
+WATCHDOG = 0x1F
+AHB_CHECKS = 0x20
+
+SEG_BAD_CSUM = 1 << 0
+SEG_TLAST_EARLY = 1 << 1
+SEG_TLAST_LATE = 1 << 2
+SEG_ASYNC = 1 << 3
+SEG_PARTIAL = 1 << 4
+SEG_RAW_BEATS = 1 << 5
+SEG_LATENCY = 1 << 6
+
+POST_ANON = 1 << 0
+POST_ASYNC = 1 << 1
+POST_PROMPT = 1 << 2
+
+RESET_CORE = 1 << 0
+RESET_FABRIC = 1 << 1
+RESET_TAP = 1 << 2
+RESET_FIRST_TRANSFER = 1 << 4
+RESET_CMD_IN_FLIGHT = 1 << 5
+RESET_NO_WAIT = 1 << 6
+RESET_CMD_CLOSE = 1 << 7
+
+MBIST_FROM_AHB = 1 << 0
+MBIST_FROM_TAP = 1 << 1
+MBIST_FIGURE = 1 << 2
+MBIST_RESTART_WHILE_BUSY = 1 << 3
+MBIST_IN_WALK = 1 << 4
+
+COUNTED = [rm.SEGMENTS_PLACED, rm.CHECKSUM_ERRORS, rm.FRAMING_ERRORS, rm.DUPLICATES, rm.CLOSED_DROPS,
+           rm.WINDOW_DROPS, rm.NOPAGE_DROPS, rm.REFUSED_POSTS, rm.RANGES_DROPPED, rm.ABORTED_SEGMENTS]
+
+
+def host_page(io_page):
+    """Distinct host page for every IO page, with the upper bits in use."""
+    return (0x15 << 32) | ((io_page * 0x9E37 + 0x1357) & 0xFFFFFFFF)
+
+
+class Case:
+    def __init__(self, name):
+        self.name = name
+        self.model = rm.Model()
+        self.lines = []
+        self.expected_completions = 0
+        self.min_bytes = 0
+        self.next_unit = 0x0100            # IO space in 256-byte units
+        self.mapped = set()
+        self.buf_done = [0] * rm.CONNECTIONS
+
+    # WORDS
+
+    def op(self, code, conn=0, seq=0, length=0, addr=0, arg=0, flags=0, note=""):
+        word = "%02x_%02x_%08x_%04x_%04x_%08x_%04x" % (
+            code, conn, seq & rm.MASK32, length & 0xFFFF, addr & 0xFFFF, arg & rm.MASK32, flags & 0xFFFF)
+        self.lines.append(word + ("  // " + note if note else ""))
+
+    def comment(self, text):
+        self.lines.append("// " + text)
+
+    def expect(self, completions):
+        for c in completions:
+            self.op(EXPECT_CPL, c.conn, c.seq, c.len, c.addr, 0, c.status | (c.anon << 2), repr(c))
+            self.expected_completions += 1
+            if not c.anon and c.status in (rm.DONE, rm.ABORTED):
+                self.buf_done[c.conn] += 1
+            if c.status == rm.DONE:
+                self.min_bytes += c.len
+
+    # IO SPACE
+
+    def alloc(self, nbytes, align=256, offset=0):
+        """Fresh IO bytes, never reused in one case, starting offset bytes past an align boundary."""
+        unit_align = max(1, align // 256)
+        unit = self.next_unit
+        unit = (unit + unit_align - 1) // unit_align * unit_align + offset // 256
+        self.next_unit = unit + (nbytes + 255) // 256 + 1
+        if self.next_unit >= 0x10000:
+            raise RuntimeError("IO space used up in " + self.name)
+        return unit
+
+    def map_range(self, unit, nbytes):
+        first = unit >> 4
+        last = (unit * 256 + max(nbytes, 1) - 1) >> 12
+        for page in range(first, last + 1):
+            self.map_page(page)
+
+    def map_page(self, page, valid=True):
+        if valid and page in self.mapped:
+            return
+        host = host_page(page)
+        self.op(XLATE, 0, 0, 0, page, host & rm.MASK32, ((host >> 32) & 0x3F) | (0x100 if valid else 0),
+                "IO page %03x -> host page %010x" % (page, host) if valid else "IO page %03x invalid" % page)
+        self.model.xlate_write(page, host, valid)
+        if valid:
+            self.mapped.add(page)
+        else:
+            self.mapped.discard(page)
+
+    # CONTROL
+
+    def reset(self):
+        self.op(RESET_ALL, note="all resets, clear walk")
+        self.core_reset()
+
+    def core_reset(self):
+        self.model.reset()
+        self.mapped = set()
+        self.buf_done = [0] * rm.CONNECTIONS
+
+    def mbist(self, flags):
+        self.op(MBIST, flags=flags)
+        self.model.mbist()
+        self.mapped = set()
+
+    def modes(self, axi=1, cpl=1, gaps=1):
+        self.op(AXI_MODE, arg=axi)
+        self.op(CPL_MODE, arg=cpl)
+        self.op(SEG_MODE, arg=gaps)
+
+    def open(self, conn, rcv, fail=False):
+        ok = self.model.open(conn, rcv)
+        assert ok != fail
+        self.op(OPEN, conn, rcv, flags=1 if fail else 0, note="open conn %d at %08x" % (conn, rcv))
+
+    def close(self, conn):
+        out = self.model.close(conn)
+        self.expect(out)
+        self.op(CLOSE, conn, note="close conn %d" % conn)
+
+    def post(self, conn, seq, length, unit=None, wait=True, prompt=False, map_it=True):
+        if unit is None:
+            unit = self.alloc(length)
+        if map_it:
+            self.map_range(unit, length)
+        out = self.model.post(False, conn, seq, length, unit)
+        self.expect(out)
+        flags = (0 if wait else POST_ASYNC) | (POST_PROMPT if prompt else 0)
+        self.op(POST, conn, seq, length, unit, flags=flags,
+                note="post conn %d seq %08x len %d at IO %06x" % (conn, seq, length, unit << 8))
+        return unit
+
+    def page(self, wait=True, prompt=False, map_it=True, conn=0):
+        unit = self.alloc(4096, align=4096)
+        if map_it:
+            self.map_page(unit >> 4)
+        out = self.model.post(True, conn, 0, 0, unit)
+        self.expect(out)
+        flags = POST_ANON | (0 if wait else POST_ASYNC) | (POST_PROMPT if prompt else 0)
+        self.op(POST, conn, 0, 0, unit, flags=flags, note="anonymous page %03x" % (unit >> 4))
+        return unit >> 4
+
+    def seg(self, conn, seq, length, wait=False, flags=0, arg=0, intake=None, model=True):
+        """A segment; intake names the intake error that drops it, if any."""
+        seq &= rm.MASK32
+        if intake is not None:
+            if model:
+                self.model.intake_error(intake)
+        elif model:
+            out, _ = self.model.segment(conn, seq, length)
+            self.expect(out)
+        if not wait:
+            flags |= SEG_ASYNC
+        self.op(SEG, conn, seq, length, 0, arg, flags, "segment conn %d seq %08x len %d" % (conn, seq, length))
+
+    def wait(self, cycles):
+        self.op(WAIT, arg=cycles)
+
+    def sync(self):
+        self.op(SYNC)
+
+    def quiet(self, idle=300):
+        self.op(QUIET, arg=idle)
+
+    def check_state(self, conn):
+        rcv, word = self.model.read_state(conn)
+        self.op(EXPECT_STATE, conn, rcv, arg=word, note="state of conn %d" % conn)
+
+    def check_counters(self, indices=COUNTED):
+        for i in indices:
+            self.op(EXPECT_COUNTER, 0, 0, 0, i, self.model.counters[i] & rm.MASK32, note="counter %d" % i)
+
+    def check_edge(self, conn, max_reports=None, some=False):
+        flags = (1 if max_reports is not None else 0) | (2 if some else 0)
+        self.op(EXPECT_EDGE, conn, self.model.conns[conn].rcv_nxt, max_reports or 0, flags=flags,
+                note="last reported edge of conn %d" % conn)
+
+    def wait_done(self, conn):
+        self.op(WAIT_DONE, conn, arg=self.buf_done[conn], note="buffer completions of conn %d" % conn)
+
+    def finish(self):
+        self.quiet()
+        self.op(END, seq=self.min_bytes // 2, arg=self.expected_completions)
+
+    def write(self):
+        path = os.path.join(OUT, self.name + ".hex")
+        with open(path, "w") as f:
+            f.write("// generated by model/gen_cases.py (make cases); do not edit\n")
+            for line in self.lines:
+                f.write(line + "\n")
+
+
+def stream(case, conn, seq, total, size, wait=False, flags=0):
+    """In-order segments of one size over [seq, seq + total)."""
+    pos = 0
+    while pos < total:
+        n = min(size, total - pos)
+        case.seg(conn, seq + pos, n, wait=wait, flags=flags)
+        pos += n
+
+
+# WORKLOAD
+
+def sustained(c, conn, rcv, size, segment, buffers, regions, figure):
+    """Buffers of one size kept eight deep, segments queued about six buffers ahead."""
+    done = c.buf_done[conn]
+    for b in range(8):
+        c.post(conn, rcv + b * size, size, regions[b % len(regions)], map_it=False)
+    for b in range(6):
+        stream(c, conn, rcv + b * size, size, segment)
+    for k in range(buffers):
+        c.op(WAIT_DONE, conn, arg=done + k + 1, note="buffer %d done" % k)
+        if k == 1:
+            c.op(MEASURE_START)
+        if k == buffers - 6:
+            c.op(MEASURE_STOP, flags=figure)
+        if k + 8 < buffers:
+            c.post(conn, rcv + (k + 8) * size, size, regions[(k + 8) % len(regions)], wait=False, map_it=False)
+        if k + 6 < buffers:
+            stream(c, conn, rcv + (k + 6) * size, size, segment)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn, some=True)
+
+
+def workload():
+    c = Case("workload")
+    c.op(WATCHDOG, arg=60000)
+    c.reset()
+    c.modes(axi=0, cpl=0, gaps=0)
+    regions = [c.alloc(16384, align=4096) for _ in range(12)]
+    for r in regions:
+        c.map_range(r, 16384)
+
+    c.comment("4096-byte segments into 16 KB buffers")
+    c.open(1, 0x00010000)
+    sustained(c, 1, 0x00010000, 16384, 4096, 12, regions, 0)
+
+    c.comment("1460-byte segments into 14600-byte buffers, across the sequence wrap")
+    c.open(2, 0xFFFE0000)
+    sustained(c, 2, 0xFFFE0000, 14600, 1460, 10, regions, 1)
+
+    c.comment("64-byte segments, a 512-byte buffer posted after every eighth segment")
+    conn = 3
+    rcv = 0x7FFFFF00
+    size = 512
+    c.open(conn, rcv)
+    buffers = 40
+    for b in range(8):
+        c.post(conn, rcv + b * size, size, regions[b % 12] + 32, map_it=False)
+    for b in range(4):
+        stream(c, conn, rcv + b * size, size, 64)
+    for b in range(4, buffers):
+        if b == 8:
+            c.op(MEASURE_START)
+        if b == buffers - 4:
+            c.op(MEASURE_STOP, flags=2)
+        c.op(WAIT_DONE, conn, arg=b - 3)
+        if b + 4 < buffers:
+            c.post(conn, rcv + (b + 4) * size, size, regions[(b + 4) % 12] + 32, wait=False, map_it=False)
+        stream(c, conn, rcv + b * size, size, 64)
+    c.quiet()
+    c.check_state(conn)
+    c.check_counters()
+    c.check_counters([rm.BYTES_PLACED, rm.PIECES_WRITTEN])
+    c.finish()
+    return c
+
+
+# LATENCY
+
+def latency():
+    c = Case("latency")
+    c.op(WATCHDOG, arg=30000)
+    c.reset()
+    c.modes(axi=0, cpl=0, gaps=0)
+    c.open(9, 0x12345000)
+    c.post(9, 0x12345000, 4096, c.alloc(4096, align=4096))
+    c.quiet()
+    c.comment("one uncontended segment, timed from its tlast to axi_awvalid")
+    c.seg(9, 0x12345000, 256, wait=True, flags=SEG_LATENCY)
+    c.quiet()
+    c.seg(9, 0x12345100, 3840, wait=True)
+    c.quiet()
+    c.check_state(9)
+    c.check_counters([rm.SEGMENTS_PLACED, rm.BYTES_PLACED, rm.PIECES_WRITTEN])
+    c.finish()
+    return c
+
+
+# MBIST
+
+def mbist():
+    c = Case("mbist")
+    c.op(WATCHDOG, arg=140000)
+    c.reset()
+    c.modes(axi=1, cpl=1, gaps=0)
+    c.op(TAP_IDCODE, flags=3, note="IDCODE from Test-Logic-Reset, BYPASS")
+    c.comment("run from AHB, status through AHB and TAP")
+    c.mbist(MBIST_FROM_AHB | MBIST_FIGURE)
+    c.op(EXPECT_MBIST, arg=200, flags=3)
+    c.comment("run from the TAP")
+    c.mbist(MBIST_FROM_TAP)
+    c.comment("trst_n alone, then rst_n alone: neither may start a run")
+    c.op(RESET, arg=60, flags=RESET_TAP)
+    c.op(EXPECT_MBIST, arg=3000, flags=3)
+    c.op(RESET, arg=20, flags=RESET_CORE)
+    c.core_reset()
+    c.op(EXPECT_MBIST, arg=3000, flags=2)
+    c.op(RESET, arg=60, flags=RESET_TAP)
+    c.op(EXPECT_MBIST, arg=2000, flags=2)
+    c.op(TAP_IDCODE, flags=0)
+    c.comment("a run started from AHB in the clear walk after rst_n")
+    c.op(OPEN, 4, 0x1000, note="open conn 4, to be closed by the reset")
+    c.op(MBIST, flags=MBIST_FROM_AHB | MBIST_IN_WALK)
+    c.core_reset()
+    c.op(EXPECT_MBIST, arg=200, flags=3)
+    c.comment("the state is cleared and traffic runs after the runs")
+    for conn in (0, 255):
+        c.check_state(conn)
+    c.open(4, 0x00C0FFEE)
+    c.post(4, 0x00C0FFEE, 3000)
+    c.seg(4, 0x00C0FFEE, 1000)
+    c.seg(4, 0x00C0FFEE + 1000, 2000)
+    c.quiet()
+    c.check_state(4)
+    c.check_counters()
+    c.finish()
+    return c
+
+
+# PIPELINE HAZARDS (R1, R2)
+
+def pipeline():
+    c = Case("pipeline")
+    c.op(WATCHDOG, arg=150000)
+    c.reset()
+    c.modes(axi=1, cpl=1, gaps=0)
+    base = {1: 0x10000000, 2: 0x20000000, 3: 0xFFFFFE00, 4: 0x40000000}
+    for conn, rcv in base.items():
+        c.open(conn, rcv)
+
+    c.comment("post/post: eight posts back to back, pairs share a descriptor word")
+    lengths = [40, 100, 33, 200, 64, 1, 257, 96]
+    pos = base[1]
+    for n in lengths:
+        c.post(1, pos, n, wait=False)
+        pos += n
+    c.sync()
+    c.wait(40)
+    c.check_state(1)
+    c.comment("segment/segment: one-beat segments at the lookup rate, several passing buffer ends")
+    stream(c, 1, base[1], pos - base[1], 32)
+    c.quiet()
+    c.check_state(1)
+    c.check_edge(1, some=True)
+
+    c.comment("post/segment: posts land among the lookups of a running stream, in varied phase")
+    rcv = base[2]
+    for phase in range(6):
+        units = []
+        for b in range(4):
+            units.append(c.post(2, rcv + b * 96, 96))
+        c.sync()
+        for b in range(4):
+            stream(c, 2, rcv + b * 96, 96, 32)
+        for b in range(4, 8):
+            c.wait(phase + 1)
+            c.post(2, rcv + b * 96, 96, wait=False)
+        c.sync()
+        c.wait(30)
+        for b in range(4, 8):
+            stream(c, 2, rcv + b * 96, 96, 32)
+        rcv += 8 * 96
+        c.quiet()
+        c.check_state(2)
+
+    c.comment("segments of four connections interleaved at the lookup rate, across the sequence wrap")
+    for conn in (1, 2, 3, 4):
+        c.post(conn, c.model.conns[conn].rcv_nxt, 2048)
+    starts = {k: c.model.conns[k].rcv_nxt for k in (1, 2, 3, 4)}
+    for i in range(64):
+        for conn in (1, 2, 3, 4):
+            c.seg(conn, starts[conn] + i * 32, 32)
+    c.quiet()
+    for conn in range(1, 5):
+        c.check_state(conn)
+    c.check_state(0)
+    c.check_state(200)
+
+    c.comment("a segment that pops its buffer next to a post for the same connection")
+    rcv = c.model.conns[4].rcv_nxt
+    for phase in range(8):
+        c.post(4, rcv, 4096 - 128)
+        stream(c, 4, rcv, 4096 - 128 - 64, 256)
+        c.quiet()
+        c.seg(4, rcv + 4096 - 128 - 64, 64)
+        c.wait(phase)
+        c.post(4, rcv + 4096 - 128, 200, wait=False)
+        c.sync()
+        c.wait(30)
+        c.seg(4, rcv + 4096 - 128, 200)
+        c.quiet()
+        c.check_state(4)
+        rcv += 4096 - 128 + 200
+    c.check_counters()
+    c.check_counters([rm.BYTES_PLACED, rm.PIECES_WRITTEN])
+    c.finish()
+    return c
+
+
+# OUT-OF-ORDER DATA, RETRANSMISSIONS, RANGES (R4, R7, cases 2 and 3)
+
+def reorder():
+    c = Case("reorder")
+    c.op(WATCHDOG, arg=250000)
+    c.reset()
+    c.modes(axi=1, cpl=1, gaps=1)
+
+    c.comment("five 1000-byte segments out of order across the sequence wrap, then duplicates and overlaps")
+    conn = 3
+    rcv = 0xFFFFF000
+    c.open(conn, rcv)
+    c.post(conn, rcv, 16384, c.alloc(16384, align=4096))
+    for k in (3, 1, 4, 2):
+        c.seg(conn, rcv + k * 1000, 1000)
+        c.quiet()
+        c.check_state(conn)
+    c.seg(conn, rcv, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+    c.seg(conn, rcv + 1000, 1000)
+    c.seg(conn, rcv + 4500, 1000)
+    c.seg(conn, rcv + 6000, 700)
+    c.seg(conn, rcv + 6300, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.seg(conn, rcv + 5500, 500)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+    pos = c.model.conns[conn].rcv_nxt
+    stream(c, conn, pos, (rcv + 16384 - pos) & rm.MASK32, 4000)
+    c.quiet()
+
+    c.comment("R4: hole repaired while the last out-of-order segment is in flight, then idle")
+    conn = 6
+    rcv = 0x00200000
+    c.open(conn, rcv)
+    for gap in range(8):
+        c.post(conn, rcv, 3000)
+        c.seg(conn, rcv + 1000, 1000)
+        c.quiet()
+        c.seg(conn, rcv, 1000)
+        if gap:
+            c.wait(gap)
+        c.seg(conn, rcv + 2000, 1000)
+        c.quiet(600)
+        c.check_state(conn)
+        c.check_edge(conn)
+        rcv += 3000
+
+    c.comment("four ranges kept, a fifth dropped and counted, its retransmission completes the buffer")
+    conn = 7
+    rcv = 0x7FFF0000
+    c.open(conn, rcv)
+    c.post(conn, rcv, 12000)
+    for k in (10, 2, 4, 6, 8):
+        c.seg(conn, rcv + k * 1000, 1000)
+        c.quiet()
+    c.check_state(conn)
+    for k in (0, 1, 3, 5, 7, 9):
+        c.seg(conn, rcv + k * 1000, 1000)
+        c.quiet()
+    c.check_state(conn)
+    c.seg(conn, rcv + 8000, 1000)
+    c.seg(conn, rcv + 11000, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+
+    c.comment("out-of-order segments beyond the window are dropped")
+    rcv = c.model.conns[conn].rcv_nxt
+    c.post(conn, rcv, 40000)
+    c.seg(conn, rcv + 32000, 1000)
+    c.seg(conn, rcv + 31000, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.seg(conn, rcv, 9000)
+    c.seg(conn, rcv + 9000, 9000)
+    c.seg(conn, rcv + 18000, 9000)
+    c.seg(conn, rcv + 27000, 4000)
+    c.seg(conn, rcv + 32000, 8000)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("case 3: edge reports merge while the completion port is held")
+    conn = 8
+    rcv = 0x00800000
+    c.open(conn, rcv)
+    c.post(conn, rcv, 20000)
+    c.seg(conn, rcv, 500)
+    c.quiet()
+    c.check_edge(conn, some=True)
+    c.comment("with prompt write responses every report is formed while the port is held: the held one and one merged")
+    c.op(AXI_MODE, arg=0)
+    c.op(CPL_MODE, arg=2)
+    stream(c, conn, rcv + 500, 5000, 500)
+    c.sync()
+    c.wait(600)
+    c.op(CPL_MODE, arg=1)
+    c.quiet()
+    c.op(AXI_MODE, arg=1)
+    c.check_edge(conn, max_reports=2, some=True)
+    stream(c, conn, rcv + 5500, 14500, 2900)
+    c.quiet()
+    c.check_edge(conn, some=True)
+
+    c.comment("R7: long cpl_ready stall during out-of-order repair on four connections")
+    conns = [10, 11, 12, 13]
+    starts = {}
+    for k, conn in enumerate(conns):
+        starts[conn] = 0x01000000 * (k + 1) + 0x300
+        c.open(conn, starts[conn])
+        for b in range(8):
+            c.post(conn, starts[conn] + b * 1024, 1024)
+    c.quiet()
+    c.op(CPL_MODE, arg=2)
+    for conn in conns:
+        for b in range(1, 8):
+            c.seg(conn, starts[conn] + b * 1024, 1024)
+    for conn in conns:
+        c.seg(conn, starts[conn], 1024)
+    c.wait(6000)
+    c.op(CPL_MODE, arg=1)
+    c.quiet()
+    for conn in conns:
+        c.check_state(conn)
+        c.check_edge(conn)
+
+    c.comment("R7 on 24 connections: holes repaired under a stall, so that edge updates meet a full queue")
+    conns = list(range(100, 124))
+    c.op(AXI_MODE, arg=0)
+    for conn in conns:
+        start = 0x10000000 + conn * 0x10000
+        c.open(conn, start)
+        c.post(conn, start, 32, wait=False)
+        c.post(conn, start + 32, 64, wait=False)
+    c.sync()
+    for conn in conns:
+        c.seg(conn, 0x10000000 + conn * 0x10000 + 32, 64)
+    c.quiet()
+    c.op(CPL_MODE, arg=2)
+    for conn in conns:
+        c.seg(conn, 0x10000000 + conn * 0x10000, 32)
+    c.wait(2000)
+    c.op(CPL_MODE, arg=0)
+    c.quiet()
+    c.op(AXI_MODE, arg=1)
+    c.op(CPL_MODE, arg=1)
+    for conn in conns[::6]:
+        c.check_state(conn)
+        c.check_edge(conn)
+
+    c.comment("R7 on 24 more connections: holes repaired while every write response is slow")
+    conns = list(range(130, 154))
+    for conn in conns:
+        start = 0x20000000 + conn * 0x10000
+        c.open(conn, start)
+        c.post(conn, start, 96, wait=False)
+    c.sync()
+    for conn in conns:
+        c.seg(conn, 0x20000000 + conn * 0x10000 + 32, 32)
+    c.quiet()
+    c.op(AXI_MODE, arg=2)
+    for conn in conns:
+        c.seg(conn, 0x20000000 + conn * 0x10000, 32)
+        c.seg(conn, 0x20000000 + conn * 0x10000 + 64, 32)
+    c.wait(60)
+    c.op(AXI_MODE, arg=3)
+    c.wait(2000)
+    c.op(AXI_MODE, arg=2)
+    c.quiet()
+    c.op(AXI_MODE, arg=1)
+    for conn in conns[::6]:
+        c.check_state(conn)
+        c.check_edge(conn)
+
+    c.comment("case 2: a range of a closed connection must not merge after it is opened again")
+    conn = 5
+    c.open(conn, 0x1000)
+    c.post(conn, 0x1000, 0x3000)
+    c.seg(conn, 0x2000, 0x1000)
+    c.quiet()
+    c.check_state(conn)
+    c.close(conn)
+    c.open(conn, 0x77771000)
+    c.post(conn, 0x77771000, 0x3000)
+    c.seg(conn, 0x77771000, 0x800)
+    c.seg(conn, 0x77771800, 0x800)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+    c.seg(conn, 0x77772000, 0x1000)
+    c.seg(conn, 0x77773000, 0x1000)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("close with buffers posted and a range held, then open and use again")
+    conn = 14
+    c.open(conn, 0x5000)
+    for b in range(3):
+        c.post(conn, 0x5000 + b * 700, 700)
+    c.seg(conn, 0x5000, 500)
+    c.seg(conn, 0x5000 + 1000, 300)
+    c.quiet()
+    c.close(conn)
+    c.open(conn, 0x5000 + 500)
+    c.post(conn, 0x5000 + 500, 2000)
+    c.seg(conn, 0x5000 + 1000, 300)
+    c.seg(conn, 0x5000 + 500, 500)
+    c.seg(conn, 0x5000 + 1300, 1200)
+    c.quiet()
+    c.check_state(conn)
+    c.check_counters()
+    c.check_counters([rm.BYTES_PLACED, rm.PIECES_WRITTEN])
+    c.finish()
+    return c
+
+
+# ANONYMOUS PAGES, POST REFUSALS, STRADDLES (R6, cases 1 and 5)
+
+def anon():
+    c = Case("anon")
+    c.op(WATCHDOG, arg=150000)
+    c.reset()
+    c.modes(axi=1, cpl=1, gaps=1)
+
+    c.comment("case 1: anonymous bytes above rcv_nxt raise the floor of a post")
+    conn = 7
+    c.open(conn, 1000)
+    c.page()
+    c.seg(conn, 2000, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.post(conn, 1000, 3000)
+    c.quiet()
+    c.page()
+    c.seg(conn, 1000, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+    c.post(conn, 3000, 1000)
+    c.seg(conn, 3000, 1000)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("case 1: an in-order anonymous segment looked up just before the post that covers it")
+    conn = 8
+    c.open(conn, 1000)
+    c.page()
+    c.seg(conn, 1000, 1000)
+    c.sync()
+    c.wait(30)
+    c.post(conn, 1000, 2000)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("R6: page queue empty, then short, for a segment that needs three pages")
+    conn = 9
+    rcv = 0x00A00F00
+    c.open(conn, rcv)
+    c.seg(conn, rcv, 6000)
+    c.quiet()
+    c.check_state(conn)
+    c.page()
+    c.page()
+    c.seg(conn, rcv, 6000)
+    c.quiet()
+    c.check_state(conn)
+    c.page()
+    c.seg(conn, rcv, 6000)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+    c.comment("out-of-order segment short of pages, placed after pages are posted")
+    rcv = c.model.conns[conn].rcv_nxt
+    c.post(conn, rcv, 1000)
+    c.seg(conn, rcv + 2000, 9000)
+    c.quiet()
+    c.check_state(conn)
+    for _ in range(5):
+        c.page()
+    c.seg(conn, rcv + 2000, 9000)
+    c.quiet()
+    c.seg(conn, rcv, 2000)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+
+    c.comment("case 5: a post to a full ring and a page to a full page queue are taken and refused")
+    conn = 10
+    rcv = 0x0B000000
+    c.open(conn, rcv)
+    for b in range(8):
+        c.post(conn, rcv + b * 300, 300)
+    c.post(conn, rcv + 2400, 300, prompt=True)
+    c.quiet()
+    c.check_state(conn)
+    free = rm.PAGE_QUEUE_DEPTH - len(c.model.pages)
+    for _ in range(free):
+        c.page(wait=False, conn=conn)
+    c.page(prompt=True, conn=conn)
+    c.page(prompt=True, conn=conn)
+    c.quiet()
+    stream(c, conn, rcv, 2400, 300)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("posts refused below rcv_nxt, overlapping the last buffer, with length 0, or to a closed connection")
+    rcv = c.model.conns[conn].rcv_nxt
+    c.post(conn, rcv - 1, 100)
+    c.post(conn, rcv, 1000)
+    c.post(conn, rcv + 999, 100)
+    c.post(conn, rcv + 1000, 0)
+    c.post(77, 0, 100)
+    c.quiet()
+
+    c.comment("a segment over two buffers with a gap between them, and a buffer over an IO page edge")
+    conn = 11
+    rcv = 0x3FFFFFF0
+    c.open(conn, rcv)
+    c.post(conn, rcv, 1000, c.alloc(1000, align=4096, offset=0xF00))
+    c.post(conn, rcv + 1500, 7000, c.alloc(7000, align=4096, offset=0xE00))
+    c.seg(conn, rcv, 9000)
+    c.quiet()
+    c.check_state(conn)
+    c.check_counters([rm.PIECES_WRITTEN])
+
+    c.comment("a buffer that starts mid-beat of its segment, and anonymous pages across the sequence wrap")
+    conn = 12
+    rcv = 0xFFFFE123
+    c.open(conn, rcv)
+    c.post(conn, rcv + 45, 2000)
+    c.seg(conn, rcv, 2000)
+    c.seg(conn, rcv + 2000, 6000)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("a post above the last buffer but below anonymous bytes is refused")
+    conn = 13
+    rcv = 0x0D000000
+    c.open(conn, rcv)
+    c.post(conn, rcv, 1000)
+    c.seg(conn, rcv + 3000, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.post(conn, rcv + 2000, 2000)
+    c.post(conn, rcv + 4000, 1000)
+    c.quiet()
+    c.seg(conn, rcv, 3000)
+    c.seg(conn, rcv + 4000, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+
+    c.check_counters()
+    c.check_counters([rm.BYTES_PLACED, rm.PIECES_WRITTEN])
+    c.finish()
+    return c
+
+
+# ERRORS
+
+def errors():
+    c = Case("errors")
+    c.op(WATCHDOG, arg=150000)
+    c.reset()
+    c.modes(axi=1, cpl=1, gaps=1)
+    conn = 20
+    rcv = 0x00100000
+    c.open(conn, rcv)
+    c.post(conn, rcv, 20000, c.alloc(20000, align=4096))
+
+    c.comment("intake drops: bad checksum, tlast early and late, length 0 and 9001; none is written")
+    c.op(MARK_WRITES)
+    c.seg(conn, rcv, 1000, flags=SEG_BAD_CSUM, intake="checksum")
+    c.seg(conn, rcv, 1000, flags=SEG_TLAST_EARLY, intake="framing")
+    c.seg(conn, rcv, 1000, flags=SEG_TLAST_LATE, intake="framing")
+    c.seg(conn, rcv, 0, flags=SEG_RAW_BEATS, arg=1, intake="framing")
+    c.seg(conn, rcv, 9001, flags=SEG_RAW_BEATS, arg=282, intake="framing")
+    c.seg(conn, rcv, 33, flags=SEG_TLAST_EARLY, intake="framing")
+    c.quiet()
+    c.op(EXPECT_WRITES, arg=0)
+    c.check_state(conn)
+    c.check_counters()
+
+    c.comment("odd lengths around the beat size are placed after the errors")
+    pos = rcv
+    for n in (1, 31, 32, 33, 63, 64, 65, 2, 9000 - 290):
+        c.seg(conn, pos, n)
+        pos += n
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("duplicates, a partial duplicate and a closed connection")
+    c.seg(conn, rcv, 100)
+    c.seg(conn, pos - 50, 100)
+    c.seg(99, 0, 100)
+    c.quiet()
+    c.check_state(conn)
+    c.check_counters()
+
+    c.comment("translation miss on a buffer page and on an anonymous page")
+    conn = 21
+    rcv = 0x02000000
+    c.open(conn, rcv)
+    unit = c.alloc(8192, align=4096)
+    c.map_page(unit >> 4)
+    c.op(EXPECT_XLATE, addr=unit >> 4, arg=host_page(unit >> 4) & rm.MASK32,
+         flags=0x100 | ((host_page(unit >> 4) >> 32) & 0x3F))
+    c.op(EXPECT_XLATE, addr=(unit >> 4) + 1, flags=0)
+    c.post(conn, rcv, 8192, unit, map_it=False)
+    c.seg(conn, rcv, 3000)
+    c.seg(conn, rcv + 3000, 3000)
+    c.seg(conn, rcv + 6000, 2192)
+    c.page(map_it=False)
+    c.seg(conn, rcv + 8192, 800)
+    c.quiet()
+    c.check_state(conn)
+    c.check_counters([rm.XLATE_MISSES, rm.FIRST_ERROR_CONN, rm.FIRST_ERROR_SEQ])
+
+    c.comment("error responses on a buffer page and on an anonymous page")
+    conn = 22
+    rcv = 0x03000000
+    c.open(conn, rcv)
+    unit = c.alloc(8192, align=4096)
+    c.map_range(unit, 8192)
+    c.op(AXI_ERROR, addr=(unit >> 4) + 1, flags=0x100 | 2, note="SLVERR on IO page %03x" % ((unit >> 4) + 1))
+    c.model.error_pages.add((unit >> 4) + 1)
+    c.post(conn, rcv, 8192, unit, map_it=False)
+    c.seg(conn, rcv, 4096)
+    c.seg(conn, rcv + 4096, 4096)
+    page = c.page()
+    c.op(AXI_ERROR, addr=page, flags=0x100 | 3, note="DECERR on IO page %03x" % page)
+    c.model.error_pages.add(page)
+    c.seg(conn, rcv + 8192, 100)
+    c.quiet()
+    c.op(AXI_ERROR, addr=(unit >> 4) + 1, flags=0)
+    c.op(AXI_ERROR, addr=page, flags=0)
+    c.check_state(conn)
+    c.check_counters([rm.AXI_ERRORS, rm.XLATE_MISSES, rm.FIRST_ERROR_CONN, rm.FIRST_ERROR_SEQ])
+
+    c.comment("register map details and a CMD write while busy")
+    c.op(AHB_CHECKS)
+    c.comment("commands: OPEN of an open connection, unknown opcodes")
+    c.open(conn, 0, fail=True)
+    c.op(CMD_RAW, 0, flags=0x100 | 7)
+    c.op(CMD_RAW, 0, flags=0x100 | 0)
+    c.op(CMD_RAW, 0, flags=0x100 | 15)
+    c.check_counters()
+    c.finish()
+    return c
+
+
+# RESETS (R8, R10)
+
+def resets():
+    c = Case("resets")
+    c.op(WATCHDOG, arg=200000)
+    c.reset()
+    c.modes(axi=1, cpl=1, gaps=1)
+    conn = 1
+    rcv = 0x00001000
+
+    def traffic(conn, rcv, nbytes):
+        c.post(conn, rcv, nbytes)
+        pos = 0
+        while pos < nbytes:
+            n = min(1460, nbytes - pos)
+            c.seg(conn, rcv + pos, n)
+            pos += n
+        return rcv + nbytes
+
+    c.comment("hresetn alone in mid-traffic, with a command in flight and a read in its first cycle")
+    c.open(conn, rcv)
+    rcv = traffic(conn, rcv, 20000)
+    c.wait(300)
+    c.op(RESET, conn, arg=6, flags=RESET_FABRIC | RESET_FIRST_TRANSFER | RESET_CMD_IN_FLIGHT)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("hresetn alone during a CLOSE held by a stalled completion port; a second CLOSE finishes the job")
+    c.open(9, 0x900000)
+    for b in range(8):
+        c.post(9, 0x900000 + b * 1000, 1000)
+    c.op(CPL_MODE, arg=2)
+    c.expect(c.model.close(9))
+    c.op(RESET, 9, arg=12, flags=RESET_FABRIC | RESET_CMD_IN_FLIGHT | RESET_CMD_CLOSE)
+    c.op(CPL_MODE, arg=1)
+    c.op(CLOSE, 9, note="close conn 9 again")
+    c.quiet()
+    c.open(9, 0x900000)
+    c.check_state(9)
+
+    c.comment("trst_n alone in mid-traffic, IDCODE shifted from the first tck after it")
+    rcv = traffic(conn, rcv, 20000)
+    c.wait(300)
+    c.op(RESET, arg=30, flags=RESET_TAP | RESET_FIRST_TRANSFER)
+    c.quiet()
+    c.check_state(conn)
+    c.op(EXPECT_MBIST, arg=500, flags=2)
+
+    c.comment("rst_n alone in mid-traffic; a segment and a post are offered in the first cycle after it")
+    rcv = traffic(conn, rcv, 30000)
+    c.wait(500)
+    c.op(STRICT, arg=0)
+    unit = c.alloc(200)
+    c.op(RESET, 1, rcv, 200, unit, arg=20, flags=RESET_CORE | RESET_FIRST_TRANSFER | RESET_NO_WAIT)
+    c.core_reset()
+    c.op(STRICT, arg=1)
+    c.expect(c.model.post(False, 1, rcv, 200, unit))
+    c.model.segment(1, rcv, 200)
+    c.comment("a command written while the clear walk runs is carried out after it")
+    c.open(2, 0x4000)
+    c.quiet()
+    c.check_counters()
+    c.check_state(1)
+    c.check_state(2)
+    c.comment("traffic after the reset")
+    c.open(1, 0x9000)
+    traffic(1, 0x9000, 12000)
+    traffic(2, 0x4000, 8000)
+    c.quiet()
+    c.check_state(1)
+    c.check_state(2)
+    c.check_counters()
+    c.finish()
+    return c
+
+
+# MBIST WITH TRAFFIC (R9, case 4)
+
+def mbist_traffic():
+    c = Case("mbist_traffic")
+    c.op(WATCHDOG, arg=200000)
+    c.reset()
+    c.modes(axi=1, cpl=1, gaps=0)
+
+    c.comment("case 4: MBIST while a 9000-byte segment is part received; its rest is dropped after the run")
+    conn = 4
+    rcv = 0x44440000
+    c.open(conn, rcv)
+    c.post(conn, rcv, 9000)
+    c.seg(conn, rcv, 9000, flags=SEG_PARTIAL, arg=100, model=False)
+    c.mbist(MBIST_FROM_AHB | MBIST_RESTART_WHILE_BUSY)
+    c.model.intake_error("aborted")
+    c.open(conn, rcv)
+    c.post(conn, rcv, 9000)
+    c.op(MARK_WRITES)
+    c.op(SEG_REST)
+    c.quiet()
+    c.op(EXPECT_WRITES, arg=0)
+    c.check_state(conn)
+    c.check_counters()
+    c.seg(conn, rcv, 9000)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("R9: MBIST from AHB and TAP together during traffic on three connections")
+    c.op(STRICT, arg=0)
+    for conn in (1, 2, 3):
+        rcv = 0x01000000 * conn
+        c.open(conn, rcv)
+        c.post(conn, rcv, 30000)
+        for k in range(20):
+            c.seg(conn, rcv + k * 1500, 1500, model=False)
+    c.wait(1500)
+    c.mbist(MBIST_FROM_AHB | MBIST_FROM_TAP)
+    c.sync()
+    c.quiet()
+    c.op(STRICT, arg=1)
+    for conn in (0, 1, 2, 3):
+        c.check_state(conn)
+    c.comment("traffic after the run")
+    conn = 1
+    c.open(conn, 0x100)
+    c.post(conn, 0x100, 5000)
+    stream(c, conn, 0x100, 5000, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.finish()
+    return c
+
+
+# STRESS (R3)
+
+def stress(seed, conns, rounds, max_buffer, max_segment, stall):
+    rng = random.Random(seed)
+    c = Case("stress_%d" % seed)
+    c.op(WATCHDOG, arg=400000)
+    c.reset()
+    c.modes(axi=1, cpl=1, gaps=1)
+    rcv = {}
+    for conn in conns:
+        rcv[conn] = rng.choice([rng.getrandbits(32), 0xFFFFFFFF - rng.randrange(20000)])
+        c.open(conn, rcv[conn])
+    for r in range(rounds):
+        c.comment("round %d" % r)
+        plan = {}
+        for conn in conns:
+            nbuf = rng.randint(2, 8)
+            pos = rcv[conn]
+            for _ in range(nbuf):
+                n = rng.randint(1, max_buffer)
+                c.post(conn, pos, n, wait=False)
+                pos = (pos + n) & rm.MASK32
+            plan[conn] = (rcv[conn], (pos - rcv[conn]) & rm.MASK32)
+        c.sync()
+        c.wait(20)
+        segs = []
+        for conn in conns:
+            start, total = plan[conn]
+            off = 0
+            parts = []
+            while off < total:
+                n = min(rng.randint(1, max_segment), total - off)
+                parts.append((conn, start + off, n))
+                off += n
+            # shuffle inside a window that keeps ranges within four of the edge
+            for i in range(len(parts)):
+                j = min(len(parts) - 1, i + rng.randint(0, 3))
+                parts[i], parts[j] = parts[j], parts[i]
+            segs.append(parts)
+        if stall and r == 1:
+            c.op(CPL_MODE, arg=2)
+        while any(segs):
+            k = rng.randrange(len(segs))
+            if segs[k]:
+                conn, s, n = segs[k].pop(0)
+                c.seg(conn, s, n)
+        if stall and r == 1:
+            c.wait(3000)
+            c.op(CPL_MODE, arg=1)
+        c.comment("retransmission of the round in order")
+        for conn in conns:
+            start, total = plan[conn]
+            off = 0
+            while off < total:
+                n = min(max_segment, total - off)
+                c.seg(conn, start + off, n)
+                off += n
+            rcv[conn] = (start + total) & rm.MASK32
+        for conn in conns:
+            c.wait_done(conn)
+        c.quiet()
+        for conn in conns:
+            c.check_state(conn)
+    c.comment("close and open again")
+    for conn in conns[:2]:
+        c.post(conn, rcv[conn] + 10, 1000)
+        c.close(conn)
+        c.open(conn, rcv[conn])
+        c.post(conn, rcv[conn], 3000)
+        stream(c, conn, rcv[conn], 3000, 1000)
+    c.quiet()
+    for conn in conns:
+        c.check_state(conn)
+    c.finish()
+    return c
+
+
+def main():
+    os.makedirs(OUT, exist_ok=True)
+    cases = [workload(), latency(), mbist(), pipeline(), reorder(), anon(), errors(), resets(), mbist_traffic(),
+             stress(1, [1, 2, 3, 4], 3, 9000, 9000, True),
+             stress(2, list(range(16, 28)), 2, 3000, 1500, False)]
+    for case in cases:
+        case.write()
+        print("%-14s %5d words %5d completions" % (case.name, len(case.lines), case.expected_completions))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,953 @@
+// Command pipeline over connection state and the posted-buffer ring.
+module rpe_lookup
+  import rpe_pkg::*;
+#(
+  parameter int LOOKUP_COMPARATORS = 8
+) (
+  input  logic              clk,
+  input  logic              core_rst_n,
+
+  // SEGMENTS
+  input  logic              seg_rec_valid,
+  output logic              seg_rec_ready,
+  input  seg_rec_t          seg_rec,
+
+  // POSTS
+  input  logic              post_valid,
+  output logic              post_ready,
+  input  logic              post_anon,
+  input  logic [7:0]        post_conn,
+  input  logic [31:0]       post_seq,
+  input  logic [15:0]       post_len,
+  input  logic [15:0]       post_addr,
+
+  // EDGE UPDATES
+  input  logic              edge_update_valid,
+  output logic              edge_update_ready,
+  input  edge_update_t      edge_update,
+
+  // CORE COMMANDS
+  input  logic              cmd_valid,
+  output logic              cmd_ready,
+  input  core_cmd_t         cmd,
+  output logic              cmd_result_valid,
+  output core_result_t      cmd_result,
+
+  // JOBS TO SPLIT
+  output logic              job_valid,
+  input  logic              job_ready,
+  output job_t              job,
+
+  // TEST
+  input  bist_bus_t         bist,
+  output logic [4:0]        fail,
+
+  // CONTROL
+  input  logic              core_ready,
+  input  logic              quiesce,
+  input  logic              page_queue_clear,
+  output logic              lookup_idle,
+  output logic [EVENTS-1:0] lookup_event
+);
+
+  localparam int PASSES = (LOOKUP_COMPARATORS >= 8) ? 1 : 2;
+  localparam int JOB_DEPTH = 2;
+
+  localparam logic [2:0] KIND_SEGMENT = 3'd0;
+  localparam logic [2:0] KIND_POST = 3'd1;
+  localparam logic [2:0] KIND_EDGE = 3'd2;
+  localparam logic [2:0] KIND_OPEN = 3'd3;
+  localparam logic [2:0] KIND_CLOSE = 3'd4;
+  localparam logic [2:0] KIND_READ = 3'd5;
+
+  // Every lookup reads on an even cycle and writes on an odd one.
+  logic even;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      even <= 1'b1;
+    end else begin
+      even <= !even;
+    end
+  end
+
+  // POST QUEUE
+  post_t      post_in;
+  post_t      post_head;
+  logic       post_head_valid;
+  logic       post_queue_ready;
+  logic       post_take;
+  logic       post_open;
+  logic [1:0] post_count;
+
+  assign post_open = core_rst_n && core_ready && !quiesce;
+  assign post_ready = post_open && post_queue_ready;
+
+  always_comb begin
+    post_in.anon = post_anon;
+    post_in.conn = post_conn;
+    post_in.seq = post_seq;
+    post_in.len = post_len;
+    post_in.addr = post_addr;
+  end
+
+  rpe_fifo #(
+    .WIDTH ($bits(post_t)),
+    .DEPTH (2)
+  ) u_post_queue (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (post_valid && post_open),
+    .in_ready  (post_queue_ready),
+    .in_data   (post_in),
+    .out_valid (post_head_valid),
+    .out_ready (post_take),
+    .out_data  (post_head),
+    .count     (post_count)
+  );
+
+  // JOB QUEUE
+  logic       job_push;
+  job_t       job_in;
+  logic       job_queue_ready;
+  logic [1:0] job_count;
+  logic [1:0] job_free;
+
+  rpe_fifo #(
+    .WIDTH ($bits(job_t)),
+    .DEPTH (JOB_DEPTH)
+  ) u_job_queue (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .in_valid  (job_push),
+    .in_ready  (job_queue_ready),
+    .in_data   (job_in),
+    .out_valid (job_valid),
+    .out_ready (job_ready),
+    .out_data  (job),
+    .count     (job_count)
+  );
+
+  assign job_free = 2'(JOB_DEPTH) - job_count;
+
+  // EXECUTION CONTEXT
+  logic        x_valid;
+  logic [2:0]  x_step;
+  logic [2:0]  x_last;
+  logic [2:0]  x_kind;
+  logic [7:0]  x_conn;
+  logic [31:0] x_seq;
+  logic [31:0] x_end;
+  logic [13:0] x_len;
+  logic [8:0]  x_beat;
+  logic        x_post_anon;
+  logic [15:0] x_post_len;
+  logic [15:0] x_post_addr;
+  logic [15:0] x_edge_low;
+  logic [31:0] x_arg;
+  logic        x_final;
+  logic        x_capture;
+
+  assign x_final = x_valid && (x_step == x_last);
+  assign x_capture = x_valid && (x_step == 3'd1);
+
+  // WRITE STAGE
+  logic        w_pending;
+  logic [7:0]  w_conn;
+  state_t      w_state;
+  logic        w_state_we;
+  logic [3:0]  w_desc_we;
+  logic [127:0] w_desc_word;
+  logic        w_lead_valid;
+  logic [15:0] w_lead;
+  logic [13:0] w_lead_offset;
+  logic        write_now;
+  state_t      w_state_final;
+  logic [15:0] w_anon_lead;
+
+  assign write_now = w_pending && !even;
+
+  // Out-of-order anonymous bytes raise anon_off only here, one cycle after the decision, to keep the add off the classify path.
+  always_comb begin
+    w_anon_lead = w_lead_valid ? (w_lead + {2'd0, w_lead_offset}) : 16'd0;
+    w_state_final = w_state;
+    if (w_anon_lead > w_state.anon_off) begin
+      w_state_final.anon_off = w_anon_lead;
+    end
+  end
+
+  // Pages posted and not yet reserved by a segment; the split owns the queue itself.
+  logic [5:0]  pages_free;
+
+  // ARBITRATION
+  logic        hold;
+  logic        post_turn;
+  logic        clear_pending;
+  logic        select_allowed;
+  logic        room;
+  logic        ahead_job;
+  logic        cmd_ok;
+  logic        edge_ok;
+  logic        post_ok;
+  logic        seg_ok;
+  logic        take_cmd;
+  logic        take_edge;
+  logic        take_post;
+  logic        take_seg;
+  logic        select;
+
+  assign select_allowed = even && !hold && core_ready && !clear_pending && (!x_valid || x_final);
+  assign ahead_job = x_valid && (x_kind != KIND_OPEN) && (x_kind != KIND_READ);
+  assign room = job_free > {1'b0, ahead_job};
+
+  assign cmd_ok = cmd_valid && ((cmd.op != OP_CLOSE) || room);
+  assign edge_ok = edge_update_valid && room;
+  assign post_ok = post_head_valid && room;
+  assign seg_ok = seg_rec_valid && room;
+
+  assign take_cmd = select_allowed && cmd_ok;
+  assign take_edge = select_allowed && !cmd_ok && edge_ok;
+  assign take_post = select_allowed && !cmd_ok && !edge_ok && post_ok && (post_turn || !seg_ok);
+  assign take_seg = select_allowed && !cmd_ok && !edge_ok && seg_ok && !(post_turn && post_ok);
+  assign select = take_cmd || take_edge || take_post || take_seg;
+
+  assign cmd_ready = take_cmd;
+  assign edge_update_ready = take_edge;
+  assign post_take = take_post;
+  assign seg_rec_ready = take_seg;
+
+  // SELECTED COMMAND
+  logic [2:0]  sel_kind;
+  logic [7:0]  sel_conn;
+  logic [2:0]  sel_last;
+
+  always_comb begin
+    sel_kind = KIND_SEGMENT;
+    sel_conn = seg_rec.conn;
+    if (take_cmd) begin
+      sel_conn = cmd.conn;
+      case (cmd.op)
+        OP_OPEN: sel_kind = KIND_OPEN;
+        OP_CLOSE: sel_kind = KIND_CLOSE;
+        default: sel_kind = KIND_READ;
+      endcase
+    end else if (take_edge) begin
+      sel_kind = KIND_EDGE;
+      sel_conn = edge_update.conn;
+    end else if (take_post) begin
+      sel_kind = KIND_POST;
+      sel_conn = post_head.conn;
+    end
+
+    case (sel_kind)
+      KIND_SEGMENT: sel_last = 3'(1 + PASSES);
+      KIND_EDGE: sel_last = 3'(2 + PASSES);
+      default: sel_last = 3'd2;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      hold <= 1'b0;
+      post_turn <= 1'b0;
+    end else begin
+      if (select) begin
+        hold <= sel_last > 3'd2;
+      end else if (even) begin
+        hold <= 1'b0;
+      end
+      if (take_post) begin
+        post_turn <= 1'b0;
+      end else if (take_seg) begin
+        post_turn <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      x_valid <= 1'b0;
+      x_step <= '0;
+      x_last <= '0;
+      x_kind <= '0;
+      x_conn <= '0;
+    end else begin
+      if (select) begin
+        x_valid <= 1'b1;
+        x_step <= 3'd1;
+        x_last <= sel_last;
+        x_kind <= sel_kind;
+        x_conn <= sel_conn;
+      end else if (x_final) begin
+        x_valid <= 1'b0;
+      end else if (x_valid) begin
+        x_step <= x_step + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select) begin
+      x_seq <= take_post ? post_head.seq : seg_rec.seq;
+      x_end <= seg_rec.seq + {18'd0, seg_rec.len};
+      x_len <= seg_rec.len;
+      x_beat <= seg_rec.beat;
+      x_post_anon <= post_head.anon;
+      x_post_len <= post_head.len;
+      x_post_addr <= post_head.addr;
+      x_edge_low <= edge_update.edge_low;
+      x_arg <= cmd.arg0;
+    end
+  end
+
+  // STATE AND DESCRIPTOR MACROS
+  logic [7:0]   ram_addr;
+  logic         state_ce;
+  logic         state_we;
+  logic [63:0]  state_rdata;
+  logic [3:0]   desc_ce;
+  logic [3:0]   desc_we;
+  logic [127:0] desc_rdata [4];
+
+  assign ram_addr = write_now ? w_conn : sel_conn;
+  assign state_ce = select || (write_now && w_state_we);
+  assign state_we = write_now && w_state_we;
+
+  rpe_sram_256x64 u_state (
+    .clk        (clk),
+    .core_rst_n (core_rst_n),
+    .ce         (state_ce),
+    .we         (state_we),
+    .addr       (ram_addr),
+    .wdata      (w_state_final),
+    .rdata      (state_rdata),
+    .bist       (bist),
+    .fail       (fail[0])
+  );
+
+  for (genvar m = 0; m < 4; m++) begin : g_desc_port
+    assign desc_ce[m] = select || (write_now && w_desc_we[m]);
+    assign desc_we[m] = write_now && w_desc_we[m];
+  end
+
+  rpe_sram_256x128 u_desc0 (
+    .clk        (clk),
+    .core_rst_n (core_rst_n),
+    .ce         (desc_ce[0]),
+    .we         (desc_we[0]),
+    .addr       (ram_addr),
+    .wdata      (w_desc_word),
+    .rdata      (desc_rdata[0]),
+    .bist       (bist),
+    .fail       (fail[1])
+  );
+
+  rpe_sram_256x128 u_desc1 (
+    .clk        (clk),
+    .core_rst_n (core_rst_n),
+    .ce         (desc_ce[1]),
+    .we         (desc_we[1]),
+    .addr       (ram_addr),
+    .wdata      (w_desc_word),
+    .rdata      (desc_rdata[1]),
+    .bist       (bist),
+    .fail       (fail[2])
+  );
+
+  rpe_sram_256x128 u_desc2 (
+    .clk        (clk),
+    .core_rst_n (core_rst_n),
+    .ce         (desc_ce[2]),
+    .we         (desc_we[2]),
+    .addr       (ram_addr),
+    .wdata      (w_desc_word),
+    .rdata      (desc_rdata[2]),
+    .bist       (bist),
+    .fail       (fail[3])
+  );
+
+  rpe_sram_256x128 u_desc3 (
+    .clk        (clk),
+    .core_rst_n (core_rst_n),
+    .ce         (desc_ce[3]),
+    .we         (desc_we[3]),
+    .addr       (ram_addr),
+    .wdata      (w_desc_word),
+    .rdata      (desc_rdata[3]),
+    .bist       (bist),
+    .fail       (fail[4])
+  );
+
+  // BYPASS
+  // The command ahead writes in this cycle, after this command's read, so its words are taken from the write stage.
+  state_t      state_now;
+  descriptor_t [7:0] desc_now;
+  logic        bypass_state;
+  logic [3:0]  bypass_desc;
+
+  assign state_now = bypass_state ? w_state_final : state_t'(state_rdata);
+
+  logic [7:0][1:0] start_window_now;    // window of the buffer start above the window of seq
+  logic [7:0]      start_aligned_now;
+
+  for (genvar m = 0; m < 4; m++) begin : g_desc_bypass
+    logic [127:0] word;
+    assign word = bypass_desc[m] ? w_desc_word : desc_rdata[m];
+    assign desc_now[2 * m] = descriptor_t'(word[63:0]);
+    assign desc_now[2 * m + 1] = descriptor_t'(word[127:64]);
+    assign start_window_now[2 * m] = word[13:12] - x_seq[13:12];
+    assign start_window_now[2 * m + 1] = word[77:76] - x_seq[13:12];
+    assign start_aligned_now[2 * m] = word[11:0] == '0;
+    assign start_aligned_now[2 * m + 1] = word[75:64] == '0;
+  end
+
+  // RECEIVE POINTER
+  logic [31:0] rcv;
+  logic [31:0] ahead;
+  logic [31:0] behind;
+  logic [15:0] edge_delta;
+  descriptor_t head_desc;
+  logic [31:0] head_gap;
+  logic [13:0] last_byte;
+
+  assign rcv = state_now.rcv_nxt;
+  assign ahead = x_end - rcv;
+  assign behind = x_seq - rcv;
+  assign edge_delta = x_edge_low - rcv[15:0];
+  assign head_desc = desc_now[state_now.head];
+  assign head_gap = head_desc.start - rcv;
+  assign last_byte = x_end[13:0] - 14'd1;
+
+  // CAPTURE
+  state_t      c_state;
+  descriptor_t [7:0] c_desc;
+  logic        c_dup;
+  logic        c_window;
+  logic        c_inorder;
+  logic [13:0] c_offset;                // first new byte - seq
+  logic [1:0]  c_rcv_window;            // window of rcv_nxt above the window of seq
+  logic [1:0]  c_end_window;            // window of the last byte above the window of seq
+  logic [15:0] c_advance;               // e - rcv_nxt
+  logic [15:0] c_lead;                  // seq - rcv_nxt
+  logic        c_edge_ok;
+  logic [15:0] c_edge_delta;
+  logic [31:0] c_edge_to;
+  logic        c_head_le_rcv;
+  logic [7:0][1:0] c_start_window;
+  logic [7:0]  c_start_aligned;
+  logic [7:0]  c_valid;
+  logic [7:0]  c_head;
+  logic [7:0]  c_last;
+
+  always_ff @(posedge clk) begin
+    if (x_capture) begin
+      c_state <= state_now;
+      c_desc <= desc_now;
+
+      c_dup <= ahead[31] || (ahead == '0);
+      c_window <= !ahead[31] && (ahead > 32'd32768);
+      c_inorder <= behind[31] || (behind == '0);
+      c_offset <= rcv[13:0] - x_seq[13:0];
+      c_rcv_window <= rcv[13:12] - x_seq[13:12];
+      c_end_window <= last_byte[13:12] - x_seq[13:12];
+      c_advance <= ahead[15:0];
+      c_lead <= behind[15:0];
+
+      c_edge_ok <= (edge_delta != '0) && (edge_delta <= 16'h8000);
+      c_edge_delta <= edge_delta;
+      c_edge_to <= {rcv[31:16] + {15'd0, x_edge_low < rcv[15:0]}, x_edge_low};
+
+      c_head_le_rcv <= head_gap[31] || (head_gap == '0);
+      c_start_window <= start_window_now;
+      c_start_aligned <= start_aligned_now;
+
+      for (int i = 0; i < 8; i++) begin
+        c_valid[i] <= {1'b0, 3'(i) - state_now.head} < state_now.count;
+        c_head[i] <= 3'(i) == state_now.head;
+        c_last[i] <= (state_now.count != '0) && ({1'b0, 3'(i) - state_now.head} == state_now.count - 4'd1);
+      end
+    end
+  end
+
+  // COMPARE PASSES
+  // A pass compares up to LOOKUP_COMPARATORS slots; edge updates compare against the new edge, one step later.
+  logic        pass_active;
+  logic        pass_live;
+  logic [2:0]  pass_index;
+  logic [31:0] bound_low;
+  logic [31:0] bound_high;
+
+  assign pass_live = x_step == 3'd1;
+  assign pass_index = (x_kind == KIND_EDGE) ? (x_step - 3'd2) : (x_step - 3'd1);
+  assign pass_active = x_valid && (((x_kind == KIND_SEGMENT) && (x_step >= 3'd1) && (x_step <= 3'(PASSES))) ||
+                                   ((x_kind == KIND_EDGE) && (x_step >= 3'd2) && (x_step <= 3'(PASSES + 1))));
+  assign bound_low = (x_kind == KIND_EDGE) ? c_edge_to : x_seq;
+  assign bound_high = (x_kind == KIND_EDGE) ? c_edge_to : x_end;
+
+  logic [7:0]  f_start_le_low;
+  logic [7:0]  f_start_ge_high;
+  logic [7:0]  f_end_le_low;
+  logic [7:0]  f_end_lt_high;
+  logic [7:0]  f_end_le_high;
+  logic [7:0]  f_adjacent;
+  logic [13:0] f_start_offset [8];
+  logic [1:0]  f_end_window [8];
+
+  logic [LOOKUP_COMPARATORS-1:0] cmp_start_le_low;
+  logic [LOOKUP_COMPARATORS-1:0] cmp_start_ge_high;
+  logic [LOOKUP_COMPARATORS-1:0] cmp_end_le_low;
+  logic [LOOKUP_COMPARATORS-1:0] cmp_end_lt_high;
+  logic [LOOKUP_COMPARATORS-1:0] cmp_end_le_high;
+  logic [LOOKUP_COMPARATORS-1:0] cmp_adjacent;
+  logic [13:0]                   cmp_start_offset [LOOKUP_COMPARATORS];
+  logic [1:0]                    cmp_end_window [LOOKUP_COMPARATORS];
+
+  for (genvar j = 0; j < LOOKUP_COMPARATORS; j++) begin : g_compare
+    logic [2:0]  slot;
+    descriptor_t desc;
+    descriptor_t next_desc;
+    logic [13:0] next_start;
+
+    if (j + LOOKUP_COMPARATORS < 8) begin : g_two_slots
+      assign slot = pass_index[0] ? 3'(j + LOOKUP_COMPARATORS) : 3'(j);
+    end else begin : g_one_slot
+      assign slot = 3'(j);
+    end
+
+    assign desc = pass_live ? desc_now[slot] : c_desc[slot];
+    assign next_desc = pass_live ? desc_now[slot + 3'd1] : c_desc[slot + 3'd1];
+    assign next_start = next_desc.start[13:0];
+
+    rpe_lookup_compare u_compare (
+      .desc          (desc),
+      .next_start    (next_start),
+      .low           (bound_low),
+      .high          (bound_high),
+      .start_le_low  (cmp_start_le_low[j]),
+      .start_ge_high (cmp_start_ge_high[j]),
+      .end_le_low    (cmp_end_le_low[j]),
+      .end_lt_high   (cmp_end_lt_high[j]),
+      .end_le_high   (cmp_end_le_high[j]),
+      .adjacent      (cmp_adjacent[j]),
+      .start_offset  (cmp_start_offset[j]),
+      .end_window    (cmp_end_window[j])
+    );
+  end
+
+  // Slot i is compared by comparator i mod LOOKUP_COMPARATORS in pass i / LOOKUP_COMPARATORS.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (pass_active && (pass_index == 3'(i / LOOKUP_COMPARATORS))) begin
+        f_start_le_low[i] <= cmp_start_le_low[i % LOOKUP_COMPARATORS];
+        f_start_ge_high[i] <= cmp_start_ge_high[i % LOOKUP_COMPARATORS];
+        f_end_le_low[i] <= cmp_end_le_low[i % LOOKUP_COMPARATORS];
+        f_end_lt_high[i] <= cmp_end_lt_high[i % LOOKUP_COMPARATORS];
+        f_end_le_high[i] <= cmp_end_le_high[i % LOOKUP_COMPARATORS];
+        f_adjacent[i] <= cmp_adjacent[i % LOOKUP_COMPARATORS];
+        f_start_offset[i] <= cmp_start_offset[i % LOOKUP_COMPARATORS];
+        f_end_window[i] <= cmp_end_window[i % LOOKUP_COMPARATORS];
+      end
+    end
+  end
+
+  // CLASSIFY
+  logic        open;
+  logic        count_zero;
+  logic        placeable;
+  logic        advanced;
+  logic [7:0]  start_after_first;
+  logic [7:0]  link;
+  logic [7:0]  stop;
+  logic [7:0]  reach;
+  logic [7:0]  gap;
+  logic        tail;
+  logic [7:0]  overlap;
+  logic [7:0]  clamped;
+  logic [2:0]  boundary;
+  logic [3:0]  pages;
+  logic        nopage;
+  logic        place;
+  logic [13:0] anon_end;
+  logic        anon_any;
+  logic        edge_advanced;
+  logic [7:0]  pop;
+  logic [3:0]  pop_count;
+
+  assign open = c_state.open;
+  assign count_zero = c_state.count == '0;
+  assign placeable = open && !c_dup && !c_window;
+  assign advanced = placeable && c_inorder;
+  assign edge_advanced = open && c_edge_ok;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      start_after_first[i] = c_head[i] ? (c_inorder ? !c_head_le_rcv : !f_start_le_low[i])
+                                       : (!f_start_le_low[i] || c_inorder);
+      link[i] = f_adjacent[i] && !f_end_le_low[i] && !f_start_ge_high[(i + 1) % 8] &&
+                c_valid[(i + 1) % 8] && !c_head[(i + 1) % 8];
+      stop[i] = c_valid[i] && !f_end_lt_high[i];
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      gap[i] = c_valid[i] && start_after_first[i] &&
+               (c_head[i] || (!link[(i + 7) % 8] && f_end_lt_high[(i + 7) % 8]));
+      overlap[i] = c_valid[i] && !f_start_ge_high[i] && !f_end_le_low[i];
+      clamped[i] = overlap[i] && !start_after_first[i];
+    end
+
+    tail = count_zero || ((c_last & f_end_lt_high) != '0);
+  end
+
+  // Chain of adjacent buffers from each slot, unrolled so that the ring closes no combinational loop.
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      logic chain;
+      chain = 1'b1;
+      reach[i] = 1'b0;
+      for (int k = 0; k < 8; k++) begin
+        reach[i] = reach[i] || (chain && stop[(i + k) % 8]);
+        chain = chain && link[(i + k) % 8];
+      end
+    end
+  end
+
+  // Page boundaries inside the segment that fall in anonymous bytes on both sides.
+  always_comb begin
+    for (int b = 1; b <= 3; b++) begin
+      logic covered;
+      covered = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        logic [1:0] end_window;
+        logic       start_before;
+        logic       end_after;
+        end_window = f_end_window[i] - x_seq[13:12];
+        start_before = f_start_le_low[i] ||
+                       (!f_start_ge_high[i] && ((c_start_window[i] < 2'(b)) ||
+                                                ((c_start_window[i] == 2'(b)) && c_start_aligned[i])));
+        end_after = !f_end_lt_high[i] || (!f_end_le_low[i] && (end_window >= 2'(b)));
+        covered = covered || (c_valid[i] && start_before && end_after);
+      end
+      boundary[b - 1] = (2'(b) <= c_end_window) && (!c_inorder || (c_rcv_window < 2'(b))) && !covered;
+    end
+  end
+
+  always_comb begin
+    pages = {3'd0, tail};
+    for (int i = 0; i < 8; i++) begin
+      pages = pages + {3'd0, gap[i]};
+    end
+    for (int b = 0; b < 3; b++) begin
+      pages = pages + {3'd0, boundary[b]};
+    end
+  end
+
+  assign nopage = placeable && ({2'd0, pages} > pages_free);
+  assign place = placeable && !nopage;
+
+  // The last anonymous byte ends where the one gap that is followed by buffers up to the segment end stops.
+  always_comb begin
+    anon_end = tail ? x_len : 14'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (gap[i] && reach[i]) begin
+        anon_end = anon_end | (f_start_ge_high[i] ? x_len : f_start_offset[i]);
+      end
+    end
+    anon_any = tail || (gap != '0);
+  end
+
+  always_comb begin
+    pop = '0;
+    case (x_kind)
+      KIND_SEGMENT: pop = c_valid & f_end_le_high & {8{advanced}};
+      KIND_EDGE: pop = c_valid & f_end_le_high & {8{edge_advanced}};
+      KIND_CLOSE: pop = c_valid & {8{open}};
+      default: pop = '0;
+    endcase
+    pop_count = '0;
+    for (int i = 0; i < 8; i++) begin
+      pop_count = pop_count + {3'd0, pop[i]};
+    end
+  end
+
+  // POST ACCEPTANCE
+  descriptor_t last_desc;
+  logic [31:0] above_last;
+  logic [31:0] above_floor;
+  logic        floor_ok;
+  logic        post_accept;
+  logic        page_accept;
+  logic [2:0]  new_slot;
+  descriptor_t new_desc;
+  descriptor_t pair_desc;
+
+  always_comb begin
+    last_desc = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (c_last[i]) begin
+        last_desc = last_desc | c_desc[i];
+      end
+    end
+  end
+
+  assign above_last = x_seq - last_desc.start - {16'd0, last_desc.len};
+  assign above_floor = x_seq - c_state.rcv_nxt - {16'd0, c_state.anon_off};
+  assign floor_ok = count_zero ? !above_floor[31] : !above_last[31];
+  assign post_accept = open && !c_state.count[3] && (x_post_len != '0) && floor_ok;
+  assign page_accept = pages_free != 6'd32;
+
+  assign new_slot = c_state.head + c_state.count[2:0];
+  assign pair_desc = c_desc[new_slot ^ 3'd1];
+
+  always_comb begin
+    new_desc.start = x_seq;
+    new_desc.len = x_post_len;
+    new_desc.addr = x_post_addr;
+  end
+
+  // OUTCOME
+  state_t      next_state;
+  logic        next_state_we;
+  logic [3:0]  next_desc_we;
+  logic [127:0] next_desc_word;
+  logic        next_lead_valid;
+  logic        job_make;
+  job_t        job_out;
+
+  always_comb begin
+    next_state = c_state;
+    next_state.spare = '0;
+    next_state_we = 1'b0;
+    next_desc_we = '0;
+    next_desc_word = new_slot[0] ? {new_desc, pair_desc} : {pair_desc, new_desc};
+    next_lead_valid = 1'b0;
+
+    case (x_kind)
+      KIND_SEGMENT: begin
+        next_state_we = place;
+        next_lead_valid = !advanced && anon_any;
+        if (advanced) begin
+          next_state.rcv_nxt = x_end;
+          next_state.anon_off = (c_state.anon_off > c_advance) ? (c_state.anon_off - c_advance) : 16'd0;
+        end
+      end
+      KIND_EDGE: begin
+        next_state_we = edge_advanced;
+        if (edge_advanced) begin
+          next_state.rcv_nxt = c_edge_to;
+          next_state.anon_off = (c_state.anon_off > c_edge_delta) ? (c_state.anon_off - c_edge_delta) : 16'd0;
+        end
+      end
+      KIND_POST: begin
+        next_state_we = !x_post_anon && post_accept;
+        next_desc_we[new_slot[2:1]] = !x_post_anon && post_accept;
+        next_state.count = c_state.count + 4'd1;
+      end
+      KIND_OPEN: begin
+        next_state_we = !open;
+        next_state.rcv_nxt = x_arg;
+        next_state.head = '0;
+        next_state.count = '0;
+        next_state.open = 1'b1;
+        next_state.anon_off = '0;
+      end
+      KIND_CLOSE: begin
+        next_state_we = open;
+        next_state.head = '0;
+        next_state.count = '0;
+        next_state.open = 1'b0;
+        next_state.anon_off = '0;
+      end
+      default: next_state_we = 1'b0;
+    endcase
+
+    if ((x_kind == KIND_SEGMENT) || (x_kind == KIND_EDGE)) begin
+      next_state.head = c_state.head + pop_count[2:0];
+      next_state.count = c_state.count - pop_count;
+    end
+  end
+
+  always_comb begin
+    job_out = '0;
+    job_out.conn = x_conn;
+    job_out.seq = x_seq;
+    job_out.len = x_len;
+    job_out.beat = x_beat;
+    job_out.first = c_inorder ? c_state.rcv_nxt : x_seq;
+    job_out.offset = c_inorder ? c_offset : 14'd0;
+    job_out.new_edge = next_state.rcv_nxt;
+    job_out.head = c_state.head;
+    job_out.count = c_state.count;
+    job_out.pop = pop;
+    job_out.overlap = overlap;
+    job_out.clamped = clamped;
+    job_out.gap = gap;
+    job_out.tail = tail;
+    job_out.start_late = f_start_ge_high;
+    job_out.end_late = ~f_end_lt_high;
+    job_out.post_anon = x_post_anon;
+    job_out.post_len = x_post_len;
+    job_out.post_addr = x_post_addr;
+    job_out.desc = c_desc;
+    job_make = 1'b0;
+
+    case (x_kind)
+      KIND_SEGMENT: begin
+        job_make = 1'b1;
+        if (!place) begin
+          job_out.kind = JOB_RELEASE;
+        end
+        job_out.advanced = advanced;
+        job_out.range_valid = !advanced;
+      end
+      KIND_EDGE: begin
+        job_make = open;
+        job_out.kind = JOB_EDGE;
+        job_out.advanced = edge_advanced;
+        job_out.from_update = 1'b1;
+      end
+      KIND_POST: begin
+        if (x_post_anon) begin
+          job_make = 1'b1;
+          job_out.kind = JOB_REFUSE;
+          if (page_accept) begin
+            job_out.kind = JOB_PAGE;
+          end
+          job_out.seq = '0;
+          job_out.post_len = '0;
+        end else begin
+          job_make = !post_accept;
+          job_out.kind = JOB_REFUSE;
+        end
+      end
+      KIND_CLOSE: begin
+        job_make = 1'b1;
+        job_out.kind = JOB_CLOSE;
+      end
+      default: job_make = 1'b0;
+    endcase
+
+    if (!(x_final && job_make)) begin
+      job_out.kind = JOB_CLEAR;
+    end
+  end
+
+  // The clear job waits for a cycle with no other push; the idle wait before it keeps the queue free.
+  assign job_push = (x_final && job_make) || (clear_pending && job_queue_ready);
+  assign job_in = job_out;
+
+  // PAGE ACCOUNT
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pages_free <= '0;
+      clear_pending <= 1'b0;
+    end else begin
+      if (page_queue_clear) begin
+        pages_free <= '0;
+      end else if (x_final && (x_kind == KIND_SEGMENT) && place) begin
+        pages_free <= pages_free - {2'd0, pages};
+      end else if (x_final && (x_kind == KIND_POST) && x_post_anon && page_accept) begin
+        pages_free <= pages_free + 6'd1;
+      end
+      if (page_queue_clear) begin
+        clear_pending <= 1'b1;
+      end else if (job_push && !(x_final && job_make)) begin
+        clear_pending <= 1'b0;
+      end
+    end
+  end
+
+  // BYPASS SELECT
+  // The selects are decided at selection, from the command at its decision or waiting to write, so that the
+  // capture cycle starts with them in flops.
+  logic       bypass_state_next;
+  logic [3:0] bypass_desc_next;
+
+  always_comb begin
+    if (x_final) begin
+      bypass_state_next = next_state_we && (x_conn == sel_conn);
+      bypass_desc_next = next_desc_we & {4{x_conn == sel_conn}};
+    end else begin
+      bypass_state_next = w_pending && w_state_we && (w_conn == sel_conn);
+      bypass_desc_next = w_desc_we & {4{w_pending && (w_conn == sel_conn)}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      bypass_state <= 1'b0;
+      bypass_desc <= '0;
+    end else if (select) begin
+      bypass_state <= bypass_state_next;
+      bypass_desc <= bypass_desc_next;
+    end
+  end
+
+  // WRITE STAGE LOAD
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      w_pending <= 1'b0;
+      w_state_we <= 1'b0;
+      w_desc_we <= '0;
+    end else begin
+      if (x_final) begin
+        w_pending <= next_state_we || (next_desc_we != '0);
+        w_state_we <= next_state_we;
+        w_desc_we <= next_desc_we;
+      end else if (write_now) begin
+        w_pending <= 1'b0;
+        w_state_we <= 1'b0;
+        w_desc_we <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_final) begin
+      w_conn <= x_conn;
+      w_state <= next_state;
+      w_desc_word <= next_desc_word;
+      w_lead_valid <= next_lead_valid;
+      w_lead <= c_lead;
+      w_lead_offset <= anon_end;
+    end
+  end
+
+  // RESULTS AND EVENTS
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cmd_result_valid <= 1'b0;
+      lookup_event <= '0;
+    end else begin
+      cmd_result_valid <= x_final && ((x_kind == KIND_OPEN) || (x_kind == KIND_READ));
+      lookup_event <= '0;
+      if (x_final && (x_kind == KIND_SEGMENT)) begin
+        lookup_event[EV_CLOSED_DROPS] <= !open;
+        lookup_event[EV_DUPLICATES] <= open && c_dup;
+        lookup_event[EV_WINDOW_DROPS] <= open && !c_dup && c_window;
+        lookup_event[EV_NOPAGE_DROPS] <= nopage;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_final) begin
+      cmd_result.fail <= (x_kind == KIND_OPEN) && open;
+      cmd_result.result0 <= (x_kind == KIND_READ) ? c_state.rcv_nxt : 32'd0;
+      cmd_result.result1 <= (x_kind == KIND_READ) ?
+                            {c_state.open, 3'd0, c_state.count, 1'b0, c_state.head, 4'd0, c_state.anon_off} : 32'd0;
+    end
+  end
+
+  assign lookup_idle = (post_count == '0) && !x_valid && !w_pending && (job_count == '0) && !clear_pending;
+
+  // CHECKS
+  // Admission keeps room for every job, and a decision never falls in the cycle of the previous write.
+  always @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (!job_push || job_queue_ready);
+      assert (!(x_final && write_now));
+      assert (!(x_capture && (bypass_state || (bypass_desc != '0))) || write_now);
+    end
+  end
+
+endmodule

@@ -1,0 +1,47 @@
+// Serial-number comparison of one ring descriptor against a pair of sequence bounds.
+module rpe_lookup_compare
+  import rpe_pkg::*;
+(
+  input  descriptor_t desc,
+  input  logic [13:0] next_start,       // start of the following ring slot, low bits
+  input  logic [31:0] low,
+  input  logic [31:0] high,
+
+  output logic        start_le_low,
+  output logic        start_ge_high,
+  output logic        end_le_low,
+  output logic        end_lt_high,
+  output logic        end_le_high,
+  output logic        adjacent,         // ends where the following slot starts, low bits only
+  output logic [13:0] start_offset,     // start - low, low bits
+  output logic [1:0]  end_window        // end bits 13:12
+);
+
+  logic [31:0] start_low;
+  logic [31:0] start_high;
+  logic [31:0] end_low;
+  logic [31:0] end_high;
+  logic [31:0] end_high_less;
+  logic [13:0] end_bits;
+
+  // ORDER
+  // Each order is the sign of one three-operand sum; a - b - 1 is a + ~b, so no zero detect follows the carry.
+  assign start_low = desc.start + ~low;
+  assign start_high = desc.start - high;
+  assign end_low = desc.start + {16'd0, desc.len} + ~low;
+  assign end_high = desc.start + {16'd0, desc.len} - high;
+  assign end_high_less = desc.start + {16'd0, desc.len} + ~high;
+
+  assign start_le_low = start_low[31];
+  assign start_ge_high = !start_high[31];
+  assign end_le_low = end_low[31];
+  assign end_lt_high = end_high[31];
+  assign end_le_high = end_high_less[31];
+
+  // WINDOW POSITION
+  assign end_bits = desc.start[13:0] + desc.len[13:0];
+  assign adjacent = end_bits == next_start;
+  assign start_offset = desc.start[13:0] - low[13:0];
+  assign end_window = end_bits[13:12];
+
+endmodule

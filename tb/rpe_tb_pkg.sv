@@ -1,0 +1,143 @@
+`timescale 1ns/1ps
+
+package rpe_tb_pkg;
+
+  // CASE FILE OPERATIONS
+  // Word layout: op[127:120] conn[119:112] seq[111:80] len[79:64] addr[63:48] arg[47:16] flags[15:0]
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_RESET_ALL = 8'h01;
+  localparam logic [7:0] OP_OPEN = 8'h02;
+  localparam logic [7:0] OP_CLOSE = 8'h03;
+  localparam logic [7:0] OP_XLATE = 8'h04;
+  localparam logic [7:0] OP_POST = 8'h05;
+  localparam logic [7:0] OP_SEG = 8'h06;
+  localparam logic [7:0] OP_SEG_REST = 8'h07;
+  localparam logic [7:0] OP_WAIT = 8'h08;
+  localparam logic [7:0] OP_SYNC = 8'h09;
+  localparam logic [7:0] OP_QUIET = 8'h0A;
+  localparam logic [7:0] OP_EXPECT_CPL = 8'h0B;
+  localparam logic [7:0] OP_EXPECT_STATE = 8'h0C;
+  localparam logic [7:0] OP_EXPECT_COUNTER = 8'h0D;
+  localparam logic [7:0] OP_EXPECT_EDGE = 8'h0E;
+  localparam logic [7:0] OP_MBIST = 8'h0F;
+  localparam logic [7:0] OP_RESET = 8'h10;
+  localparam logic [7:0] OP_CPL_MODE = 8'h11;
+  localparam logic [7:0] OP_AXI_MODE = 8'h12;
+  localparam logic [7:0] OP_AXI_ERROR = 8'h13;
+  localparam logic [7:0] OP_MARK_WRITES = 8'h14;
+  localparam logic [7:0] OP_EXPECT_WRITES = 8'h15;
+  localparam logic [7:0] OP_WAIT_DONE = 8'h16;
+  localparam logic [7:0] OP_STRICT = 8'h17;
+  localparam logic [7:0] OP_MEASURE_START = 8'h18;
+  localparam logic [7:0] OP_MEASURE_STOP = 8'h19;
+  localparam logic [7:0] OP_CMD_RAW = 8'h1A;
+  localparam logic [7:0] OP_EXPECT_XLATE = 8'h1B;
+  localparam logic [7:0] OP_TAP_IDCODE = 8'h1C;
+  localparam logic [7:0] OP_EXPECT_MBIST = 8'h1D;
+  localparam logic [7:0] OP_SEG_MODE = 8'h1E;
+  localparam logic [7:0] OP_WATCHDOG = 8'h1F;
+  localparam logic [7:0] OP_AHB_CHECKS = 8'h20;
+
+  // SEG FLAGS
+  localparam int SEG_BAD_CSUM = 0;
+  localparam int SEG_TLAST_EARLY = 1;
+  localparam int SEG_TLAST_LATE = 2;
+  localparam int SEG_ASYNC = 3;
+  localparam int SEG_PARTIAL = 4;
+  localparam int SEG_RAW_BEATS = 5;
+  localparam int SEG_LATENCY = 6;
+
+  // POST FLAGS
+  localparam int POST_ANON = 0;
+  localparam int POST_ASYNC = 1;
+  localparam int POST_PROMPT = 2;
+
+  // RESET FLAGS
+  localparam int RESET_CORE = 0;
+  localparam int RESET_FABRIC = 1;
+  localparam int RESET_TAP = 2;
+  localparam int RESET_FIRST_TRANSFER = 4;
+  localparam int RESET_CMD_IN_FLIGHT = 5;
+  localparam int RESET_NO_WAIT = 6;
+  localparam int RESET_CMD_CLOSE = 7;
+
+  // MBIST FLAGS
+  localparam int MBIST_FROM_AHB = 0;
+  localparam int MBIST_FROM_TAP = 1;
+  localparam int MBIST_FIGURE = 2;
+  localparam int MBIST_RESTART_WHILE_BUSY = 3;
+  localparam int MBIST_IN_WALK = 4;
+
+  // COMPLETION STATUS
+  localparam logic [1:0] ST_DONE = 2'd0;
+  localparam logic [1:0] ST_REFUSED = 2'd1;
+  localparam logic [1:0] ST_EDGE = 2'd2;
+  localparam logic [1:0] ST_ABORTED = 2'd3;
+
+  // REGISTER MAP
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0004;
+  localparam logic [15:0] REG_CMD = 16'h0010;
+  localparam logic [15:0] REG_CMD_ARG0 = 16'h0014;
+  localparam logic [15:0] REG_CMD_ARG1 = 16'h0018;
+  localparam logic [15:0] REG_CMD_STATUS = 16'h001C;
+  localparam logic [15:0] REG_CMD_RESULT0 = 16'h0020;
+  localparam logic [15:0] REG_CMD_RESULT1 = 16'h0024;
+  localparam logic [15:0] REG_MBIST_CONTROL = 16'h0030;
+  localparam logic [15:0] REG_MBIST_STATUS = 16'h0034;
+  localparam logic [31:0] ID_VALUE = 32'h52504501;
+  localparam logic [31:0] IDCODE_VALUE = 32'h15250001;
+
+  localparam logic [3:0] CMD_OPEN = 4'd1;
+  localparam logic [3:0] CMD_CLOSE = 4'd2;
+  localparam logic [3:0] CMD_READ_STATE = 4'd3;
+  localparam logic [3:0] CMD_XLATE_WRITE = 4'd4;
+  localparam logic [3:0] CMD_XLATE_READ = 4'd5;
+  localparam logic [3:0] CMD_READ_COUNTER = 4'd6;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STAT = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  localparam int WALK_CYCLES = 2048;
+  localparam int MARCH_CYCLES = 20480;
+  localparam int MBIST_LIMIT = 25000;
+
+  // PAYLOAD AND CHECKSUM
+  function automatic logic [7:0] payload(input logic [7:0] conn, input logic [31:0] seq, input logic [7:0] gen);
+    logic [31:0] x;
+    x = (seq ^ {conn, 8'h00, conn, 8'h00}) * 32'h9E3779B1;
+    return (x[31:24] ^ x[23:16]) + gen * 8'd37;
+  endfunction
+
+  function automatic logic [15:0] fold(input logic [31:0] sum);
+    logic [31:0] s;
+    s = sum;
+    while (s[31:16] != 0)
+      s = {16'h0, s[15:0]} + {16'h0, s[31:16]};
+    return s[15:0];
+  endfunction
+
+  // seg_csum that makes the one's-complement sum 16'hFFFF
+  function automatic logic [15:0] good_csum(input logic [7:0] conn, input logic [31:0] seq, input int len,
+                                            input logic [7:0] gen);
+    logic [31:0] sum;
+    logic [7:0] high;
+    logic [7:0] low;
+    sum = 0;
+    for (int j = 0; j < len; j += 2) begin
+      high = payload(conn, seq + j, gen);
+      low = (j + 1 < len) ? payload(conn, seq + j + 1, gen) : 8'h00;
+      sum = {16'h0, fold(sum)} + {16'h0, high, low};
+    end
+    return ~fold(sum);
+  endfunction
+
+  function automatic int serial(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] d;
+    d = a - b;
+    return $signed(d);
+  endfunction
+
+endpackage
