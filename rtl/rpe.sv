@@ -80,21 +80,15 @@ module rpe
 );
 
   // RESETS
+  // The hclk domain resets from the hresetn pin itself, which AHB releases synchronously to
+  // hclk, so that the slave can take a transfer in the first cycle after the release.
   logic core_rst_n;
-  logic fabric_rst_n;
 
   rpe_reset_sync u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_rst_n)
-  );
-
-  rpe_reset_sync u_fabric_reset (
-    .clk        (hclk),
-    .rst_n      (hresetn),
-    .test_mode  (test_mode),
-    .rst_sync_n (fabric_rst_n)
   );
 
   // Chains are stitched after placement, so the scan outputs are constant until then.
@@ -156,6 +150,8 @@ module rpe
   seg_rec_t      seg_rec;
   logic          release_valid;
   logic [9:0]    release_beats;
+  logic          segment_mark;
+  logic          segments_ahead;
   logic          job_valid;
   logic          job_ready;
   job_t          job;
@@ -214,6 +210,8 @@ module rpe
     .seg_rec       (seg_rec),
     .release_valid (release_valid),
     .release_beats (release_beats),
+    .segment_mark   (segment_mark),
+    .segments_ahead (segments_ahead),
     .core_ready    (core_ready),
     .quiesce       (quiesce),
     .intake_idle   (intake_idle),
@@ -258,6 +256,8 @@ module rpe
     .cmd               (lookup_cmd),
     .cmd_result_valid  (lookup_result_valid),
     .cmd_result        (lookup_result),
+    .segment_mark      (segment_mark),
+    .segments_ahead    (segments_ahead),
     .job_valid         (job_valid),
     .job_ready         (job_ready),
     .job               (job),
@@ -372,7 +372,7 @@ module rpe
   // REGISTERS AND COMMANDS
   rpe_regs u_regs (
     .hclk          (hclk),
-    .hresetn       (fabric_rst_n),
+    .hresetn       (hresetn),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

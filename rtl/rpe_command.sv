@@ -219,7 +219,7 @@ module rpe_command
 
   // EVENT COUNTERS
   logic [31:0] counters [EVENTS];
-  logic [31:0] error_conn;
+  logic [7:0]  error_conn;
   logic [31:0] error_seq;
   logic        error_captured;
 
@@ -260,6 +260,7 @@ module rpe_command
   end
 
   // FIRST ERROR
+  // Counter 14 reads the valid bit in bit 31 and the connection in bits 7:0.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       error_captured <= 1'b0;
@@ -267,7 +268,7 @@ module rpe_command
       error_seq <= '0;
     end else if (error_capture_valid && !error_captured) begin
       error_captured <= 1'b1;
-      error_conn <= 32'(error_capture_conn);
+      error_conn <= error_capture_conn;
       error_seq <= error_capture_seq;
     end
   end
@@ -277,7 +278,7 @@ module rpe_command
 
   always_comb begin
     case (command.arg0[3:0])
-      4'(FIRST_ERROR_CONN): counter_value = error_conn;
+      4'(FIRST_ERROR_CONN): counter_value = {error_captured, 23'd0, error_conn};
       4'(FIRST_ERROR_SEQ):  counter_value = error_seq;
       default:              counter_value = counters[command.arg0[3:0]];
     endcase

@@ -89,6 +89,7 @@ module rpe_complete
   logic to_record_queue;
   logic to_report;
   logic accept;
+  logic close_accept;
 
   assign in_piece = done_rec.kind == REC_PIECE;
   assign in_edge = done_rec.kind == REC_EDGE;
@@ -130,6 +131,7 @@ module rpe_complete
   // A job may not read the row while the job now in C2 is about to write it, and a job of the
   // connection in A waits one cycle so that the row it needs is in W when it reaches C1.
   logic         record_ready;
+  logic         port_empty;
   logic         report_can_take;
   logic         read_blocked;
   logic         a_same_conn;
@@ -148,12 +150,15 @@ module rpe_complete
       done_ready = record_ready;
     end else if (in_edge) begin
       done_ready = edge_ok;
+    end else if (in_close) begin
+      done_ready = port_empty;
     end else begin
       done_ready = 1'b1;
     end
   end
 
   assign accept = done_valid && done_ready;
+  assign close_accept = accept && in_close;
 
   // PENDING SCAN
   // While no record is offered, one connection a cycle is checked for a pending edge update.
@@ -584,20 +589,38 @@ module rpe_complete
 
   assign close_ack_conn = close_conn;
 
+  // BUFFER WRITE ERRORS
+  // A failed buffer piece marks its connection, and every later buffer of that connection
+  // completes as ABORTED until the CLOSE record clears the mark.
+  logic                   buffer_error;
+  logic [CONNECTIONS-1:0] conn_error;
+
+  assign buffer_error = accept && in_piece && !done_rec.anon && done_error;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || !core_ready) begin
+      conn_error <= '0;
+    end else if (buffer_error) begin
+      conn_error[done_rec.conn] <= 1'b1;
+    end else if (close_accept) begin
+      conn_error[done_rec.conn] <= 1'b0;
+    end
+  end
+
   // FIRST ERROR AND EVENTS
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       error_capture_valid <= 1'b0;
       complete_event <= '0;
     end else begin
-      error_capture_valid <= accept && in_piece && done_error;
+      error_capture_valid <= buffer_error;
       complete_event <= '0;
       complete_event[EV_RANGES_DROPPED] <= range_drop;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept && in_piece && done_error) begin
+    if (buffer_error) begin
       error_capture_conn <= done_rec.conn;
       error_capture_seq <= done_rec.seq;
     end
@@ -620,6 +643,8 @@ module rpe_complete
       record_in.status = STATUS_REFUSED;
     end else if (in_piece) begin
       record_in.status = done_error ? STATUS_ABORTED : STATUS_DONE;
+    end else if (conn_error[done_rec.conn]) begin
+      record_in.status = STATUS_ABORTED;
     end else begin
       record_in.status = done_rec.status;
     end
@@ -651,6 +676,7 @@ module rpe_complete
   logic [REPORT_DEPTH-1:0]      report_match;
   logic                         report_push;
   logic                         report_pop;
+  logic                         report_drop;         // CLOSE removes its connection's report
 
   always_comb begin
     for (int i = 0; i < REPORT_DEPTH; i++) begin
@@ -660,6 +686,7 @@ module rpe_complete
 
   assign report_can_take = (report_count != REPORT_COUNT_BITS'(REPORT_DEPTH)) || (|report_match);
   assign report_push = accept && to_report;
+  assign report_drop = close_accept && (|report_match);
 
   logic [7:0]                   report_conn_next [REPORT_DEPTH];
   logic [31:0]                  report_edge_next [REPORT_DEPTH];
@@ -670,6 +697,7 @@ module rpe_complete
     logic [31:0]                  staged_edge [REPORT_DEPTH+1];
     logic [REPORT_COUNT_BITS-1:0] staged_count;
     logic [REPORT_DEPTH-1:0]      merge;
+    logic                         shift;
 
     for (int i = 0; i < REPORT_DEPTH; i++) begin
       staged_conn[i] = report_conn[i];
@@ -695,11 +723,14 @@ module rpe_complete
       end
     end
 
+    // No report leaves in the cycle of a drop, so the two never meet.
+    shift = report_pop;
     for (int i = 0; i < REPORT_DEPTH; i++) begin
-      report_conn_next[i] = report_pop ? staged_conn[i+1] : staged_conn[i];
-      report_edge_next[i] = report_pop ? staged_edge[i+1] : staged_edge[i];
+      shift = shift || (report_drop && report_match[i]);
+      report_conn_next[i] = shift ? staged_conn[i+1] : staged_conn[i];
+      report_edge_next[i] = shift ? staged_edge[i+1] : staged_edge[i];
     end
-    report_count_next = report_pop ? staged_count - 1'b1 : staged_count;
+    report_count_next = (report_pop || report_drop) ? staged_count - 1'b1 : staged_count;
   end
 
   always_ff @(posedge clk) begin
@@ -727,7 +758,8 @@ module rpe_complete
   completion_t cpl_next;
 
   assign out_free = !cpl_held || cpl_ready;
-  assign take_report = (report_count != '0) &&
+  assign port_empty = !cpl_held && !record_valid;
+  assign take_report = (report_count != '0) && !close_accept &&
                        ((report_count == REPORT_COUNT_BITS'(REPORT_DEPTH)) || !record_valid);
   assign take_record = record_valid && !take_report;
   assign record_pop = out_free && take_record;
@@ -781,10 +813,21 @@ module rpe_complete
                          !any_pending && (update_count == '0) && !close_waiting && !close_ack_valid;
 
   // CHECKS
+  // A row whose pending flag is set holds the range that straddles the edge in slot 0, so
+  // the scan can never post the end of a range that starts above the edge.
+  logic pending_row_check;
+
+  assign pending_row_check = c2_valid && (c2_job.kind != RANGE_CLOSE) && pending[c2_job.conn];
+
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (!(ram_read && w_write));
       assert (!(w_close && close_waiting));
+      assert (!(close_accept && cpl_held));
+      if (pending_row_check) begin
+        assert (slot_start(c2_row, 0) != slot_end(c2_row, 0));
+        assert ((c2_job.kind != RANGE_EDGE) || c2_low[0]);
+      end
     end
   end
 

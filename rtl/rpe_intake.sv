@@ -29,6 +29,10 @@ module rpe_intake
   input  logic              release_valid,
   input  logic [9:0]        release_beats,
 
+  // SEGMENTS AHEAD OF A CLOSE
+  input  logic              segment_mark,
+  output logic              segments_ahead,
+
   input  logic              core_ready,
   input  logic              quiesce,
   output logic              intake_idle,
@@ -417,11 +421,55 @@ module rpe_intake
 
   assign intake_idle = (slots == '0) && !s0_valid && !s1_valid && !s2_valid && (!in_segment || aborted_q);
 
-  // CHECKS
+  // SEGMENTS AHEAD OF A CLOSE
+  // Segments whose tlast came before the mark are counted in two parts, because one that fails its checks never
+  // reaches the lookup. Both parts drain in tlast order, ahead of every later segment.
+  logic [1:0] ahead_stage;              // past tlast, before the verdict
+  logic [3:0] ahead_queue;              // in the record queue
+  logic       ahead_verdict;
+  logic [1:0] stage_lasts;
+
+  assign ahead_verdict = segment_end && (ahead_stage != '0);
+  assign stage_lasts = 2'(s0_valid && s0_last) + 2'(s1_valid && s1_last);
+
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (!core_rst_n) begin
+      ahead_stage <= '0;
+      ahead_queue <= '0;
+    end else if (segment_mark) begin
+      ahead_stage <= stage_lasts;
+      ahead_queue <= 4'(queue_count) + 4'(push) - 4'(record_pop);
+    end else begin
+      if (ahead_verdict) begin
+        ahead_stage <= ahead_stage - 2'd1;
+      end
+      ahead_queue <= ahead_queue + 4'(ahead_verdict && push) - 4'(record_pop && (ahead_queue != '0));
+    end
+  end
+
+  assign segments_ahead = (ahead_stage != '0) || (ahead_queue != '0);
+
+  // CHECKS
+  // Checks start once a reset has loaded the mark. The mark is a byte, so that a simulation started from random flop
+  // values takes it for a completed reset only once in 256 starts.
+  logic [7:0] reset_mark;
+  logic [1:0] stage_lasts_all;
+
+  assign stage_lasts_all = stage_lasts + 2'(s2_valid && s2_last);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (core_rst_n && (reset_mark == 8'hA5)) begin
       assert (!push || push_ready);
       assert (4'(queue_count) <= slots);
+      assert (ahead_queue <= 4'(queue_count));
+      assert (ahead_stage <= stage_lasts_all);
+      assert ((ahead_stage == '0) || (ahead_queue == 4'(queue_count)));
     end
   end
 

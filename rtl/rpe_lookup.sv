@@ -33,6 +33,10 @@ module rpe_lookup
   output logic              cmd_result_valid,
   output core_result_t      cmd_result,
 
+  // SEGMENTS AHEAD OF A CLOSE
+  output logic              segment_mark,       // a CLOSE is presented for the first time
+  input  logic              segments_ahead,     // segments taken in before the mark still wait
+
   // JOBS TO SPLIT
   output logic              job_valid,
   input  logic              job_ready,
@@ -179,6 +183,16 @@ module rpe_lookup
   // Pages posted and not yet reserved by a segment; the split owns the queue itself.
   logic [5:0]  pages_free;
 
+  // CLOSE ORDER
+  // A CLOSE waits for every segment and post that was queued when it was first presented, so that none of them is
+  // looked up after the OPEN that follows. The intake counts its own segments from the mark.
+  logic        close_armed;
+  logic        close_clear;
+  logic [1:0]  posts_ahead;
+
+  assign segment_mark = cmd_valid && (cmd.op == OP_CLOSE) && !close_armed;
+  assign close_clear = close_armed && !segments_ahead && (posts_ahead == '0);
+
   // ARBITRATION
   logic        hold;
   logic        post_turn;
@@ -200,7 +214,7 @@ module rpe_lookup
   assign ahead_job = x_valid && (x_kind != KIND_OPEN) && (x_kind != KIND_READ);
   assign room = job_free > {1'b0, ahead_job};
 
-  assign cmd_ok = cmd_valid && ((cmd.op != OP_CLOSE) || room);
+  assign cmd_ok = cmd_valid && ((cmd.op != OP_CLOSE) || (room && close_clear));
   assign edge_ok = edge_update_valid && room;
   assign post_ok = post_head_valid && room;
   assign seg_ok = seg_rec_valid && room;
@@ -260,6 +274,24 @@ module rpe_lookup
         post_turn <= 1'b0;
       end else if (take_seg) begin
         post_turn <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      close_armed <= 1'b0;
+      posts_ahead <= '0;
+    end else begin
+      if (segment_mark) begin
+        close_armed <= 1'b1;
+      end else if (take_cmd) begin
+        close_armed <= 1'b0;
+      end
+      if (segment_mark) begin
+        posts_ahead <= post_count - 2'(post_take);
+      end else if (post_take && (posts_ahead != '0)) begin
+        posts_ahead <= posts_ahead - 2'd1;
       end
     end
   end
@@ -673,6 +705,7 @@ module rpe_lookup
   descriptor_t last_desc;
   logic [31:0] above_last;
   logic [31:0] above_floor;
+  logic [31:0] last_over_floor;
   logic        floor_ok;
   logic        post_accept;
   logic        page_accept;
@@ -691,7 +724,11 @@ module rpe_lookup
 
   assign above_last = x_seq - last_desc.start - {16'd0, last_desc.len};
   assign above_floor = x_seq - c_state.rcv_nxt - {16'd0, c_state.anon_off};
-  assign floor_ok = count_zero ? !above_floor[31] : !above_last[31];
+  assign last_over_floor = last_desc.start + {16'd0, last_desc.len} - c_state.rcv_nxt - {16'd0, c_state.anon_off};
+
+  // The post is compared with the later of the two ends alone. Two separate tests would differ from that once the
+  // ends lie more than 2^31 apart, where serial order is not transitive.
+  assign floor_ok = (!count_zero && !last_over_floor[31]) ? !above_last[31] : !above_floor[31];
   assign post_accept = open && !c_state.count[3] && (x_post_len != '0) && floor_ok;
   assign page_accept = pages_free != 6'd32;
 
@@ -812,8 +849,6 @@ module rpe_lookup
           if (page_accept) begin
             job_out.kind = JOB_PAGE;
           end
-          job_out.seq = '0;
-          job_out.post_len = '0;
         end else begin
           job_make = !post_accept;
           job_out.kind = JOB_REFUSE;
@@ -941,12 +976,23 @@ module rpe_lookup
   assign lookup_idle = (post_count == '0) && !x_valid && !w_pending && (job_count == '0) && !clear_pending;
 
   // CHECKS
-  // Admission keeps room for every job, and a decision never falls in the cycle of the previous write.
+  // Admission keeps room for every job, and a decision never falls in the cycle of the previous write. Checks start
+  // once a reset has loaded the mark. The mark is a byte, so that a simulation started from random flop values takes
+  // it for a completed reset only once in 256 starts.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
   always @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && (reset_mark == 8'hA5)) begin
       assert (!job_push || job_queue_ready);
       assert (!(x_final && write_now));
       assert (!(x_capture && (bypass_state || (bypass_desc != '0))) || write_now);
+      assert (posts_ahead <= post_count);
     end
   end
 

@@ -3,7 +3,7 @@ module rpe_regs
   import rpe_pkg::*;
 (
   input  logic         hclk,
-  input  logic         hresetn,                // synchronized, used as a synchronous reset
+  input  logic         hresetn,                // pin, released synchronously to hclk
 
   // AHB-LITE
   input  logic         ahb_hsel,
@@ -92,14 +92,25 @@ module rpe_regs
     .q   (done_sync)
   );
 
-  // The fail bits hold still while done is high, so they are sampled only then.
+  // DONE AND FAIL BITS
+  // The fail bits hold still while done is high, so they are sampled only then. Done and the
+  // fail bits are loaded at the same edge, so that one read never shows done without its fail
+  // bits. Done is also hidden while a start from this side is in its handshake, because the
+  // core clears it only once the request has crossed.
+  logic        mbist_pending;
+  logic        done_next;
+  logic        done_view;
   logic [11:0] fail_bits;
+
+  assign done_next = done_sync && !mbist_pending;
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
+      done_view <= 1'b0;
       fail_bits <= '0;
     end else begin
-      fail_bits <= done_sync ? mbist_fail : '0;
+      done_view <= done_next;
+      fail_bits <= done_next ? mbist_fail : '0;
     end
   end
 
@@ -245,7 +256,6 @@ module rpe_regs
   // A start while the previous request is still in its handshake is ignored, as is one while
   // a run is busy, which the core side ignores in turn.
   logic mbist_start;
-  logic mbist_pending;
 
   assign mbist_start = write_strobe && (data_addr == ADDR_MBIST_CONTROL) && ahb_hwdata[0];
   assign mbist_pending = mbist_req || bist_ack;
@@ -271,13 +281,13 @@ module rpe_regs
     if (data_phase && !data_write) begin
       case (data_addr)
         ADDR_ID:           ahb_hrdata = ID_VALUE;
-        ADDR_STATUS:       ahb_hrdata = {28'd0, done_sync, mbist_busy_view, cmd_busy, ready_sync};
+        ADDR_STATUS:       ahb_hrdata = {28'd0, done_view, mbist_busy_view, cmd_busy, ready_sync};
         ADDR_CMD_ARG0:     ahb_hrdata = arg0;
         ADDR_CMD_ARG1:     ahb_hrdata = arg1;
         ADDR_CMD_STATUS:   ahb_hrdata = {29'd0, cmd_overrun, cmd_fail, cmd_busy};
         ADDR_CMD_RESULT0:  ahb_hrdata = result0;
         ADDR_CMD_RESULT1:  ahb_hrdata = result1;
-        ADDR_MBIST_STATUS: ahb_hrdata = {4'd0, fail_bits, 13'd0, |fail_bits, done_sync, mbist_busy_view};
+        ADDR_MBIST_STATUS: ahb_hrdata = {4'd0, fail_bits, 13'd0, |fail_bits, done_view, mbist_busy_view};
         default:           ahb_hrdata = '0;
       endcase
     end

@@ -418,9 +418,19 @@ module rpe_split
   assign split_idle = (phase == PHASE_IDLE) && !rec_valid;
 
   // CHECKS
-  // The lookup refuses a page beyond the queue size and reserves a page for every anonymous piece.
+  // The lookup refuses a page beyond the queue size and reserves a page for every anonymous piece. Checks start
+  // once a reset has loaded the mark. The mark is a byte, so that a simulation started from random flop values takes
+  // it for a completed reset only once in 256 starts.
+  logic [7:0] reset_mark;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reset_mark <= 8'hA5;
+    end
+  end
+
   always @(posedge clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && (reset_mark == 8'hA5)) begin
       assert (!page_push || page_room);
       assert (!page_pop || page_valid);
       assert (page_count <= 6'(PAGE_QUEUE_DEPTH));
