@@ -2,7 +2,7 @@
 module rpe
   import rpe_pkg::*;
 #(
-  parameter int LOOKUP_COMPARATORS = 8
+  parameter int LOOKUP_COMPARATORS = 4
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
