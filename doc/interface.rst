@@ -9,8 +9,7 @@ byte in them has been written and acknowledged, in stream order. Software sets u
 counters and runs memory BIST over AHB-Lite, and a TAP gives access to BIST as well.
 
 This document states what is seen at the ports and registers. A testbench that follows it needs no knowledge of the inside
-of the block. Values that are still open are written as names in capitals (for example ``SEG_QUEUE_DEPTH``) and are listed
-at the end. Port timing is given in the design plan, section Port budgets.
+of the block. Port timing is given in the design plan, section Port budgets.
 
 All sequence numbers are compared as serial numbers, taking the 32-bit difference as signed. "Below" and "above" always
 mean this comparison.
@@ -27,9 +26,10 @@ Parameter
      - values
      - effect
    * - ``LOOKUP_COMPARATORS``
-     - 4 to 8, default 8
-     - Descriptors compared in one pass. At 8 the lookup takes one command every two cycles, below 8 one every four.
-       Nothing else at the ports changes.
+     - 4 to 8, default and built value 4
+     - Descriptors compared in one pass. At 8 a segment takes a two-cycle lookup slot. At 4 to 7 the ring is compared in
+       two passes and a segment takes a four-cycle slot. Where bytes are placed does not change, only rates and
+       latencies (see Placement).
 
 
 Clocks and resets
@@ -52,10 +52,14 @@ Clocks and resets
      - 20 ns (50 MHz)
      - TAP
 
-The three clocks are asynchronous to each other. Every reset is active low and asserted asynchronously. ``rst_n`` and
-``hresetn`` are released on the second rising edge of their clock after the pin rises. ``trst_n`` acts on the TAP directly.
-While ``rst_n`` is in effect ``seg_tready``, ``post_ready``, ``cpl_valid``, ``axi_awvalid``, ``axi_wvalid`` and
-``axi_bready`` are low. What each reset does alone is given in Resets below.
+The three clocks are asynchronous to each other, and every reset is active low. ``rst_n`` is asserted asynchronously and
+released on the second rising edge of ``clk`` after the pin rises. While it is in effect ``seg_tready``, ``post_ready``,
+``cpl_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low.
+
+``hresetn`` is a synchronous reset of the ``hclk`` domain, taken from the pin without a synchronizer. It is sampled on the
+rising edge of ``hclk`` like any AHB-Lite input, with the same input budget, so it must be driven synchronously to ``hclk``
+and ``hclk`` must run while it is low. AMBA AHB releases HRESETn synchronously to HCLK, so this is the usual connection.
+``trst_n`` resets the TAP asynchronously. What each reset does alone is given in Resets below.
 
 
 Ports
@@ -93,8 +97,8 @@ Clocks, resets and test
    * - ``hresetn``
      - 1
      - in
-     - async
-     - AHB-Lite reset
+     - ``hclk``
+     - AHB-Lite reset, synchronous
    * - ``tck``
      - 1
      - in
@@ -139,7 +143,8 @@ Clocks, resets and test
      - 1
      - in
      - static
-     - scan test mode, 0 in functional use. When 1 the synchronized core and AHB-Lite resets follow their pins.
+     - scan test mode, 0 in functional use. When 1 the core reset follows ``rst_n`` without its synchronizer.
+       ``hresetn`` acts the same in every mode.
 
 Segment stream (west edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,13 +476,16 @@ A segment is dropped at its ``seg_tlast``, counted once and never looked up when
 - the checksum is not 16'hFFFF (counter 1),
 - an MBIST start arrived while it was part received (counter 13 only, see MBIST).
 
-Every accepted beat is staged in a ring of 512 beats until its segment is written or dropped. A frame that runs past 512 beats
-can therefore never reach its ``seg_tlast`` and holds ``seg_tready`` low, so the source must not send one. The longest valid
-segment is 282 beats.
+The beats of a segment are staged in a ring of 512 beats until the segment is written or dropped. The longest valid
+segment is 282 beats. A frame that reaches ceil(len/32) beats without ``seg_tlast``, or whose len is out of range, is marked
+bad at once. Its later beats are accepted and discarded without being staged until its ``seg_tlast``, where it is counted
+as one framing error. A frame of any length therefore ends, and it is not written.
 
-``seg_tready`` is low while the staging ring has no free beat, while ``SEG_QUEUE_DEPTH`` good segments wait for lookup,
-while ``rst_n`` is in effect or the clear walk runs, and while MBIST is draining or running. A good segment is presented for
-lookup ``INTAKE_LATENCY`` cycles after its ``seg_tlast`` beat when nothing else waits.
+``seg_tready`` is low while the staging ring has no free beat, while 8 segments wait for lookup (each counted from its
+``seg_tlast`` beat until it is looked up or dropped), while ``rst_n`` is in effect or the clear walk runs, and while MBIST is
+draining or running. With nothing else waiting, a good segment is selected for lookup 4 or 5 cycles after its ``seg_tlast``
+beat. The lookup selects in every second cycle, and the figure is 4 when the ``seg_tlast`` transfer falls in a selection
+cycle and 5 otherwise. The ports do not show this phase, so a testbench accepts either value.
 
 
 Connections
@@ -536,20 +544,42 @@ A buffer is 256-byte aligned and lies in a 16 MB IO space. Software must not pos
 space.
 
 A page post (``post_anon`` 1) gives one 4 KB anonymous page at IO address ``post_addr[15:4]`` (bits 23 to 12). Bits 3 to 0
-and the other fields are ignored, except ``post_conn``, which is echoed if the post is refused. The page joins a queue of 32
-pages shared by all connections, and the post is refused when the queue is full. Pages are used in the order posted.
+of ``post_addr`` and the other fields are not used. The page joins a queue of 32 pages shared by
+all connections, and the post is refused when the queue is full. Pages are used in the order posted.
 
-``post_ready`` is low while ``rst_n`` is in effect or the clear walk runs, while MBIST is draining or running, and while
-``POST_QUEUE_DEPTH`` posts wait for lookup. A post reaches lookup ``POST_LATENCY`` cycles after its transfer when nothing else
-waits.
+A refusal echoes every field of the post on ``cpl_conn``, ``cpl_seq``, ``cpl_len``, ``cpl_addr`` and ``cpl_anon``, for
+buffer and page posts alike.
+
+``post_ready`` is low while ``rst_n`` is in effect or the clear walk runs, while MBIST is draining or running, and while 2
+posts wait for lookup. With nothing else waiting, a post is selected for lookup 1 or 2 cycles after its transfer, depending
+on the phase of the lookup's selection cycle.
 
 
 Placement
 ---------
 
-Segments, posts, edge updates and core commands share the lookup, which takes one command every two cycles
-(``LOOKUP_COMPARATORS`` 8) or four (fewer than 8). When several wait, a core command goes first, then an edge update, and posts
-and segments alternate. Every command sees the state and ring left by all commands looked up before it.
+Segments, posts, edge updates and core commands share the lookup. Each takes a slot of two or four cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - command
+     - ``LOOKUP_COMPARATORS`` 8
+     - ``LOOKUP_COMPARATORS`` 4 to 7
+   * - segment
+     - 2
+     - 4
+   * - edge update
+     - 4
+     - 4
+   * - post, OPEN, CLOSE, READ_STATE
+     - 2
+     - 2
+
+When several wait, a core command goes first, then an edge update, and posts and segments alternate. A CLOSE waits for the
+segments and posts queued ahead of it (see Connection close), and other commands pass it meanwhile. Every command sees the
+state and ring left by all commands looked up before it.
 
 A good segment (conn, seq, len) is handled in this order, with e = seq + len:
 
@@ -569,8 +599,7 @@ A good segment (conn, seq, len) is handled in this order, with e = seq + len:
    ``rcv_nxt``.
 #. From the head, every buffer whose end is at or below the new ``rcv_nxt`` completes with status DONE.
 
-A placed segment is counted in counter 0 and its e − s bytes in counter 7. Pieces never cross a 4 KB page and are at most
-4,096 bytes.
+A placed segment is counted in counter 0. Pieces never cross a 4 KB page and are at most 4,096 bytes.
 
 
 Out-of-order data and the in-order edge
@@ -581,14 +610,20 @@ the edge. A range is joined with every range it overlaps or touches. A range tha
 (counter 12), and the edge then waits for the retransmission of those bytes.
 
 When the written edge reaches a range, the block moves ``rcv_nxt`` to the range's end by an internal edge update, which
-takes a lookup slot like any command and completes the buffers it passes. An edge update changes nothing unless its edge
-is 1 to 32,768 bytes above the current ``rcv_nxt``. Edge updates are never lost while the connection stays open.
+takes a lookup slot like any command and completes the buffers it passes. An edge update carries the low 16 bits of the
+new edge, and it changes nothing unless that edge is 1 to 32,768 bytes above the current ``rcv_nxt``. Up to 4 edge updates
+wait for the lookup. An update that finds the queue full is kept for its connection and sent later, and a connection has
+at most one update waiting or in the lookup. Edge updates are never lost while the connection stays open.
+
+The 16-bit edge is a known limitation. If the lookup's ``rcv_nxt`` of a connection is more than 32 KB ahead of a range end
+that completion posts, the update is taken as an advance and ``rcv_nxt`` jumps. This needs more than 32 KB of that
+connection's retransmitted data between lookup and completion, and it is not handled.
 
 Each time the in-order edge of a connection advances, an EDGE completion reports it. Every byte from the edge given at OPEN
 up to the reported edge has had its write response, or belongs to a piece that failed and was counted. Reports of one
 connection that wait for the port are merged and the newest edge wins, so while the connection stays open a report can skip
-values but never goes backwards. A report waits while a DONE,
-REFUSED or ABORTED completion waits, unless the merge buffer (``EDGE_REPORT_DEPTH`` connections) is full.
+values but never goes backwards. A report waits while a DONE, REFUSED or ABORTED completion waits, unless the merge buffer,
+which holds the reports of 4 connections, is full.
 
 
 AXI4 writes
@@ -604,13 +639,16 @@ a mod 32, and ``axi_wstrb`` is set for exactly the bytes of the piece, so the fi
 data on lanes whose strobe is 0 is not specified. A burst never crosses a 4 KB page.
 
 A burst's address is presented no later than its first data beat, and the next address may be presented while data of
-earlier bursts is still being sent. ``axi_wvalid`` may fall between beats of a burst. There can be up to ``MAX_BURSTS``
-bursts without a response. ``axi_bready`` is high whenever the core is out of reset.
+earlier bursts is still being sent. ``axi_wvalid`` may fall between beats of a burst. There can be up to 17 bursts without
+a response. ``axi_bready`` is high whenever the core is out of reset.
 
 A piece whose IO page has no valid translation is not written at all (no burst) and is counted (counter 10). A piece whose
-response is 2 or 3 is counted (counter 9). Both are failed pieces. A failed anonymous piece completes as ABORTED. A failed
-buffer piece produces no completion of its own, its buffer still completes as DONE, and the connection and sequence number
-of the first one after ``rst_n`` are kept in counters 14 and 15. Counter 8 counts write responses.
+response is 2 or 3 is counted (counter 9). Both are failed pieces. A failed anonymous piece completes as ABORTED.
+
+A failed buffer piece produces no completion of its own. It sets an error flag of its connection, and from then on every
+buffer of that connection completes as ABORTED, the buffer of the failed piece included, until the connection is closed.
+CLOSE, ``rst_n`` and the end of an MBIST run clear the flag. The connection and first byte of the first failed buffer piece
+after ``rst_n`` are kept in counters 14 and 15. Failed anonymous pieces are not recorded there.
 
 
 Completions
@@ -637,7 +675,8 @@ is low, every ``cpl_*`` output is held.
      - the connection's in-order edge has advanced
    * - 3
      - ABORTED
-     - a buffer returned by CLOSE, or an anonymous piece that was not written
+     - a buffer returned by CLOSE, a buffer of a connection whose error flag is set, or an anonymous piece that was not
+       written
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +694,7 @@ is low, every ``cpl_*`` output is held.
      - buffer address
      - 0
      - DONE
-   * - buffer returned by CLOSE
+   * - buffer returned by CLOSE, or completed after a failed buffer piece
      - buffer start
      - buffer length
      - buffer address
@@ -674,8 +713,8 @@ is low, every ``cpl_*`` output is held.
      - 0
      - REFUSED
    * - page post refused
-     - 0
-     - 0
+     - ``post_seq``
+     - ``post_len``
      - ``post_addr``
      - 1
      - REFUSED
@@ -697,6 +736,26 @@ Order on the port:
   it. The same holds for an anonymous page.
 - Buffers of one connection complete in stream order.
 - EDGE reports may leave before or after the completions of the same command.
+- Nothing of a connection leaves after its CLOSE has finished (see Connection close).
+
+
+Connection close
+----------------
+
+A CLOSE is looked up only after every segment whose ``seg_tlast`` was transferred before the CLOSE reached the lookup and
+that is not dropped at intake, and after every post that was waiting for lookup then. This includes every segment and post
+transferred before the CMD write that issued the CLOSE. Edge updates, and posts and segments that arrive later, pass the
+waiting CLOSE.
+
+The CLOSE returns every buffer in the ring as ABORTED. Completion then takes the CLOSE only once every earlier completion,
+those ABORTED buffers included, has been taken by ``cpl_ready``. It drops any edge report of the connection that is still
+waiting, clears the ranges, the waiting edge updates and the error flag, and then finishes the command. Nothing of the old
+connection leaves the completion port after that.
+
+Integration must follow one rule: the parser and software send no segment and no post for a connection from the CMD write
+that issues its CLOSE until the OPEN that follows has finished. A segment or post sent in that interval may be looked up
+before the CLOSE, between CLOSE and OPEN (dropped with counter 4, or refused) or after the OPEN as part of the new
+connection.
 
 
 Registers
@@ -873,8 +932,9 @@ MBIST drains or runs, and are carried out afterwards.
    * - 2
      - CLOSE
      - conn
-     - Every buffer in the ring is returned as ABORTED in ring order and the connection is closed. Its ranges and pending edge
-       updates are cleared. Finishes after all of that, and also on a closed connection.
+     - Every buffer in the ring is returned as ABORTED in ring order and the connection is closed. Its ranges, waiting edge
+       updates, edge report and error flag are cleared. Finishes after all of that, and also on a closed connection. See
+       Connection close.
    * - 3
      - READ_STATE
      - conn
@@ -890,14 +950,14 @@ MBIST drains or runs, and are carried out afterwards.
    * - 6
      - READ_COUNTER
      - ARG0 = index 0 to 15
-     - RESULT0 = counter value
+     - RESULT0 = counter value. An index above 15 fails with RESULT0 = 0.
    * - others
      -
      -
      - finish at once with fail
 
-Software must not read a counter index above 15. A CLOSE finishes only after the completions that it makes have been
-formed, so it waits for the write responses of every command looked up before it and for room on the completion port.
+A CLOSE finishes only after every completion made before it has been taken from the completion port, so it waits for the
+write responses of every command looked up before it and for ``cpl_ready``.
 
 Counters
 ~~~~~~~~
@@ -934,10 +994,10 @@ Counters are 32 bits, wrap, and are cleared by ``rst_n`` only.
      - segments dropped for lack of anonymous pages
    * - 7
      - bytes placed
-     - e − s of every placed segment
+     - bytes of the pieces counted in counter 8
    * - 8
      - pieces written
-     - write responses received
+     - pieces whose write response was OKAY, counted when they reach completion
    * - 9
      - AXI errors
      - write responses of 2 or 3
@@ -955,7 +1015,8 @@ Counters are 32 bits, wrap, and are cleared by ``rst_n`` only.
      - segments dropped because MBIST started while they were part received
    * - 14
      - first error connection
-     - connection of the first failed buffer piece after ``rst_n``, 0 before one
+     - bit 31 is set once a buffer piece has failed since ``rst_n``, and bits 7:0 give the connection of the first one. 0
+       before one.
    * - 15
      - first error sequence
      - first byte of that piece, 0 before one
@@ -970,20 +1031,23 @@ MBIST_CONTROL.start or through the TAP. The first start wins, and a start while 
 A start clears done and the fail bits and sets busy. The segment stream and post port are closed (``seg_tready`` and
 ``post_ready`` low) and core commands are held. A segment that is part received is marked bad. The block then waits until
 every complete segment that was waiting has been looked up and written, every write response has arrived and every
-completion has been taken. The drain
-therefore needs the AXI4 slave to answer and ``cpl_ready`` to be given. No burst is issued after the drain has ended.
+completion has been taken. The drain therefore needs the AXI4 slave to answer and ``cpl_ready`` to be given. No burst is
+issued after the drain has ended.
 
 The test runs over 2,048 addresses: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with a solid background.
 The 256-word macros act on addresses below 256 and wait at the others. Then done is set, busy is cleared and the clear walk
 runs (2,048 cycles), after which the ports open again. The run from the start reaching ``clk`` to done takes fewer than 25,000
 cycles when the drain is not held by the ports.
 
-After a run every connection is closed, every translation is invalid and the page queue is empty. Buffers and pages posted
-before the run are not completed. Software opens its connections, writes its translations and posts again. The rest of a
-segment marked bad is accepted when the ports open and the segment is dropped at its ``seg_tlast`` (counter 13).
+After a run every connection is closed, every translation is invalid, the page queue is empty and every connection error
+flag is clear. Buffers and pages posted before the run are not completed. Software opens its connections, writes its
+translations and posts again. The rest of a segment marked bad is accepted when the ports open and the segment is dropped
+at its ``seg_tlast`` (counter 13).
 
 Done and the fail bits stay until the next start or ``rst_n``. The fail bits seen through AHB-Lite and the TAP are valid only
-while done reads 1. Software starts a run and polls until busy reads 1, then until done reads 1.
+while done reads 1. An AHB-Lite read that shows done 1 always shows the fail bits of that run, because both are loaded into
+the read register on the same ``hclk`` edge. MBIST_STATUS.busy reads 1 from the write of MBIST_CONTROL.start until the run
+has finished. Software starts a run and polls until busy reads 0 and done reads 1.
 
 .. list-table:: Macro index (fail bit)
    :header-rows: 1
@@ -1065,16 +1129,18 @@ No port accepts a transfer while the logic behind it is in reset. Each domain ca
     translation (2,048 cycles, about 2,050 after the pin rises), and the page queue is empty. Buffers and pages posted before
     the reset are never completed. ``seg_tready`` and ``post_ready`` rise when the walk ends, and a beat or post offered in that
     first cycle is taken. A core command that was issued and not finished before the reset is carried out after the walk, so
-    it may be carried out twice, which every command allows. An MBIST start that was in its handshake at the reset starts
-    nothing.
+    it may be carried out twice. Every command leaves the same state when repeated, and a repeated OPEN reports fail. An
+    MBIST start that was in its handshake at the reset starts nothing. The connection error flags are cleared.
 
 ``hresetn`` alone
-    The registers return to their reset values and the core keeps running. A command in progress may or may not be carried out
-    by the core, and its result is discarded. CMD_STATUS.busy reads 1 until the core has finished with it, and a CMD write
-    until then sets overrun. While ``hresetn`` is in effect transfers are ignored and read as 0, and ``ahb_hreadyout`` stays
-    high as AHB-Lite requires. The first transfer after release is taken normally, but STATUS and MBIST_STATUS can show
-    their reset values for up to three ``hclk`` cycles, until their synchronizers have refilled. An MBIST start from
-    AHB-Lite that was in its handshake starts at most one run.
+    The registers return to their reset values at the first rising edge of ``hclk`` with ``hresetn`` low, and the core keeps
+    running. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, transfers are ignored and reads return 0. The first transfer
+    after ``hresetn`` rises is answered normally, a write takes effect, and STATUS and MBIST_STATUS show the current state.
+
+    A command in progress may or may not be carried out by the core, and its result is lost. CMD_STATUS.busy reads 0 after
+    ``hresetn`` even while the core is still finishing such a command. Software waits for STATUS.core_ready and issues the
+    command again. A CMD write after ``hresetn`` is taken at once and reaches the core only after the core has finished the
+    interrupted command. An MBIST start from AHB-Lite that was in its handshake starts at most one run.
 
 ``trst_n`` alone
     The TAP goes to Test-Logic-Reset with IDCODE selected, and its MBIST request falls. A run in progress continues. A request
@@ -1096,8 +1162,8 @@ Where two requests meet on one connection, word or resource, the outcome is as f
    * - A post and a segment of one connection in adjacent lookup slots
      - The second sees the first's change. If the post is looked up first, the segment's bytes inside the new buffer go to it. If
        the segment is first, bytes outside the ring go anonymous and the post is then judged against the new ``rcv_nxt`` and
-       ``anon_off``. Both orders are correct. Which one happens depends on arrival (``INTAKE_LATENCY``, ``POST_LATENCY``)
-       and on the post/segment alternation.
+       ``anon_off``. Both orders are correct. Which one happens depends on arrival (4 or 5 cycles after ``seg_tlast``, 1 or
+       2 after the post) and on the post/segment alternation.
    * - Two segments of one connection in adjacent slots
      - The second sees the first's ``rcv_nxt`` and ring. A buffer that both pass completes once.
    * - Two posts into one descriptor word (ring positions 2i and 2i+1) in adjacent slots
@@ -1126,50 +1192,19 @@ Where two requests meet on one connection, word or resource, the outcome is as f
      - REFUSED.
    * - A segment of a connection with too few free pages
      - Dropped with no change (counter 6). Its retransmission is placed once pages have been posted.
+   * - CLOSE and segments or posts queued before it
+     - See Connection close. The segments and posts are looked up first, on the open connection.
+   * - CLOSE and an edge update of the same connection
+     - The CLOSE cancels the updates of the connection that are still queued. An update already offered to the lookup is
+       looked up after the CLOSE, finds the connection closed and changes nothing. The CLOSE finishes only after it.
    * - CLOSE, then OPEN of the same connection number
-     - Commands looked up before the CLOSE finish normally, and their completions come first. The CLOSE returns every buffer
-       as ABORTED, clears the ranges and cancels pending edge updates before it finishes. Segments and posts looked up between
-       CLOSE and OPEN are dropped (counter 4) or refused. Software issues OPEN only after CLOSE has finished. The last
-       completions and an edge report of the old connection can still be on the completion port when CLOSE finishes, so they
-       can leave after it, ahead of anything of the reopened connection.
+     - Everything of the old connection has left the completion port when CLOSE finishes. Software issues OPEN only after
+       CLOSE has finished, so nothing of the old connection can act on the new one.
+   * - A failed buffer piece and later buffers of its connection
+     - Every buffer of the connection completes as ABORTED until CLOSE, including buffers posted after the failure.
    * - A READ_STATE and a command of the same connection
      - READ_STATE returns the state left by every command looked up before it.
    * - A counter read and a counted event
      - The order is free. The value includes the events up to some cycle between the CMD write and the end of the command.
    * - ``rst_n`` with bursts in flight
      - The bursts are lost with the slave's reset. No completion is given for them.
-
-
-Open values
------------
-
-These values are fixed with the RTL. Until then a testbench must not depend on them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 26 20 54
-
-   * - name
-     - bound
-     - meaning
-   * - ``INTAKE_LATENCY``
-     - none yet
-     - cycles from a segment's ``seg_tlast`` beat to its lookup, with nothing else waiting
-   * - ``POST_LATENCY``
-     - none yet
-     - cycles from a post transfer to its lookup, with nothing else waiting
-   * - ``SEG_QUEUE_DEPTH``
-     - 4 to 8
-     - good segments that can wait for lookup
-   * - ``POST_QUEUE_DEPTH``
-     - none yet
-     - posts that can wait for lookup
-   * - ``EDGE_REPORT_DEPTH``
-     - 4 planned
-     - connections whose edge reports can be merged while the completion port is busy
-   * - ``EDGE_UPDATE_DEPTH``
-     - none yet
-     - edge updates queued for the lookup before further ones are held as pending
-   * - ``MAX_BURSTS``
-     - none yet
-     - AXI4 bursts issued without a response

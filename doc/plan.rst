@@ -10,8 +10,9 @@ anonymous page, which is completed as soon as it is written. This is the direct 
 (sections 2.2 and 2.3), with one copy into host memory and checksum, connection state and data copy overlapped.
 
 One instance serves one 200G port and 256 connections. It runs at 1.0625 GHz (941 ps), places 32 bytes a cycle (272 Gb/s)
-and looks up one segment every two cycles. The chip has two instances. What is seen at the ports and registers is
-specified in the interface specification, and this plan describes how the block does it and derives its sizes and margins.
+and looks up one segment every four cycles with ``LOOKUP_COMPARATORS`` = 4, the built setting (every two cycles at 8). The
+chip has two instances. What is seen at the ports and registers is specified in the interface specification, and this plan
+describes how the block does it and derives its sizes and margins.
 
 
 Names
@@ -53,7 +54,7 @@ Units
      - module
      - job
      - macros
-     - cells (est.)
+     - cells (plan)
    * - intake
      - ``rpe_intake``
      - accept beats, sum 16 one's-complement words a beat, check framing, write staging, queue a segment record at ``tlast``
@@ -108,8 +109,32 @@ Units
 Each macro sits in its own wrapper (``rpe_sram_256x128``, ``rpe_sram_256x64``, ``rpe_sram_2048x39``) with its BIST collar,
 and the macro instance is named ``u_ram`` inside it so that the flow finds macros by query. Clock gates (``rpe_clock_gate``
 around ``ICGx1_ASAP7_75t_R``, test enable from ``scan_en``), synchronizers (``rpe_sync``) and reset synchronizers
-(``rpe_reset_sync``) are also behind wrappers. The estimate is about 43,000 cells before scan, so the planned 50,000 is met at
-``LOOKUP_COMPARATORS`` = 8 within the usual spread of synthesis.
+(``rpe_reset_sync``) are also behind wrappers.
+
+Parameter choice
+~~~~~~~~~~~~~~~~
+
+The plan estimated about 43,000 cells before scan, which would have met the planned 50,000 at ``LOOKUP_COMPARATORS`` = 8.
+The first synthesis of the full design gave more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``LOOKUP_COMPARATORS``
+     - cells after synthesis
+   * - 8
+     - 87,651
+   * - 4
+     - 86,083
+   * - plan
+     - 50,000
+
+We build with 4, which is nearer the planned count, so a segment takes a four-cycle lookup slot. The comparators account for
+only about 1,600 cells. The rest of the excess over 50,000 comes from the queues (segment records, jobs, retirement, edge
+reports and updates, W beats) and from the 256-bit datapaths of intake, staging read, byte alignment and the AXI4 write
+port. The standard cells of the first synthesis take 11,057 um² against the 7,000 um² of the plan, so the outline is set at
+RTL freeze from the measured area (see Area and outline).
 
 
 Data path
@@ -120,8 +145,10 @@ Intake and staging
 
 The intake accepts one 32-byte beat a cycle and adds its sixteen big-endian words into the segment's one's-complement sum.
 It writes every beat into the staging ring, beat b in bank b mod 2 at word (b/2) mod 256, and each bank is a low and a high
-256x128 macro. At ``tlast`` it checks the length and the folded sum. A good segment enters the segment record queue (4 to 8
+256x128 macro. At ``tlast`` it checks the length and the folded sum. A good segment enters the segment record queue (8
 entries) with its connection, sequence number, length and first beat. A bad one is dropped and the write pointer rewinds.
+A frame that reaches ceil(len/32) beats without ``tlast`` is marked bad there, and its further beats are discarded one by
+one without being staged, so a frame longer than the 512-beat ring cannot hold ``seg_tready`` low.
 The intake and the write engine each take one bank a cycle. When both want the same bank the intake wins and the reader
 slips one cycle, after which they alternate.
 
@@ -161,11 +188,16 @@ one-deep bypass.
      -
      - write
 
-Priority goes to a core command, then an edge update, and posts and segments alternate when both wait. A command is admitted
-only when the queue behind the lookup has room for its worst case (its pieces and eight buffer completions), so an admitted
-command never stalls in the pipeline. With fewer than eight comparators a segment needs two compare passes and the interval
-becomes four cycles. Posts, edge updates and core commands take slots too, so segments run at one every two cycles only while
-nothing else waits.
+Priority goes to a core command, then an edge update, and posts and segments alternate when both wait. A CLOSE waits until
+the segments and posts queued ahead of it have been looked up, and lets other commands pass meanwhile. A command is admitted
+only when the two-deep job queue to the split has room for its one job, counting the job of the command still in the
+pipeline, so an admitted command never stalls. The split turns a job into records and may itself stall on the record
+stream, but completion never waits on the lookup, so that stream always drains.
+
+With fewer than eight comparators the ring is compared in two passes. Segments and edge updates then take four-cycle slots,
+while posts and core commands keep two-cycle slots. At eight comparators segments take two cycles and edge updates four,
+since an update compares against the new edge one step later. Posts, edge updates and core commands take slots too, so
+segments run at the full rate only while nothing else waits.
 
 Split, translation and write engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,8 +213,10 @@ Completion
 ~~~~~~~~~~
 
 Completion takes retired records in order. It keeps four out-of-order ranges a connection in the range table (the low 16 bits
-of each start and end, so a window of 32 KB above the edge), sends edge updates to the lookup, merges edge reports, and drives
-the completion port.
+of each start and end, so a window of 32 KB above the edge), sends edge updates to the lookup through a 4-entry queue, merges
+edge reports of up to 4 connections, and drives the completion port from a 4-entry queue of buffer, page and refusal
+completions. A retired buffer piece with an error sets its connection's error flag, and every later buffer of that
+connection completes as ABORTED until CLOSE, ``rst_n`` or the end of an MBIST run clears the flag.
 
 
 Ownership and order
@@ -208,18 +242,22 @@ Ownership and order
    completes. An EDGE record that advances the edge becomes an edge report on the completion port (status EDGE), merged per
    connection while the port is busy, so a peer that acknowledges on the written edge never waits for a buffer to fill.
 #. Completion never waits on the lookup. An edge update that cannot be queued is flagged as pending in the connection's flops
-   and sent from an idle-time scan of the flags. One update at most is outstanding for a connection, and an EDGE record from
-   an update clears it. The lookup admits a command only with room for its worst case.
+   and sent from an idle-time scan of the flags. A connection has at most one update, outstanding or pending. An EDGE record
+   from an update clears the outstanding flag, and an EDGE record that finds no range straddling its edge clears the pending
+   flag. The lookup admits a command only when the job queue to the split has room for its job.
 #. Bytes in no posted buffer take a page from a 32-entry page queue, one page a piece, completed after their write response.
    The lookup reserves every page that a segment needs before it writes state, and with too few free it drops the whole
    segment with no state change, so its retransmission is accepted later. ``anon_off`` keeps the end of the furthest
    anonymous byte above ``rcv_nxt``. A buffer post is refused when it starts below ``rcv_nxt``, below that mark, or below the
    end of the ring's last buffer, so no buffer can complete with bytes that went to a page. A post to a full ring and a page
    post to a full queue are refused too.
-#. CLOSE is a lookup command. It pops every buffer as ABORTED and sends a CLOSE record through the record queue. Completion
-   clears the range row, the pending and outstanding flags and any queued edge update of the connection, and only then
-   acknowledges the command. Software issues OPEN for a connection number only after its CLOSE has finished, so no range or
-   update of the old connection can act on the new one.
+#. CLOSE is a lookup command. It is looked up only after every segment whose ``tlast`` was taken before the CLOSE reached the
+   lookup, and every post then queued. It pops every buffer as ABORTED and sends a CLOSE record through the record queue.
+   Completion takes that record only when its completion port is empty, drops the connection's waiting edge report, clears
+   the range row, the pending, outstanding and error flags and any queued edge update of the connection, and only then
+   acknowledges the command. Software issues OPEN for a connection number only after its CLOSE has finished, and the parser
+   and software send nothing for the connection in between, so nothing of the old connection can act on the new one or leave
+   after the CLOSE.
 #. After ``rst_n`` and after every MBIST run, a clear walk closes all 256 state words, empties the range rows and clears every
    translation valid bit (2,048 cycles, both translation macros at once, through the collars). The page queue is emptied.
    ``seg_tready``, ``post_ready`` and core commands stay inactive until the walk ends. The AXI4 slave must be reset with
@@ -293,12 +331,16 @@ AHB-Lite slave and its registers, and ``tck`` the TAP. They are asynchronous to 
    * - ``core_ready`` and command status to ``hclk``
      - through ``rpe_sync``
 
-Each of ``rst_n`` and ``hresetn`` goes through ``rpe_reset_sync``, asserted asynchronously and released on the second edge of
-its clock. ASAP7 has no scan flop with an asynchronous reset, so the flops of ``clk`` and ``hclk`` reset synchronously from
-their domain's synchronized reset, and that reset also forces the domain's ready and valid outputs low at once. Under
-``test_mode`` the synchronized resets follow their pins, so capture controls them. ``tck`` may be stopped while ``trst_n`` is
-low, so the TAP's flops and the ``tck`` side of its crossings reset asynchronously from ``trst_n`` and stay off the chains. A
-reset of each domain alone and the first access after it are specified in the interface specification, section Resets.
+Only ``rst_n`` has a reset synchronizer (``rpe_reset_sync``), asserted asynchronously and released on the second edge of
+``clk``. ASAP7 has no scan flop with an asynchronous reset, so the ``clk`` flops reset synchronously from the synchronized
+reset, which also forces the ready and valid outputs low at once. Under ``test_mode`` the synchronized reset follows its pin,
+so capture controls it. The ``hclk`` flops reset synchronously from the ``hresetn`` pin itself. AHB-Lite releases HRESETn
+synchronously to HCLK, so the pin is timed as an ``hclk`` input with the AHB-Lite budget, and the slave answers a transfer in
+the first cycle after the release, which a synchronizer would have lost. ``test_mode`` does not touch it.
+
+``tck`` may be stopped while ``trst_n`` is low, so the TAP's flops and the ``tck`` side of its crossings reset asynchronously
+from ``trst_n`` and stay off the chains. A reset of each domain alone and the first access after it are specified in the
+interface specification, section Resets.
 
 .. list-table:: Modes
    :header-rows: 1
@@ -421,7 +463,26 @@ Lookup latency
 
 The budget is 10 cycles from cycle 0 to ``axi_awvalid``. The schedule uses 5, which leaves 5 cycles for registered
 hand-offs between lookup, split, translation and the write engine (three boundaries) and for one more stage wherever timing
-needs it. ``FIGURE lookup_to_aw_cycles`` measures it in an uncontended run.
+needs it. ``FIGURE lookup_to_aw_cycles`` measures it in an uncontended run. The RTL gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - interval
+     - cycles
+     - source
+   * - ``tlast`` transfer to lookup selection
+     - 4 or 5
+     - 4 when the transfer falls in a selection cycle, 5 otherwise
+   * - lookup selection to ``axi_awvalid``, ``LOOKUP_COMPARATORS`` = 8
+     - 8
+     - latency run
+   * - lookup selection to ``axi_awvalid``, ``LOOKUP_COMPARATORS`` = 4
+     - 9
+     - unit simulation of lookup and split, until the latency run confirms it
+
+At 4 the second compare pass adds one cycle. Both figures are within the budget of 10.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -462,7 +523,7 @@ figure.
      - 28
      - 398
      - 351
-   * - ``ahb_*``
+   * - ``ahb_*``, ``hresetn``
      - ``hclk``
      - 2,000
      - 900
@@ -504,8 +565,8 @@ full rate needs payloads of whole beats and 32-byte aligned buffers. A 4,096-byt
 slot in 128 cycles. The goal of 32,000 placed bytes a kilocycle leaves no room for a bubble: one lost cycle a segment gives
 31,752. The write engine must therefore send W beats back to back across pieces and segments, with the next AW issued under
 the current burst. A 1,460-byte segment takes 46 beats, so that run gives at most 31,739 and is reported beside the goal.
-Small segments share lookup slots with posts and edge updates, and 32 bytes a cycle is claimed only for payloads of three
-beats or more while nothing else waits.
+Small segments share lookup slots with posts and edge updates. 32 bytes a cycle is claimed only while nothing else waits,
+for payloads of four beats or more at ``LOOKUP_COMPARATORS`` = 4 (four-cycle slots) and of three beats or more at 8.
 
 
 Test
@@ -602,8 +663,12 @@ Area and outline
 
 At 54% starting utilization the core is 27,116.5 / 0.54 = 50,216 um². At 3:2 the width is √(1.5 × 50,216) = 274.5 um and the
 height 183.0 um, so we take 274 × 183 um (50,142 um², 54.1%). Macros cover 40% of it, which leaves 30,025 um² for 7,000 um²
-of cells, a cell density of 23% before halos and blocked rows. Each further 1,000 um² of cells adds 1,852 um² of core. The
-outline is fixed at RTL freeze from the measured area. All of these figures rest on the macro abstracts and are estimates.
+of cells, a cell density of 23% before halos and blocked rows. Each further 1,000 um² of cells adds 1,852 um² of core. All of
+these figures rest on the macro abstracts and are estimates.
+
+The first synthesis gave 11,057 um² of standard cells, against the 7,000 um² above. The outline is therefore set at RTL
+freeze from the measured area, scan flops included. The derivations below keep the planned outline of 274 × 183 um and are
+redone with the frozen one.
 
 Placement
 ~~~~~~~~~
@@ -741,12 +806,94 @@ Verification
 
 The interface specification and a Python reference model come first. The lookup reads connection state and writes it back
 after the next command has read it, and completion orders buffers against out-of-order data, retransmissions and reused
-connection numbers. Two Murphi models check them before the RTL, at the smallest size at which requests collide:
-``model/messages.m`` for posts, segments, writes, responses, edge updates and completions, and ``model/pipeline.m`` for the
-lookup pipeline cycle by cycle with its bypass and edge updates. ``make model`` runs them, and each counterexample becomes a
+connection numbers. Two Murphi models check them before the RTL (see Protocol models), and each counterexample becomes a
 bench test. The SystemVerilog testbench is written from the interface specification by someone other than the RTL's author,
 and one run is the sustained workload that gives ``placed_bytes_per_kcycle`` and the activity for power. Our own scripts
 cover a scan shift through every chain, a four-state reset simulation, the MBIST netlist simulation with an injected fault,
 and each target that ``signoff`` does not measure.
 
 The flow's results are recorded in ``runs/``, with a table of every run and a short record of each run that decided something.
+
+
+Protocol models
+---------------
+
+We model-check the lookup and completion protocol with rumur before the RTL. ``make model`` runs the models outside CI.
+
+``model/messages.m`` follows the messages: posts, segments, AXI4 writes and responses, records, edge updates and
+completions. It has one connection over 4 to 6 byte positions, a ring of 2 buffers, 2 range slots, 2 anonymous pages and a
+record queue of 6. A second connection appears only through its edge updates, which take room in the update queue. The model
+checks that a buffer is owned by one party at a time, that every placed byte holds the right data when its buffer or page
+completes, that completions come in stream order, that an edge report never runs ahead of acknowledged writes, and that the
+block drains. A single size with every kind of traffic did not finish in five minutes, so it runs in four sizes, each with a
+part of the traffic.
+
+``model/pipeline.m`` checks the lookup pipeline cycle by cycle. The one-deep bypass of the state word and of the descriptor
+word just written must make every interleaving of segment, post, edge update, CLOSE and OPEN on one or two connections give
+the same result as executing the commands one at a time.
+
+The models leave out sequence wrap, 16-bit range offsets, AXI4 and translation errors, the edge-report buffer, reset, MBIST,
+rings deeper than two, page cuts and the four-cycle interval of ``LOOKUP_COMPARATORS`` = 4. The testbench covers those.
+``make model-faults`` removes one rule at a time and shows that a check fails each time.
+
+.. list-table:: Model runs (rumur, 4 threads)
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - run
+     - size
+     - states
+     - seconds
+   * - ``messages``
+     - 4 positions, 3 segments, 1 post
+     - 713,731
+     - 28
+   * - ``messages-posts``
+     - 2 segments, 2 posts
+     - 1,189,024
+     - 54
+   * - ``messages-close``
+     - 2 segments, 1 post, 1 CLOSE and OPEN
+     - 348,263
+     - 14
+   * - ``messages-ranges``
+     - 6 positions, window 6, 4 segments, no post, page queue of 1
+     - 893,111
+     - 57
+   * - ``pipeline``
+     - 2 connections, 4 commands
+     - 2,736,338
+     - 25
+
+Every run reports no error, and each of the nine fault runs stops with its expected message.
+
+The models forced four rules into the design:
+
+- Post floor. A buffer post is accepted only at or above the larger of ``rcv_nxt`` + ``anon_off`` and the end of the ring's
+  last buffer. With the last buffer's end alone, a post could cover bytes already placed on an anonymous page while the ring
+  was not empty (``messages-fault4``).
+- Pending flag. An EDGE record that finds no range straddling its edge clears the connection's pending flag. A flag left set
+  let the idle-time scan post the end of a later range and move ``rcv_nxt`` over bytes never written (``messages-fault5``).
+- CLOSE order. A CLOSE is looked up only after the segments and posts queued ahead of it, and completion takes the CLOSE
+  record only with its port empty. A core command has priority, so without this rule a queued segment of the old connection
+  was placed on the reopened one (``messages-fault6``).
+- Admission. The message model admits a command only with record-queue room for its pieces, its EDGE record and its pops,
+  and the queue overflows when the EDGE record is not counted (``messages-fault7``). In the RTL the lookup admits one job
+  into a two-deep job queue and the split may stall, while completion never waits on the lookup, so the record-queue worst
+  case of the plan does not arise.
+
+Two points were left open by the plan and were decided while writing the models:
+
+- The CLOSE waits for every segment whose ``tlast`` was taken before the CLOSE reached the lookup and every post then
+  queued. Other commands keep flowing past it. The parser and software send nothing for a connection between its CLOSE and
+  the end of the OPEN that follows.
+- Completion holds at most one edge update for a connection, outstanding or pending, and the pending flag is cleared as
+  above.
+
+
+Known limitations
+-----------------
+
+- An edge update carries only the low 16 bits of the edge. If the lookup's ``rcv_nxt`` of a connection is more than 32 KB
+  ahead of a range end that completion posts, the update is taken as an advance and ``rcv_nxt`` jumps. This needs more than
+  32 KB of that connection's retransmitted data between lookup and completion. It is not fixed.
