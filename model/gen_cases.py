@@ -42,6 +42,11 @@ EXPECT_MBIST = 0x1D
 SEG_MODE = 0x1E
 WATCHDOG = 0x1F
 AHB_CHECKS = 0x20
+B_DELAY = 0x21
+BLOCK_LOOKUP = 0x22
+LOOSE = 0x23
+RACE = 0x24
+EXPECT_RACE = 0x25
 
 SEG_BAD_CSUM = 1 << 0
 SEG_TLAST_EARLY = 1 << 1
@@ -50,10 +55,20 @@ SEG_ASYNC = 1 << 3
 SEG_PARTIAL = 1 << 4
 SEG_RAW_BEATS = 1 << 5
 SEG_LATENCY = 1 << 6
+SEG_MARK = 1 << 7
 
 POST_ANON = 1 << 0
 POST_ASYNC = 1 << 1
 POST_PROMPT = 1 << 2
+POST_MARK = 1 << 3
+
+CLOSE_AT_MARK = 1 << 0
+CLOSE_RELEASE_CPL = 1 << 1
+
+BLOCK_POSTS = 1 << 0
+
+# the bench posts refused filler buffers at IO units from here up
+FILLER_UNITS = 0xF000
 
 RESET_CORE = 1 << 0
 RESET_FABRIC = 1 << 1
@@ -88,6 +103,7 @@ class Case:
         self.next_unit = 0x0100            # IO space in 256-byte units
         self.mapped = set()
         self.buf_done = [0] * rm.CONNECTIONS
+        self.slack = {}                    # counter index -> [low, high] offsets for races the case allows
 
     # WORDS
 
@@ -116,7 +132,7 @@ class Case:
         unit = self.next_unit
         unit = (unit + unit_align - 1) // unit_align * unit_align + offset // 256
         self.next_unit = unit + (nbytes + 255) // 256 + 1
-        if self.next_unit >= 0x10000:
+        if self.next_unit >= FILLER_UNITS:
             raise RuntimeError("IO space used up in " + self.name)
         return unit
 
@@ -148,6 +164,7 @@ class Case:
         self.model.reset()
         self.mapped = set()
         self.buf_done = [0] * rm.CONNECTIONS
+        self.slack = {}
 
     def mbist(self, flags):
         self.op(MBIST, flags=flags)
@@ -164,31 +181,36 @@ class Case:
         assert ok != fail
         self.op(OPEN, conn, rcv, flags=1 if fail else 0, note="open conn %d at %08x" % (conn, rcv))
 
-    def close(self, conn):
+    def close(self, conn, at_mark=False, release=0, release_cpl=False):
         out = self.model.close(conn)
         self.expect(out)
-        self.op(CLOSE, conn, note="close conn %d" % conn)
+        flags = (CLOSE_AT_MARK if at_mark else 0) | (CLOSE_RELEASE_CPL if release_cpl else 0)
+        if at_mark:
+            note = "close conn %d in the cycle of the marked transfer" % conn
+        else:
+            note = "close conn %d" % conn
+        self.op(CLOSE, conn, arg=release, flags=flags, note=note)
 
-    def post(self, conn, seq, length, unit=None, wait=True, prompt=False, map_it=True):
+    def post(self, conn, seq, length, unit=None, wait=True, prompt=False, map_it=True, mark=False):
         if unit is None:
             unit = self.alloc(length)
         if map_it:
             self.map_range(unit, length)
         out = self.model.post(False, conn, seq, length, unit)
         self.expect(out)
-        flags = (0 if wait else POST_ASYNC) | (POST_PROMPT if prompt else 0)
+        flags = (0 if wait else POST_ASYNC) | (POST_PROMPT if prompt else 0) | (POST_MARK if mark else 0)
         self.op(POST, conn, seq, length, unit, flags=flags,
                 note="post conn %d seq %08x len %d at IO %06x" % (conn, seq, length, unit << 8))
         return unit
 
-    def page(self, wait=True, prompt=False, map_it=True, conn=0):
+    def page(self, wait=True, prompt=False, map_it=True, conn=0, seq=0, length=0):
         unit = self.alloc(4096, align=4096)
         if map_it:
             self.map_page(unit >> 4)
-        out = self.model.post(True, conn, 0, 0, unit)
+        out = self.model.post(True, conn, seq, length, unit)
         self.expect(out)
         flags = POST_ANON | (0 if wait else POST_ASYNC) | (POST_PROMPT if prompt else 0)
-        self.op(POST, conn, 0, 0, unit, flags=flags, note="anonymous page %03x" % (unit >> 4))
+        self.op(POST, conn, seq, length, unit, flags=flags, note="anonymous page %03x" % (unit >> 4))
         return unit >> 4
 
     def seg(self, conn, seq, length, wait=False, flags=0, arg=0, intake=None, model=True):
@@ -219,7 +241,46 @@ class Case:
 
     def check_counters(self, indices=COUNTED):
         for i in indices:
-            self.op(EXPECT_COUNTER, 0, 0, 0, i, self.model.counters[i] & rm.MASK32, note="counter %d" % i)
+            value = self.model.counters[i]
+            if i in self.slack:
+                low, high = value + self.slack[i][0], value + self.slack[i][1]
+                self.op(EXPECT_COUNTER, 0, high, 0, i, low, flags=1, note="counter %d, %d to %d" % (i, low, high))
+            else:
+                self.op(EXPECT_COUNTER, 0, 0, 0, i, value & rm.MASK32, note="counter %d" % i)
+
+    def allow(self, index, low, high):
+        """Widen the expected value of a counter for a race whose order the specification leaves free."""
+        entry = self.slack.setdefault(index, [0, 0])
+        entry[0] += low
+        entry[1] += high
+
+    # DIRECTED ORDERING
+
+    def b_delay(self, cycles, bursts):
+        self.op(B_DELAY, 0, 0, bursts, 0, cycles, note="next %d write responses after %d cycles" % (bursts, cycles))
+
+    def defer(self, on):
+        """Edge updates wait in the model until settle(), as they do in the block while responses are held."""
+        self.model.defer_updates = on
+
+    def settle(self):
+        self.expect(self.model.settle())
+
+    def block_lookup(self, conn, dup_seq, posts=False, post_conn=0):
+        """Duplicates of conn, and refused posts to post_conn, until the lookup waits for room."""
+        assert not self.model.conns[post_conn].open or not posts
+        self.op(BLOCK_LOOKUP, conn, dup_seq, 0, post_conn, flags=BLOCK_POSTS if posts else 0,
+                note="fill the write path until the lookup waits")
+
+    def race(self, conn, seq, length, unit, offset):
+        """Post and segment with the segment's tlast offset cycles after the post; either order is legal."""
+        self.op(LOOSE, conn, arg=1)
+        self.op(RACE, conn, seq, length, unit, offset & rm.MASK32,
+                note="post and segment conn %d, tlast %+d cycles from the post" % (conn, offset))
+        # placed in both orders, into the buffer or into an anonymous page
+        self.model.counters[rm.SEGMENTS_PLACED] += 1
+        self.model.counters[rm.BYTES_PLACED] += length
+        self.model.counters[rm.PIECES_WRITTEN] += 1
 
     def check_edge(self, conn, max_reports=None, some=False):
         flags = (1 if max_reports is not None else 0) | (2 if some else 0)
@@ -393,9 +454,13 @@ def pipeline():
 
     c.comment("post/post: eight posts back to back, pairs share a descriptor word")
     lengths = [40, 100, 33, 200, 64, 1, 257, 96]
-    pos = base[1]
+    units = []
     for n in lengths:
-        c.post(1, pos, n, wait=False)
+        units.append(c.alloc(n))
+        c.map_range(units[-1], n)
+    pos = base[1]
+    for n, unit in zip(lengths, units):
+        c.post(1, pos, n, unit, wait=False, map_it=False)
         pos += n
     c.sync()
     c.wait(40)
@@ -454,8 +519,97 @@ def pipeline():
         c.quiet()
         c.check_state(4)
         rcv += 4096 - 128 + 200
+
+    c.comment("R3: a segment pops its own buffer while its write responses are held 50 cycles")
+    c.op(AXI_MODE, arg=0)
+    conn = 30
+    c.open(conn, 0)
+    c.post(conn, 0, 1024, c.alloc(1024, align=4096))
+    c.b_delay(50, 1)
+    c.seg(conn, 0, 1024)
+    c.quiet()
+    c.check_state(conn)
+    c.post(conn, 1024, 1024, c.alloc(1024, align=4096, offset=0xE00))
+    c.b_delay(50, 2)
+    c.seg(conn, 1024, 1024)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("admission: one 4096-byte segment pops eight 512-byte buffers behind records whose responses are held 100 cycles")
+    conn = 31
+    other = 32
+    base = 0x31000000
+    c.open(conn, base)
+    c.open(other, 0x32000000)
+    c.post(other, 0x32000000, 16384)
+    for fillers in (8, 24):
+        for b in range(8):
+            c.post(conn, base + b * 512, 512, wait=False)
+        c.sync()
+        c.quiet()
+        c.b_delay(100, fillers)
+        start = c.model.conns[other].rcv_nxt
+        stream(c, other, start, fillers * 32, 32)
+        c.seg(conn, base, 4096)
+        c.quiet()
+        c.check_state(conn)
+        base += 4096
+
+    c.comment("R2: segments 2000+1000 and 0+1000 queued while the lookup waits for room, so that they take adjacent slots")
+    filler = 33
+    conn = 34
+    c.open(filler, 0x33000000)
+    c.post(filler, 0x33000000, 4096)
+    c.open(conn, 0)
+    c.page()
+    c.page()
+    c.quiet()
+    c.op(AXI_MODE, arg=3)
+    c.seg(filler, 0x33000000, 32)
+    c.block_lookup(filler, 0x33000000)
+    c.seg(conn, 2000, 1000)
+    c.seg(conn, 0, 1000)
+    c.sync()
+    c.wait(20)
+    c.op(AXI_MODE, arg=0)
+    c.quiet()
+    c.check_state(conn)
+    c.post(conn, 1000, 2000)
+    c.quiet()
+    c.check_state(conn)
+
+    c.comment("R2: posts 0+1000 and 1000+1000 into one descriptor word in adjacent slots, then one segment over both")
+    conn = 35
+    c.open(conn, 0)
+    units = [c.alloc(1000), c.alloc(1000)]
+    for unit in units:
+        c.map_range(unit, 1000)
+    c.post(conn, 0, 1000, units[0], wait=False, map_it=False)
+    c.post(conn, 1000, 1000, units[1], wait=False, map_it=False)
+    c.sync()
+    c.wait(40)
+    c.check_state(conn)
+    c.seg(conn, 0, 2000)
+    c.quiet()
+    c.check_state(conn)
     c.check_counters()
     c.check_counters([rm.BYTES_PLACED, rm.PIECES_WRITTEN])
+
+    # Pages are used in only one of the two orders, so nothing after the sweep may depend on the page queue.
+    c.comment("R2: post 0+1000 and segment 0+1000 of one connection, the segment's tlast from 16 cycles before to 8 after the post")
+    first = 200
+    offsets = list(range(-16, 9))
+    for k, offset in enumerate(offsets):
+        conn = first + k
+        c.open(conn, 0)
+        c.page()
+        unit = c.alloc(1000)
+        c.map_range(unit, 1000)
+        c.quiet(60)
+        c.race(conn, 0, 1000, unit, offset)
+        c.quiet(100)
+    c.op(EXPECT_RACE, first, 0, len(offsets), note="both orders seen, each with its outcome")
+    c.check_counters([rm.SEGMENTS_PLACED, rm.REFUSED_POSTS, rm.BYTES_PLACED, rm.PIECES_WRITTEN])
     c.finish()
     return c
 
@@ -674,6 +828,194 @@ def reorder():
     c.seg(conn, 0x5000 + 1300, 1200)
     c.quiet()
     c.check_state(conn)
+
+    c.comment("R4: hole 0+1000 repaired with its write response held, segment 2000+1000 right behind it, then idle")
+    c.op(AXI_MODE, arg=0)
+    c.op(CPL_MODE, arg=0)
+    c.op(SEG_MODE, arg=0)
+    for k, hold in enumerate((20, 10, 40)):
+        conn = 40 + k
+        c.open(conn, 0)
+        c.post(conn, 1000, 2000)
+        c.page()
+        c.seg(conn, 1000, 1000)
+        c.quiet()
+        c.b_delay(hold, 1)
+        c.seg(conn, 0, 1000)
+        c.seg(conn, 2000, 1000)
+        c.quiet()
+        c.check_state(conn)
+        c.check_edge(conn)
+
+    c.comment("R7: completion port held 1000 cycles while holes are repaired on conn 43 and on four other connections")
+    conn = 43
+    others = [44, 45, 46, 47]
+    c.open(conn, 0)
+    c.post(conn, 0, 2000)
+    c.page()
+    starts = {}
+    for k, other in enumerate(others):
+        starts[other] = 0x04700000 + k * 0x10000
+        c.open(other, starts[other])
+        for b in range(4):
+            c.post(other, starts[other] + b * 1024, 1024, wait=False)
+    c.sync()
+    c.quiet()
+    c.op(CPL_MODE, arg=2)
+    c.seg(conn, 1000, 2000)
+    for other in others:
+        for b in (1, 2, 3):
+            c.seg(other, starts[other] + b * 1024, 1024)
+    c.seg(conn, 0, 1000)
+    for other in others:
+        c.seg(other, starts[other], 1024)
+    # Whether 0+2000 meets the edge update to 3000 before or after it is free: it is a duplicate
+    # or it places 1000 bytes and pops the buffer itself.
+    c.seg(conn, 0, 2000)
+    c.allow(rm.DUPLICATES, -1, 0)
+    c.allow(rm.SEGMENTS_PLACED, 0, 1)
+    c.allow(rm.BYTES_PLACED, 0, 1000)
+    c.allow(rm.PIECES_WRITTEN, 0, 1)
+    c.wait(1000)
+    c.op(CPL_MODE, arg=1)
+    c.quiet()
+    for k in [conn] + others:
+        c.check_state(k)
+        c.check_edge(k)
+
+    # Nine repairs of other connections and three segments of conn 48 are looked up while every write
+    # response is held, and three 4096-byte segments that each pop eight buffers wait behind them. On
+    # release those take the lookup's room, so the repairs' updates fill the edge-update queue before
+    # 0+1000 of conn 48 wants one. Its pending flag is set, and 0+2000 then passes the range. A completion
+    # that waited for room in that queue here would never get it.
+    bulk = [56, 57, 58]
+    for k in bulk:
+        c.open(k, 0x05000000 + k * 0x100000)
+    for variant in range(2):
+        conn = 48 + variant
+        others = list(range(60 + 10 * variant, 69 + 10 * variant))
+        if variant == 0:
+            c.comment("pending edge update: 0+1000 and 0+2000 of conn 48 behind repairs that fill the edge-update queue,")
+            c.comment("then 3000+1000; the edge must stay at 2000 until 2000+1000 arrives")
+        else:
+            c.comment("pending edge update: the same on conn 49 with 3000+1000 placed before the held burst")
+        starts = {}
+        for k, other in enumerate(others):
+            starts[other] = 0x06000000 + other * 0x10000
+            c.open(other, starts[other])
+            c.post(other, starts[other], 96, wait=False)
+        c.sync()
+        for other in others:
+            c.seg(other, starts[other] + 32, 32)
+        for k in bulk:
+            rcv = c.model.conns[k].rcv_nxt
+            for b in range(8):
+                c.post(k, rcv + b * 512, 512, wait=False)
+        c.sync()
+        c.open(conn, 0)
+        c.post(conn, 0, 4000)
+        c.seg(conn, 1000, 1000)
+        if variant == 1:
+            c.seg(conn, 3000, 1000)
+        c.quiet()
+        c.op(AXI_MODE, arg=4)
+        c.defer(True)
+        for other in others:
+            c.seg(other, starts[other], 32)
+        c.seg(conn, 0, 1000)
+        c.seg(conn, 0, 2000)
+        if variant == 0:
+            c.seg(conn, 3000, 1000)
+        for k in bulk:
+            c.seg(k, c.model.conns[k].rcv_nxt, 4096)
+        c.wait(500)
+        c.op(AXI_MODE, arg=0)
+        c.settle()
+        c.defer(False)
+        c.quiet(600)
+        c.check_edge(conn)
+        c.check_state(conn)
+        c.seg(conn, 2000, 1000)
+        c.quiet()
+        c.check_state(conn)
+        c.check_edge(conn)
+        for other in others[::4]:
+            c.check_state(other)
+
+    c.comment("CLOSE with three buffers and an edge report waiting on a held completion port: it finishes only after")
+    c.comment("the port is released and the buffers are taken, and the report is never given")
+    conn = 59
+    c.open(conn, 0)
+    for b in range(3):
+        c.post(conn, b * 500, 500)
+    c.quiet()
+    c.op(CPL_MODE, arg=2)
+    c.seg(conn, 0, 100)
+    c.wait(200)
+    c.close(conn, release=500, release_cpl=True)
+    c.op(CPL_MODE, arg=1)
+    c.quiet()
+    c.open(conn, 0)
+    c.check_state(conn)
+
+    c.comment("CLOSE order: CLOSE of conn 50 in the cycle of the tlast of its segment, queued behind 9000-byte segments of conn 51")
+    old = 50
+    other = 51
+    c.open(old, 0)
+    c.open(other, 0x05100000)
+    for b in range(3):
+        c.post(other, 0x05100000 + b * 9000, 9000, wait=False)
+    c.page()
+    c.quiet()
+    for b in range(3):
+        c.seg(other, 0x05100000 + b * 9000, 9000)
+    c.seg(old, 0, 1000, flags=SEG_MARK)
+    c.close(old, at_mark=True)
+    c.open(old, 0)
+    c.post(old, 0, 1000)
+    c.quiet()
+    c.check_state(old)
+    c.seg(old, 0, 1000)
+    c.quiet()
+    c.check_state(old)
+
+    c.comment("CLOSE order: the same with the lookup waiting for room, so that the segment is queued when the CLOSE comes")
+    old = 52
+    filler = 53
+    c.open(old, 0)
+    c.open(filler, 0x05300000)
+    c.post(filler, 0x05300000, 4096)
+    c.page()
+    c.quiet()
+    c.op(AXI_MODE, arg=3)
+    c.seg(filler, 0x05300000, 32)
+    c.block_lookup(filler, 0x05300000)
+    c.seg(old, 0, 1000, flags=SEG_MARK)
+    c.close(old, at_mark=True, release=300)
+    c.open(old, 0)
+    c.post(old, 0, 1000)
+    c.seg(old, 0, 1000)
+    c.quiet()
+    c.check_state(old)
+
+    c.comment("CLOSE order: a post of conn 54 queued while the lookup waits for room, CLOSE in the cycle of its transfer")
+    old = 54
+    filler = 55
+    c.open(old, 0)
+    c.open(filler, 0x05500000)
+    c.post(filler, 0x05500000, 4096)
+    c.quiet()
+    c.op(AXI_MODE, arg=3)
+    c.seg(filler, 0x05500000, 32)
+    c.block_lookup(filler, 0x05500000, posts=True, post_conn=254)
+    c.post(old, 0x100, 500, wait=False, mark=True)
+    c.close(old, at_mark=True, release=300)
+    c.open(old, 0)
+    c.post(old, 0, 1000)
+    c.seg(old, 0, 1000)
+    c.quiet()
+    c.check_state(old)
+
     c.check_counters()
     c.check_counters([rm.BYTES_PLACED, rm.PIECES_WRITTEN])
     c.finish()
@@ -762,8 +1104,8 @@ def anon():
     free = rm.PAGE_QUEUE_DEPTH - len(c.model.pages)
     for _ in range(free):
         c.page(wait=False, conn=conn)
-    c.page(prompt=True, conn=conn)
-    c.page(prompt=True, conn=conn)
+    c.page(prompt=True, conn=conn, seq=0xA5A50001, length=0x1234)
+    c.page(prompt=True, conn=conn + 1, seq=0x5A5AFFFF, length=0xFFFF)
     c.quiet()
     stream(c, conn, rcv, 2400, 300)
     c.quiet()
@@ -812,6 +1154,21 @@ def anon():
     c.quiet()
     c.seg(conn, rcv, 3000)
     c.seg(conn, rcv + 4000, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+
+    c.comment("post floor: a post at the end of the ring but below anonymous bytes is refused, every field echoed")
+    conn = 14
+    c.open(conn, 0)
+    c.post(conn, 0, 1000)
+    c.page()
+    c.seg(conn, 1000, 1000)
+    c.quiet()
+    c.check_state(conn)
+    c.post(conn, 1000, 1000)
+    c.quiet()
+    c.seg(conn, 0, 1000)
     c.quiet()
     c.check_state(conn)
     c.check_edge(conn)
@@ -902,6 +1259,18 @@ def errors():
     c.op(AXI_ERROR, addr=page, flags=0)
     c.check_state(conn)
     c.check_counters([rm.AXI_ERRORS, rm.XLATE_MISSES, rm.FIRST_ERROR_CONN, rm.FIRST_ERROR_SEQ])
+
+    c.comment("a later buffer of the connection completes ABORTED too, until a CLOSE")
+    rcv = c.model.conns[conn].rcv_nxt
+    c.post(conn, rcv, 1000)
+    c.seg(conn, rcv, 1000)
+    c.quiet()
+    c.close(conn)
+    c.open(conn, rcv + 1000)
+    c.post(conn, rcv + 1000, 1000)
+    c.seg(conn, rcv + 1000, 1000)
+    c.quiet()
+    c.check_state(conn)
 
     c.comment("register map details and a CMD write while busy")
     c.op(AHB_CHECKS)

@@ -90,6 +90,7 @@ class Connection:
         self.anon_off = 0
         self.ranges = []                # absolute [start, end) pairs
         self.outstanding = False
+        self.write_error = False        # a buffer piece of this stream failed
         self.edge_reports = []          # edges reported since the last open
 
 
@@ -105,6 +106,7 @@ class Model:
         self.first_error = False
         self.error_pages = set()
         self.updates = deque()
+        self.defer_updates = False
         self.clear_walk()
 
     def clear_walk(self):
@@ -137,6 +139,8 @@ class Model:
         c.ring = []
         c.ranges = []
         c.outstanding = False
+        c.write_error = False
+        self.updates = deque(u for u in self.updates if u[0] != conn)
         return out
 
     def read_state(self, conn):
@@ -158,7 +162,7 @@ class Model:
                 self.pages.append((addr >> 4) & 0xFFF)
                 return []
             self.counters[REFUSED_POSTS] += 1
-            return [Completion(conn, 0, 0, addr, 1, REFUSED)]
+            return [Completion(conn, seq, length, addr, 1, REFUSED)]
         c = self.conns[conn]
         floor = add(c.rcv_nxt, c.anon_off)
         if c.ring and serial(c.ring[-1].end, floor) > 0:
@@ -256,7 +260,8 @@ class Model:
         rng = None if in_order else (s, e)
         out += self.edge_record(conn, c.rcv_nxt, c.rcv_nxt != old_rcv, False, rng)
         out += pops
-        out += self.settle()
+        if not self.defer_updates:
+            out += self.settle()
         return out, pieces
 
     def write_piece(self, p):
@@ -271,10 +276,12 @@ class Model:
             error = True
         else:
             self.counters[PIECES_WRITTEN] += 1
-        if error and not p.anon and not self.first_error:
-            self.first_error = True
-            self.counters[FIRST_ERROR_CONN] = p.conn
-            self.counters[FIRST_ERROR_SEQ] = p.seq
+        if error and not p.anon:
+            self.conns[p.conn].write_error = True
+            if not self.first_error:
+                self.first_error = True
+                self.counters[FIRST_ERROR_CONN] = 0x80000000 | p.conn
+                self.counters[FIRST_ERROR_SEQ] = p.seq
         if p.anon:
             return [Completion(p.conn, p.seq, p.len, p.io_addr >> 8, 1, ABORTED if error else DONE)]
         return []
@@ -285,7 +292,7 @@ class Model:
         while c.ring and serial(c.ring[0].end, c.rcv_nxt) <= 0:
             d = c.ring.pop(0)
             c.head = (c.head + 1) % RING_DEPTH
-            out.append(Completion(conn, d.seq, d.len, d.addr, 0, DONE))
+            out.append(Completion(conn, d.seq, d.len, d.addr, 0, ABORTED if c.write_error else DONE))
         return out
 
     # COMPLETION RANGES AND EDGE UPDATES

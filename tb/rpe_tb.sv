@@ -41,15 +41,22 @@ module rpe_tb;
   class page_entry;
     int id;
     logic [15:0] addr;
+    logic [7:0] conn;
+    logic [31:0] seq;
+    logic [15:0] len;
     logic [11:0] io_page;
     logic [7:0] data[4096];
     bit wr[4096];
     bit ack[4096];
     bit error;
 
-    function new(int id_value, logic [15:0] addr_value);
+    function new(int id_value, logic [15:0] addr_value, logic [7:0] conn_value, logic [31:0] seq_value,
+                 logic [15:0] len_value);
       id = id_value;
       addr = addr_value;
+      conn = conn_value;
+      seq = seq_value;
+      len = len_value;
       io_page = addr_value[15:4];
       error = 0;
       foreach (wr[i]) begin
@@ -83,6 +90,8 @@ module rpe_tb;
     int partial;
     int next_beat;
     bit latency;
+    bit mark;
+    longint start_cycle;
   } seg_item_t;
 
   typedef struct {
@@ -93,6 +102,8 @@ module rpe_tb;
     logic [15:0] len;
     logic [15:0] addr;
     bit prompt;
+    bit mark;
+    longint start_cycle;
   } post_item_t;
 
   // CLOCKS AND RESETS
@@ -286,6 +297,15 @@ module rpe_tb;
   logic [31:0] old_sent_end[256];
   int edge_reports[256];
   int buf_completions[256];
+  bit conn_error[256];                  // a buffer piece of the stream failed, so its buffers complete ABORTED
+  bit loose[256];                       // completions checked for consistency only, not against the case
+  int tally_done[256];
+  int tally_refused[256];
+  int tally_anon[256];
+  longint counter_adjust[16];           // events that the bench made and the case could not count
+
+  bit mark_seen;
+  longint mark_cycle;
 
   longint cpl_checked;
   longint bytes_verified;
@@ -306,9 +326,9 @@ module rpe_tb;
   realtime measure_ns;
   longint measure_bytes;
 
-  // Cycles from a segment's tlast beat to its lookup. The specification leaves INTAKE_LATENCY open, so
-  // lookup_to_aw_cycles is printed only once a value is set here.
-  localparam int INTAKE_LATENCY = -1;
+  // Cycles from a segment's tlast beat to its lookup (INTAKE_LATENCY of the specification)
+  localparam int INTAKE_LATENCY = 5;
+  localparam int LOOKUP_TO_AW_LIMIT = 10;
 
   // TAP and AHB start of one run meet at this event
   event tap_update_soon;
@@ -367,6 +387,12 @@ module rpe_tb;
     rst_low_cycles = 0;
     lat_armed = 0;
     lat_done = 0;
+    mark_seen = 0;
+    mark_cycle = 0;
+    b_fixed_delay = 0;
+    b_fixed_count = 0;
+    foreach (counter_adjust[i])
+      counter_adjust[i] = 0;
     lat_value = 0;
     lat_tlast_cycle = 0;
     measure_cycle = 0;
@@ -414,6 +440,11 @@ module rpe_tb;
       old_sent_end[c] = 0;
       edge_reports[c] = 0;
       buf_completions[c] = 0;
+      conn_error[c] = 0;
+      loose[c] = 0;
+      tally_done[c] = 0;
+      tally_refused[c] = 0;
+      tally_anon[c] = 0;
     end
   end
 
@@ -490,6 +521,11 @@ module rpe_tb;
 
       item = seg_q.pop_front();
       seg_busy = 1;
+      while (cycle < item.start_cycle && !seg_flush) begin
+        seg_tvalid = 0;
+        @(posedge clk);
+        #(SKEW);
+      end
       beat = item.next_beat;
       while (beat < item.beats) begin
         if (item.partial > 0 && beat == item.partial) begin
@@ -530,6 +566,10 @@ module rpe_tb;
             lat_tlast_cycle = cycle;
             lat_armed = 1;
           end
+          if (taken && beat == item.tlast_beat && item.mark) begin
+            mark_cycle = cycle;
+            mark_seen = 1;
+          end
           #(SKEW);
         end while (!taken && !seg_flush);
         if (seg_flush)
@@ -568,6 +608,11 @@ module rpe_tb;
 
       item = post_q.pop_front();
       post_busy = 1;
+      while (cycle < item.start_cycle && !post_flush) begin
+        post_valid = 0;
+        @(posedge clk);
+        #(SKEW);
+      end
       if (seg_gaps && $urandom_range(0, 3) == 0) begin
         post_valid = 0;
         repeat ($urandom_range(1, 6)) @(posedge clk);
@@ -586,6 +631,10 @@ module rpe_tb;
         // the post counts as posted from the edge that takes it
         if (taken)
           register_post(item);
+        if (taken && item.mark) begin
+          mark_cycle = cycle;
+          mark_seen = 1;
+        end
         #(SKEW);
       end while (!taken && !post_flush);
       if (post_flush)
@@ -601,7 +650,7 @@ module rpe_tb;
   function automatic void register_post(input post_item_t item);
     if (item.anon) begin
       page_entry page;
-      page = new(next_id, item.addr);
+      page = new(next_id, item.addr, item.conn, item.seq, item.len);
       next_id++;
       pages[page.id] = page;
       page_fifo.push_back(page.id);
@@ -699,6 +748,7 @@ module rpe_tb;
       expect_q[c].delete();
       bench_open[c] = 0;
       stale_ok[c] = 0;
+      conn_error[c] = 0;
     end
   endfunction
 
@@ -752,7 +802,15 @@ module rpe_tb;
       return;
     end
 
-    if (strict) begin
+    if (loose[conn]) begin
+      if (status == ST_REFUSED)
+        tally_refused[conn]++;
+      else if (anon)
+        tally_anon[conn]++;
+      else if (status == ST_DONE)
+        tally_done[conn]++;
+    end
+    else if (strict) begin
       if (expect_q[conn].size() == 0) begin
         fail($sformatf("unexpected completion %s", cpl_text(conn, seq, len, addr, anon, status)));
       end
@@ -820,8 +878,13 @@ module rpe_tb;
                      cpl_text(conn, seq, len, addr, 0, status), entry.seq, entry.len, entry.addr));
       return;
     end
-    if (status == ST_ABORTED && !entry.closed)
-      fail($sformatf("ABORTED buffer %s without a CLOSE", cpl_text(conn, seq, len, addr, 0, status)));
+    // a failed piece of this buffer or of an earlier one turns the completion into ABORTED
+    if (buffer_failed(entry))
+      conn_error[conn] = 1;
+    if (status == ST_ABORTED && !entry.closed && !conn_error[conn])
+      fail($sformatf("ABORTED buffer %s without a CLOSE or a failed piece", cpl_text(conn, seq, len, addr, 0, status)));
+    if (status == ST_DONE && buffer_failed(entry))
+      fail($sformatf("DONE buffer %s had a failed piece", cpl_text(conn, seq, len, addr, 0, status)));
     if (!entry.closed)
       stale_ok[conn] = 0;
     if (status == ST_DONE)
@@ -831,6 +894,13 @@ module rpe_tb;
     void'(conn_bufs[conn].pop_front());
     drop_buffer(entry.id);
     buf_completions[conn]++;
+  endfunction
+
+  function automatic bit buffer_failed(input buffer_entry entry);
+    for (int off = 0; off < entry.len; off++)
+      if (entry.exempt[off] || (!entry.acked[off] && !io_mapped(entry.io_base + 24'(off))))
+        return 1;
+    return 0;
   endfunction
 
   function automatic void check_refused(input logic [7:0] conn, input logic [31:0] seq, input logic [15:0] len,
@@ -845,8 +915,9 @@ module rpe_tb;
               fail($sformatf("refused page %04x was written", addr));
               break;
             end
-          if (seq != 0 || len != 0)
-            fail($sformatf("refused page %04x reported seq %08x len %0d", addr, seq, len));
+          if (seq != page.seq || len != page.len || conn != page.conn)
+            fail($sformatf("refused page %04x reported conn %0d seq %08x len %0d, posted with conn %0d seq %08x len %0d",
+                           addr, conn, seq, len, page.conn, page.seq, page.len));
           drop_page(page.id);
           page_fifo.delete(i);
           return;
@@ -926,10 +997,14 @@ module rpe_tb;
   logic w_hold;
   logic [288:0] w_last;
   int stall_left;
+  int b_fixed_delay;
+  int b_fixed_count;
+  burst_entry b_commit_q[$];
 
-  // modes: 0 always ready, 1 random with stalls, 2 random with slow responses, 3 no new address
+  // modes: 0 always ready, 1 random with stalls, 2 random with slow responses, 3 no new address,
+  // 4 always ready with every response held
   function automatic bit ready_draw(input bit address);
-    if (axi_mode == 0)
+    if (axi_mode == 0 || axi_mode == 4)
       return 1;
     if (axi_mode == 3 && address)
       return 0;
@@ -945,7 +1020,11 @@ module rpe_tb;
   endfunction
 
   function automatic int b_delay();
-    if (axi_mode == 0)
+    if (b_fixed_count > 0) begin
+      b_fixed_count--;
+      return b_fixed_delay;
+    end
+    if (axi_mode == 0 || axi_mode == 4)
       return 1;
     if (axi_mode >= 2)
       return $urandom_range(150, 300);
@@ -983,13 +1062,14 @@ module rpe_tb;
         accept_aw(axi_awaddr, axi_awlen);
       if (checking && axi_wvalid && axi_wready)
         accept_w(axi_wdata, axi_wstrb, axi_wlast);
-      // a response stays on the bus until it is taken
+      // A response counts from the falling edge after the edge that takes it, so that a completion
+      // taken on that same rising edge is judged without it.
       if (axi_bvalid && axi_bready && b_q.size() > 0) begin
-        commit_burst(b_q[0]);
+        b_commit_q.push_back(b_q[0]);
         void'(b_q.pop_front());
       end
       if (!(axi_bvalid && !axi_bready)) begin
-        if (b_q.size() > 0 && b_q[0].due <= cycle) begin
+        if (b_q.size() > 0 && b_q[0].due <= cycle && axi_mode != 4) begin
           axi_bvalid <= #(SKEW) 1;
           axi_bresp <= #(SKEW) b_q[0].resp;
         end
@@ -1006,6 +1086,13 @@ module rpe_tb;
         lat_armed = 0;
         lat_done = 1;
       end
+    end
+  end
+
+  always @(negedge clk) begin
+    while (b_commit_q.size() > 0) begin
+      commit_burst(b_commit_q[0]);
+      void'(b_commit_q.pop_front());
     end
   end
 
@@ -1130,10 +1217,13 @@ module rpe_tb;
           fail("write response after its buffer completed");
           return;
         end
-        if (ok)
+        if (ok) begin
           bufs[id].acked[off] = 1;
-        else
+        end
+        else begin
           bufs[id].exempt[off] = 1;
+          conn_error[bufs[id].conn] = 1;
+        end
       end
     end
   endfunction
@@ -1254,6 +1344,141 @@ module rpe_tb;
     failed = status[1];
     ahb_read(REG_CMD_RESULT0, result0);
     ahb_read(REG_CMD_RESULT1, result1);
+  endtask
+
+  // CLOSE WITH TIMED PORTS
+  // With at_mark the arguments are written first, so that only the CMD write follows the mark. A nonzero
+  // release_after returns the AXI4 slave, or with release_cpl the completion port, to always ready that
+  // many cycles after the CMD write.
+  task automatic close_timed(input logic [7:0] conn, input bit at_mark, input int release_after, input bit release_cpl,
+                             output bit failed);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      ahb_read(REG_CMD_STATUS, status);
+      if (cycle - start > 20000)
+        fatal("CMD_STATUS.busy stuck before a CLOSE");
+    end while (status[0]);
+    ahb_write(REG_CMD_ARG0, 32'h0);
+    ahb_write(REG_CMD_ARG1, 32'h0);
+    if (at_mark) begin
+      if (mark_seen)
+        fail("case timing: the marked transfer came before the CLOSE was armed");
+      start = cycle;
+      while (!mark_seen) begin
+        @(posedge clk);
+        if (cycle - start > 50000)
+          fatal("marked transfer not seen after 50000 cycles");
+      end
+      mark_seen = 0;
+    end
+    // a marked post is in the ring from its transfer, so the CLOSE returns it too
+    for (int i = 0; i < conn_bufs[conn].size(); i++)
+      bufs[conn_bufs[conn][i]].closed = 1;
+    ahb_write(REG_CMD, {16'h0, conn, 4'h0, CMD_CLOSE});
+    if (at_mark)
+      $display("- CLOSE of conn %0d written %0d cycles after the marked transfer", conn, cycle - mark_cycle);
+    if (release_after > 0)
+      fork
+        begin
+          repeat (release_after) @(posedge clk);
+          if (release_cpl)
+            cpl_mode = 0;
+          else
+            axi_mode = 0;
+        end
+      join_none
+    start = cycle;
+    do begin
+      ahb_read(REG_CMD_STATUS, status);
+      if (cycle - start > 40000)
+        fatal($sformatf("CLOSE of conn %0d not finished after 40000 cycles", conn));
+    end while (status[0]);
+    if (status[2])
+      fail("CMD_STATUS.overrun after a CLOSE");
+    failed = status[1];
+  endtask
+
+  // LOOKUP BLOCKING
+  // With the write path held, duplicates of conn are sent one at a time until the duplicate counter
+  // stops following, so that the lookup is known to wait for room with one segment queued. With
+  // BLOCK_POSTS, refused posts to the closed connection post_conn_value follow until posts wait too.
+  task automatic block_lookup(input logic [7:0] conn, input logic [31:0] dup_seq, input logic [15:0] flags,
+                              input logic [7:0] post_conn_value);
+    logic [31:0] base;
+    logic [31:0] value;
+    logic [31:0] unused;
+    int sent;
+    bit failed;
+    core_cmd(CMD_READ_COUNTER, 8'h0, 32'd3, 32'h0, failed, base, unused);
+    sent = 0;
+    do begin
+      seg_item_t item;
+      item = make_segment(conn, dup_seq, 32, 16'h0, 0);
+      seg_q.push_back(item);
+      sync_drivers();
+      sent++;
+      repeat (40) @(posedge clk);
+      core_cmd(CMD_READ_COUNTER, 8'h0, 32'd3, 32'h0, failed, value, unused);
+      if (sent > 400)
+        fatal("lookup still takes segments after 400 duplicates with the write path held");
+    end while (int'(value - base) == sent);
+    counter_adjust[3] += sent;
+    $display("- lookup waits for room after %0d duplicate segments", sent - 1);
+
+    if (flags[BLOCK_POSTS]) begin
+      core_cmd(CMD_READ_COUNTER, 8'h0, 32'd11, 32'h0, failed, base, unused);
+      loose[post_conn_value] = 1;
+      sent = 0;
+      do begin
+        post_item_t post;
+        post = '{id: next_id, anon: 0, conn: post_conn_value, seq: 32'(sent), len: 16'd1, addr: 16'(16'hF000 + sent),
+                 prompt: 0, mark: 0, start_cycle: 0};
+        next_id++;
+        post_q.push_back(post);
+        sync_drivers();
+        sent++;
+        repeat (40) @(posedge clk);
+        core_cmd(CMD_READ_COUNTER, 8'h0, 32'd11, 32'h0, failed, value, unused);
+        if (sent > 400)
+          fatal("lookup still takes posts after 400 refused posts with the write path held");
+      end while (int'(value - base) == sent);
+      counter_adjust[11] += sent;
+      $display("- lookup waits for room after %0d refused posts", sent - 1);
+    end
+  endtask
+
+  // A post and a segment of one connection offered with a varied offset between them. Either may be
+  // looked up first, so each connection must show one of the two outcomes, and the sweep both.
+  task automatic expect_race(input logic [7:0] first, input int count);
+    int post_first;
+    int segment_first;
+    post_first = 0;
+    segment_first = 0;
+    for (int k = 0; k < count; k++) begin
+      int c;
+      c = int'(first) + k;
+      if (tally_done[c] == 1 && tally_refused[c] == 0 && tally_anon[c] == 0) begin
+        post_first++;
+        $display("- race on conn %0d: post looked up first", c);
+      end
+      else if (tally_done[c] == 0 && tally_refused[c] == 1 && tally_anon[c] == 1) begin
+        segment_first++;
+        $display("- race on conn %0d: segment looked up first", c);
+      end
+      else begin
+        fail($sformatf("race on conn %0d: %0d buffers done, %0d refused, %0d anonymous pieces", c, tally_done[c],
+                       tally_refused[c], tally_anon[c]));
+      end
+      if (conn_bufs[c].size() != 0)
+        fail($sformatf("race on conn %0d: the post was neither completed nor refused", c));
+      loose[c] = 0;
+    end
+    if (post_first == 0 || segment_first == 0)
+      fail($sformatf("race sweep gave %0d post-first and %0d segment-first outcomes, both are needed",
+                     post_first, segment_first));
+    counter_adjust[11] += segment_first;
   endtask
 
   // TAP MASTER
@@ -1399,6 +1624,9 @@ module rpe_tb;
     clear_core_state();
     aw_q.delete();
     b_q.delete();
+    b_commit_q.delete();
+    foreach (counter_adjust[i])
+      counter_adjust[i] = 0;
     lat_armed = 0;
     for (int c = 0; c < 256; c++)
       buf_completions[c] = 0;
@@ -1449,7 +1677,7 @@ module rpe_tb;
         seg_item_t item;
         post_item_t post;
         item = make_segment(conn, seq, int'(len), 0, 0);
-        post = '{id: next_id, anon: 0, conn: conn, seq: seq, len: len, addr: addr, prompt: 0};
+        post = '{id: next_id, anon: 0, conn: conn, seq: seq, len: len, addr: addr, prompt: 0, mark: 0, start_cycle: 0};
         next_id++;
         seg_hold = 1;
         post_hold = 1;
@@ -1687,6 +1915,8 @@ module rpe_tb;
       sent_end[conn] = seq + 32'(len);
     item.next_beat = 0;
     item.latency = flags[SEG_LATENCY];
+    item.mark = flags[SEG_MARK];
+    item.start_cycle = flags[SEG_MARK] ? cycle + MARK_LEAD : 0;
     return item;
   endfunction
 
@@ -1796,6 +2026,10 @@ module rpe_tb;
             last_edge[conn] = seq;
             sent_end[conn] = seq;
             edge_reports[conn] = 0;
+            conn_error[conn] = 0;
+            tally_done[conn] = 0;
+            tally_refused[conn] = 0;
+            tally_anon[conn] = 0;
           end
         end
 
@@ -1805,10 +2039,23 @@ module rpe_tb;
           old_edge[conn] = last_edge[conn];
           old_sent_end[conn] = sent_end[conn];
           stale_ok[conn] = 1;
-          core_cmd(CMD_CLOSE, conn, 32'h0, 32'h0, failed, result0, result1);
+          if (flags[CLOSE_AT_MARK] || arg != 0)
+            close_timed(conn, flags[CLOSE_AT_MARK], int'(arg), flags[CLOSE_RELEASE_CPL], failed);
+          else
+            core_cmd(CMD_CLOSE, conn, 32'h0, 32'h0, failed, result0, result1);
           if (failed)
             fail($sformatf("CLOSE conn %0d failed", conn));
           bench_open[conn] = 0;
+          // a CLOSE finishes only after every completion made before it has been taken
+          for (int i = 0; i < conn_bufs[conn].size(); i++)
+            if (bufs[conn_bufs[conn][i]].closed) begin
+              fail($sformatf("CLOSE of conn %0d finished before buffer seq %08x came back", conn, bufs[conn_bufs[conn][i]].seq));
+              break;
+            end
+          if (strict && !loose[conn] && expect_q[conn].size() > 0)
+            fail($sformatf("CLOSE of conn %0d finished before completion %s", conn, cpl_word_text(expect_q[conn][0])));
+          stale_ok[conn] = 0;
+          conn_error[conn] = 0;
         end
 
         OP_XLATE: begin
@@ -1835,7 +2082,8 @@ module rpe_tb;
 
         OP_POST: begin
           post_item_t item;
-          item = '{id: next_id, anon: flags[POST_ANON], conn: conn, seq: seq, len: len, addr: addr, prompt: flags[POST_PROMPT]};
+          item = '{id: next_id, anon: flags[POST_ANON], conn: conn, seq: seq, len: len, addr: addr, prompt: flags[POST_PROMPT],
+                   mark: flags[POST_MARK], start_cycle: flags[POST_MARK] ? cycle + MARK_LEAD : 0};
           next_id++;
           post_q.push_back(item);
           if (!flags[POST_ASYNC])
@@ -1881,9 +2129,17 @@ module rpe_tb;
         end
 
         OP_EXPECT_COUNTER: begin
+          logic [31:0] low;
+          logic [31:0] high;
+          low = arg + 32'(counter_adjust[addr[3:0]]);
+          high = flags[0] ? seq + 32'(counter_adjust[addr[3:0]]) : low;
           core_cmd(CMD_READ_COUNTER, 8'h0, 32'(addr), 32'h0, failed, result0, result1);
-          if (failed || result0 != arg)
-            fail($sformatf("counter %0d is %0d, expected %0d", addr, result0, arg));
+          if (failed || result0 < low || result0 > high) begin
+            if (low == high)
+              fail($sformatf("counter %0d is %0d, expected %0d", addr, result0, low));
+            else
+              fail($sformatf("counter %0d is %0d, expected %0d to %0d", addr, result0, low, high));
+          end
         end
 
         OP_EXPECT_EDGE: begin
@@ -1972,6 +2228,39 @@ module rpe_tb;
         OP_AHB_CHECKS:
           ahb_checks();
 
+        OP_B_DELAY: begin
+          b_fixed_delay = int'(arg);
+          b_fixed_count = int'(len);
+        end
+
+        OP_BLOCK_LOOKUP:
+          block_lookup(conn, seq, flags, addr[7:0]);
+
+        OP_LOOSE: begin
+          loose[conn] = arg[0];
+          tally_done[conn] = 0;
+          tally_refused[conn] = 0;
+          tally_anon[conn] = 0;
+        end
+
+        OP_RACE: begin
+          seg_item_t item;
+          post_item_t post;
+          longint start;
+          start = cycle + 8;
+          item = make_segment(conn, seq, int'(len), 16'h0, 0);
+          item.start_cycle = start;
+          post = '{id: next_id, anon: 0, conn: conn, seq: seq, len: len, addr: addr, prompt: 0, mark: 0,
+                   start_cycle: start + longint'(item.beats - 1) - longint'($signed(arg))};
+          next_id++;
+          seg_q.push_back(item);
+          post_q.push_back(post);
+          sync_drivers();
+        end
+
+        OP_EXPECT_RACE:
+          expect_race(conn, int'(len));
+
         default:
           fatal($sformatf("unknown operation %02x at word %0d of %s", code, pc - 1, path));
       endcase
@@ -2000,8 +2289,9 @@ module rpe_tb;
 
     if (lat_done) begin
       $display("FIGURE tlast_to_aw_cycles %0d", lat_value);
-      if (INTAKE_LATENCY >= 0)
-        $display("FIGURE lookup_to_aw_cycles %0d", lat_value - INTAKE_LATENCY);
+      $display("FIGURE lookup_to_aw_cycles %0d", lat_value - INTAKE_LATENCY);
+      if (lat_value - INTAKE_LATENCY > LOOKUP_TO_AW_LIMIT)
+        fail($sformatf("lookup to axi_awvalid took %0d cycles, limit %0d", lat_value - INTAKE_LATENCY, LOOKUP_TO_AW_LIMIT));
     end
     $display("FIGURE cycles %0d", cycle);
     $display("checked %0d completions, %0d bytes in host memory, %0d bursts", cpl_checked, bytes_verified, bursts_seen);

@@ -37,6 +37,11 @@ package rpe_tb_pkg;
   localparam logic [7:0] OP_SEG_MODE = 8'h1E;
   localparam logic [7:0] OP_WATCHDOG = 8'h1F;
   localparam logic [7:0] OP_AHB_CHECKS = 8'h20;
+  localparam logic [7:0] OP_B_DELAY = 8'h21;
+  localparam logic [7:0] OP_BLOCK_LOOKUP = 8'h22;
+  localparam logic [7:0] OP_LOOSE = 8'h23;
+  localparam logic [7:0] OP_RACE = 8'h24;
+  localparam logic [7:0] OP_EXPECT_RACE = 8'h25;
 
   // SEG FLAGS
   localparam int SEG_BAD_CSUM = 0;
@@ -46,11 +51,23 @@ package rpe_tb_pkg;
   localparam int SEG_PARTIAL = 4;
   localparam int SEG_RAW_BEATS = 5;
   localparam int SEG_LATENCY = 6;
+  localparam int SEG_MARK = 7;
 
   // POST FLAGS
   localparam int POST_ANON = 0;
   localparam int POST_ASYNC = 1;
   localparam int POST_PROMPT = 2;
+  localparam int POST_MARK = 3;
+
+  // CLOSE FLAGS
+  localparam int CLOSE_AT_MARK = 0;
+  localparam int CLOSE_RELEASE_CPL = 1;
+
+  // BLOCK FLAGS
+  localparam int BLOCK_POSTS = 0;
+
+  // Items with a mark start this many cycles after their operation, so that a command can be armed first
+  localparam int MARK_LEAD = 80;
 
   // RESET FLAGS
   localparam int RESET_CORE = 0;
