@@ -82,13 +82,31 @@ module rpe
   // RESETS
   // The hclk domain resets from the hresetn pin itself, which AHB releases synchronously to
   // hclk, so that the slave can take a transfer in the first cycle after the release.
-  logic core_rst_n;
+  // Each unit of clk takes its own copy of the synchronized core reset, and the units that drive
+  // ready or valid ports take a second copy for that gating. Every copy releases on the same edge.
+  localparam int RESET_INTAKE = 0;
+  localparam int RESET_INTAKE_PORT = 1;
+  localparam int RESET_STAGING = 2;
+  localparam int RESET_LOOKUP = 3;
+  localparam int RESET_SPLIT = 4;
+  localparam int RESET_TRANSLATE = 5;
+  localparam int RESET_WRITE = 6;
+  localparam int RESET_WRITE_PORT = 7;
+  localparam int RESET_COMPLETE = 8;
+  localparam int RESET_COMPLETE_PORT = 9;
+  localparam int RESET_COMMAND = 10;
+  localparam int RESET_MBIST = 11;
+  localparam int RESET_COPIES = 12;
 
-  rpe_reset_sync u_core_reset (
+  logic [RESET_COPIES-1:0] core_rst_n;
+
+  rpe_reset_sync #(
+    .COPIES (RESET_COPIES)
+  ) u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
     .test_mode  (test_mode),
-    .rst_sync_n (core_rst_n)
+    .rst_copy_n (core_rst_n)
   );
 
   // Chains are stitched after placement, so the scan outputs are constant until then.
@@ -193,7 +211,8 @@ module rpe
   // INTAKE AND STAGING
   rpe_intake u_intake (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_n[RESET_INTAKE]),
+    .port_rst_n    (core_rst_n[RESET_INTAKE_PORT]),
     .seg_tvalid    (seg_tvalid),
     .seg_tready    (seg_tready),
     .seg_tdata     (seg_tdata),
@@ -220,7 +239,7 @@ module rpe
 
   rpe_staging u_staging (
     .clk         (clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_rst_n[RESET_STAGING]),
     .stage_we    (stage_we),
     .stage_wbeat (stage_wbeat),
     .stage_wdata (stage_wdata),
@@ -237,7 +256,7 @@ module rpe
     .LOOKUP_COMPARATORS (LOOKUP_COMPARATORS)
   ) u_lookup (
     .clk               (clk),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (core_rst_n[RESET_LOOKUP]),
     .seg_rec_valid     (seg_rec_valid),
     .seg_rec_ready     (seg_rec_ready),
     .seg_rec           (seg_rec),
@@ -272,7 +291,7 @@ module rpe
 
   rpe_split u_split (
     .clk         (clk),
-    .core_rst_n  (core_rst_n),
+    .core_rst_n  (core_rst_n[RESET_SPLIT]),
     .job_valid   (job_valid),
     .job_ready   (job_ready),
     .job         (job),
@@ -286,7 +305,7 @@ module rpe
   // TRANSLATION
   rpe_translate u_translate (
     .clk              (clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_n[RESET_TRANSLATE]),
     .rec_valid        (rec_valid),
     .rec_ready        (rec_ready),
     .rec              (rec),
@@ -306,7 +325,8 @@ module rpe
   // WRITE ENGINE
   rpe_write u_write (
     .clk           (clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (core_rst_n[RESET_WRITE]),
+    .port_rst_n    (core_rst_n[RESET_WRITE_PORT]),
     .xrec_valid    (xrec_valid),
     .xrec_ready    (xrec_ready),
     .xrec          (xrec),
@@ -341,7 +361,8 @@ module rpe
   // COMPLETION
   rpe_complete u_complete (
     .clk                 (clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (core_rst_n[RESET_COMPLETE]),
+    .port_rst_n          (core_rst_n[RESET_COMPLETE_PORT]),
     .done_valid          (done_valid),
     .done_ready          (done_ready),
     .done_rec            (done_rec),
@@ -397,7 +418,7 @@ module rpe
 
   rpe_command u_command (
     .clk                 (clk),
-    .core_rst_n          (core_rst_n),
+    .core_rst_n          (core_rst_n[RESET_COMMAND]),
     .core_ready          (core_ready),
     .quiesce             (quiesce),
     .cmd_req             (cmd_req),
@@ -431,7 +452,7 @@ module rpe
   // MBIST AND TAP
   rpe_mbist u_mbist (
     .clk              (clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (core_rst_n[RESET_MBIST]),
     .ahb_mbist_req    (ahb_mbist_req),
     .ahb_mbist_ack    (ahb_mbist_ack),
     .tap_mbist_req    (tap_mbist_req),

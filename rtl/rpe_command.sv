@@ -218,7 +218,6 @@ module rpe_command
   assign xlate_cmd = command;
 
   // EVENT COUNTERS
-  logic [31:0] counters [EVENTS];
   logic [7:0]  error_conn;
   logic [31:0] error_seq;
   logic        error_captured;
@@ -243,18 +242,30 @@ module rpe_command
     end
   end
 
+  // Each counter adds into its low half, and the carry reaches the high half one cycle later, so
+  // that no 32-bit carry chain ends in a counter. A read adds the waiting carry back in.
+  logic [15:0] counter_low [EVENTS];
+  logic [15:0] counter_high [EVENTS];
+  logic        counter_carry [EVENTS];
+
   always_ff @(posedge clk) begin
+    logic [16:0] low_sum;
     if (!core_rst_n) begin
       for (int i = 0; i < EVENTS; i++) begin
-        counters[i] <= '0;
+        counter_low[i] <= '0;
+        counter_high[i] <= '0;
+        counter_carry[i] <= 1'b0;
       end
     end else begin
       for (int i = 0; i < EVENTS; i++) begin
         if (i == BYTES_PLACED) begin
-          counters[i] <= counters[i] + 32'(byte_increment);
+          low_sum = {1'b0, counter_low[i]} + 17'(byte_increment);
         end else begin
-          counters[i] <= counters[i] + 32'(increment[i]);
+          low_sum = {1'b0, counter_low[i]} + 17'(increment[i]);
         end
+        counter_low[i] <= low_sum[15:0];
+        counter_carry[i] <= low_sum[16];
+        counter_high[i] <= counter_high[i] + 16'(counter_carry[i]);
       end
     end
   end
@@ -280,7 +291,8 @@ module rpe_command
     case (command.arg0[3:0])
       4'(FIRST_ERROR_CONN): counter_value = {error_captured, 23'd0, error_conn};
       4'(FIRST_ERROR_SEQ):  counter_value = error_seq;
-      default:              counter_value = counters[command.arg0[3:0]];
+      default:              counter_value = {counter_high[command.arg0[3:0]] + 16'(counter_carry[command.arg0[3:0]]),
+                                                 counter_low[command.arg0[3:0]]};
     endcase
   end
 

@@ -4,6 +4,7 @@ module rpe_complete
 (
   input  logic              clk,
   input  logic              core_rst_n,
+  input  logic              port_rst_n,       // copy of core_rst_n for the port gating
   input  logic              core_ready,
 
   // RETIRED RECORDS
@@ -111,7 +112,6 @@ module rpe_complete
   logic         c1_valid;
   job_t         c1_job;
   logic [127:0] c1_row;
-  logic         c1_bypass;
   logic         c2_valid;
   job_t         c2_job;
   logic [127:0] c2_row;
@@ -121,6 +121,7 @@ module rpe_complete
   logic [SLOTS-1:0] c2_low;              // start at or below the edge
   logic [SLOTS-1:0] c2_before;           // start before the new range
   logic [SLOTS-1:0] c2_beyond;           // end beyond the new range
+  logic [127:0] new_row;                 // row that C2 hands to W
   logic         w_valid;
   logic         w_write;
   logic         w_close;
@@ -159,6 +160,20 @@ module rpe_complete
 
   assign accept = done_valid && done_ready;
   assign close_accept = accept && in_close;
+
+  // FLAG CLEAR
+  // The per-connection flags clear one cycle after core_ready falls and stop clearing one cycle after it
+  // rises. A local flop keeps the wide clear off the MBIST controller's output, and the unit is idle at
+  // both edges, because core_ready falls only after a drain and records need the lookup once it rises.
+  logic flag_clear;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      flag_clear <= 1'b1;
+    end else begin
+      flag_clear <= !core_ready;
+    end
+  end
 
   // PENDING SCAN
   // While no record is offered, one connection a cycle is checked for a pending edge update.
@@ -273,20 +288,28 @@ module rpe_complete
   end
 
   // STAGE C1
+  // A job that follows a write of its own row in C2 takes the new row straight from C2, so that C1
+  // starts its compares from a flop.
+  logic c1_forward;
+
+  assign c1_forward = c2_valid && c2_write && (c2_job.conn == r_job.conn);
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       c1_valid <= 1'b0;
-      c1_bypass <= 1'b0;
     end else begin
       c1_valid <= r_valid;
-      c1_bypass <= r_valid && c2_valid && c2_write && (c2_job.conn == r_job.conn);
     end
   end
 
   always_ff @(posedge clk) begin
     if (r_valid) begin
       c1_job <= r_job;
-      c1_row <= r_bypass ? w_row : ram_rdata;
+      if (c1_forward) begin
+        c1_row <= new_row;
+      end else begin
+        c1_row <= r_bypass ? w_row : ram_rdata;
+      end
     end
   end
 
@@ -294,7 +317,6 @@ module rpe_complete
   // up to 32 KB above it, so an end offset of 8000h means 32 KB above. A stored start is never more
   // than 32 KB below the edge, because the start of the range that holds the edge is moved up to the
   // edge each time, so a start offset of 8000h means 32 KB below.
-  logic [127:0]     row_now;
   logic [SLOTS-1:0] slot_live;
   logic [SLOTS-1:0] slot_keep;
   logic [SLOTS-1:0] slot_touch;
@@ -302,8 +324,6 @@ module rpe_complete
   logic [SLOTS-1:0] slot_before;
   logic [SLOTS-1:0] slot_beyond;
   logic             row_write;
-
-  assign row_now = c1_bypass ? w_row : c1_row;
 
   always_comb begin
     logic [15:0] start_value;
@@ -316,8 +336,8 @@ module rpe_complete
     logic [15:0] end_to_new_end;
     logic        end_above;
     for (int i = 0; i < SLOTS; i++) begin
-      start_value = slot_start(row_now, i);
-      end_value = slot_end(row_now, i);
+      start_value = slot_start(c1_row, i);
+      end_value = slot_end(c1_row, i);
       start_offset = start_value - c1_job.edge_low;
       end_offset = end_value - c1_job.edge_low;
       start_to_new_end = c1_job.range_end - start_value;
@@ -358,7 +378,7 @@ module rpe_complete
   always_ff @(posedge clk) begin
     if (c1_valid) begin
       c2_job <= c1_job;
-      c2_row <= row_now;
+      c2_row <= c1_row;
       c2_keep <= slot_keep;
       c2_touch <= slot_touch;
       c2_low <= slot_low;
@@ -372,7 +392,6 @@ module rpe_complete
   // finds it without knowing the edge.
   logic [127:0]     merged_row;
   logic [SLOTS-1:0] merged_low;
-  logic [127:0]     new_row;
   logic             range_drop;
   logic             straddle;
   logic [15:0]      straddle_end;
@@ -472,7 +491,7 @@ module rpe_complete
   assign post = post_wanted && !update_full;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !core_ready) begin
+    if (!core_rst_n || flag_clear) begin
       pending <= '0;
       outstanding <= '0;
     end else if (c2_valid) begin
@@ -504,7 +523,7 @@ module rpe_complete
   assign edge_update.edge_low = update_edge[update_read];
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !core_ready) begin
+    if (!core_rst_n || flag_clear) begin
       update_read <= '0;
       update_write <= '0;
       update_count <= '0;
@@ -594,16 +613,41 @@ module rpe_complete
   // completes as ABORTED until the CLOSE record clears the mark.
   logic                   buffer_error;
   logic [CONNECTIONS-1:0] conn_error;
+  logic                   error_update;
+  logic                   error_update_set;
+  logic [7:0]             error_update_conn;
+  logic                   error_now;
 
   assign buffer_error = accept && in_piece && !done_rec.anon && done_error;
 
+  // The flag is written one cycle after the record is taken, which keeps the 256-way decode off the
+  // input handshake. A record in that cycle sees the waiting update through the compare below.
   always_ff @(posedge clk) begin
-    if (!core_rst_n || !core_ready) begin
+    if (!core_rst_n || flag_clear) begin
+      error_update <= 1'b0;
+    end else begin
+      error_update <= buffer_error || close_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    error_update_set <= buffer_error;
+    error_update_conn <= done_rec.conn;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || flag_clear) begin
       conn_error <= '0;
-    end else if (buffer_error) begin
-      conn_error[done_rec.conn] <= 1'b1;
-    end else if (close_accept) begin
-      conn_error[done_rec.conn] <= 1'b0;
+    end else if (error_update) begin
+      conn_error[error_update_conn] <= error_update_set;
+    end
+  end
+
+  always_comb begin
+    if (error_update && (error_update_conn == done_rec.conn)) begin
+      error_now = error_update_set;
+    end else begin
+      error_now = conn_error[done_rec.conn];
     end
   end
 
@@ -643,7 +687,7 @@ module rpe_complete
       record_in.status = STATUS_REFUSED;
     end else if (in_piece) begin
       record_in.status = done_error ? STATUS_ABORTED : STATUS_DONE;
-    end else if (conn_error[done_rec.conn]) begin
+    end else if (error_now) begin
       record_in.status = STATUS_ABORTED;
     end else begin
       record_in.status = done_rec.status;
@@ -805,7 +849,7 @@ module rpe_complete
     end
   end
 
-  assign cpl_valid = cpl_held && core_rst_n;
+  assign cpl_valid = cpl_held && port_rst_n;
 
   // IDLE
   assign complete_idle = !a_valid && !r_valid && !c1_valid && !c2_valid && !w_valid &&

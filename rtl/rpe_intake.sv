@@ -4,6 +4,7 @@ module rpe_intake
 (
   input  logic              clk,
   input  logic              core_rst_n,
+  input  logic              port_rst_n,       // copy of core_rst_n for the port gating
 
   // SEGMENT STREAM
   input  logic              seg_tvalid,
@@ -65,7 +66,7 @@ module rpe_intake
   logic [5:0]  lanes;
   logic [31:0] lane_mask;
 
-  assign seg_tready = ready_q && core_ready && !quiesce && core_rst_n;
+  assign seg_tready = ready_q && core_ready && !quiesce && port_rst_n;
   assign accept = seg_tvalid && seg_tready;
 
   assign first = !in_segment;
@@ -143,30 +144,32 @@ module rpe_intake
     s0_len <= first ? seg_len : len_q;
   end
 
-  // STAGE 1: WORD SUM TO FOUR VECTORS
+  // STAGE 1: WORD SUM TO TWO VECTORS
   // Sixteen 16-bit words and, on a first beat, the header checksum are reduced by carry-save adders. The carry is
   // resolved in stage 2.
-  logic [19:0] word [17];
-  logic [19:0] level1 [12];
-  logic [19:0] level2 [8];
-  logic [19:0] level3 [6];
-  logic [19:0] level4 [4];
+  logic [20:0] word [17];
+  logic [20:0] level1 [12];
+  logic [20:0] level2 [8];
+  logic [20:0] level3 [6];
+  logic [20:0] level4 [4];
+  logic [20:0] level5 [3];
+  logic [20:0] level6 [2];
 
-  function automatic logic [19:0] csa_sum(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
+  function automatic logic [20:0] csa_sum(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
     return a ^ b ^ c;
   endfunction
 
-  function automatic logic [19:0] csa_carry(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
-    return {((a[18:0] & b[18:0]) | (a[18:0] & c[18:0]) | (b[18:0] & c[18:0])), 1'b0};
+  function automatic logic [20:0] csa_carry(input logic [20:0] a, input logic [20:0] b, input logic [20:0] c);
+    return {((a[19:0] & b[19:0]) | (a[19:0] & c[19:0]) | (b[19:0] & c[19:0])), 1'b0};
   endfunction
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      word[j] = {4'd0,
+      word[j] = {5'd0,
                  s0_data[16*j +: 8] & {8{s0_mask[2*j]}},
                  s0_data[16*j + 8 +: 8] & {8{s0_mask[2*j + 1]}}};
     end
-    word[16] = {4'd0, s0_csum & {16{s0_first}}};
+    word[16] = {5'd0, s0_csum & {16{s0_first}}};
     for (int g = 0; g < 5; g++) begin
       level1[2*g] = csa_sum(word[3*g], word[3*g + 1], word[3*g + 2]);
       level1[2*g + 1] = csa_carry(word[3*g], word[3*g + 1], word[3*g + 2]);
@@ -187,6 +190,11 @@ module rpe_intake
       level4[2*g] = csa_sum(level3[3*g], level3[3*g + 1], level3[3*g + 2]);
       level4[2*g + 1] = csa_carry(level3[3*g], level3[3*g + 1], level3[3*g + 2]);
     end
+    level5[0] = csa_sum(level4[0], level4[1], level4[2]);
+    level5[1] = csa_carry(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    level6[0] = csa_sum(level5[0], level5[1], level5[2]);
+    level6[1] = csa_carry(level5[0], level5[1], level5[2]);
   end
 
   logic         s1_valid;
@@ -195,7 +203,7 @@ module rpe_intake
   logic         s1_keep;
   logic         s1_framing;
   logic         s1_aborted;
-  logic [19:0]  s1_vector [4];
+  logic [20:0]  s1_vector [2];
   logic [255:0] s1_data;
   logic [7:0]   s1_conn;
   logic [31:0]  s1_seq;
@@ -215,8 +223,8 @@ module rpe_intake
     s1_keep <= s0_keep;
     s1_framing <= s0_framing;
     s1_aborted <= s0_aborted;
-    for (int v = 0; v < 4; v++) begin
-      s1_vector[v] <= level4[v];
+    for (int v = 0; v < 2; v++) begin
+      s1_vector[v] <= level6[v];
     end
     s1_data <= s0_data;
     s1_conn <= s0_conn;
@@ -229,10 +237,9 @@ module rpe_intake
   // only at the end.
   logic [28:0] sum_q;
   logic [28:0] sum_base;
-  logic [28:0] operand [5];
-  logic [28:0] reduce_a [4];
-  logic [28:0] reduce_b [3];
-  logic [28:0] reduce_c [2];
+  logic [28:0] operand [3];
+  logic [28:0] reduce_sum;
+  logic [28:0] reduce_carry;
 
   function automatic logic [28:0] wide_sum(input logic [28:0] a, input logic [28:0] b, input logic [28:0] c);
     return a ^ b ^ c;
@@ -246,23 +253,16 @@ module rpe_intake
 
   always_comb begin
     operand[0] = sum_base;
-    for (int v = 0; v < 4; v++) begin
-      operand[v + 1] = {9'd0, s1_vector[v]};
+    for (int v = 0; v < 2; v++) begin
+      operand[v + 1] = {8'd0, s1_vector[v]};
     end
-    reduce_a[0] = wide_sum(operand[0], operand[1], operand[2]);
-    reduce_a[1] = wide_carry(operand[0], operand[1], operand[2]);
-    reduce_a[2] = operand[3];
-    reduce_a[3] = operand[4];
-    reduce_b[0] = wide_sum(reduce_a[0], reduce_a[1], reduce_a[2]);
-    reduce_b[1] = wide_carry(reduce_a[0], reduce_a[1], reduce_a[2]);
-    reduce_b[2] = reduce_a[3];
-    reduce_c[0] = wide_sum(reduce_b[0], reduce_b[1], reduce_b[2]);
-    reduce_c[1] = wide_carry(reduce_b[0], reduce_b[1], reduce_b[2]);
+    reduce_sum = wide_sum(operand[0], operand[1], operand[2]);
+    reduce_carry = wide_carry(operand[0], operand[1], operand[2]);
   end
 
   always_ff @(posedge clk) begin
     if (s1_valid) begin
-      sum_q <= reduce_c[0] + reduce_c[1];
+      sum_q <= reduce_sum + reduce_carry;
     end
   end
 

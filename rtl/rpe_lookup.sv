@@ -57,6 +57,11 @@ module rpe_lookup
   localparam int PASSES = (LOOKUP_COMPARATORS >= 8) ? 1 : 2;
   localparam int JOB_DEPTH = 2;
 
+  // With two passes the macro words are registered before any logic, and a command overlaps the first two
+  // cycles of the next one.
+  localparam bit STAGED = PASSES > 1;
+  localparam logic [2:0] STEP_CAPTURE = STAGED ? 3'd2 : 3'd1;
+
   localparam logic [2:0] KIND_SEGMENT = 3'd0;
   localparam logic [2:0] KIND_POST = 3'd1;
   localparam logic [2:0] KIND_EDGE = 3'd2;
@@ -151,9 +156,11 @@ module rpe_lookup
   logic [31:0] x_arg;
   logic        x_final;
   logic        x_capture;
+  logic        x_load;
+  logic        p_valid;
 
   assign x_final = x_valid && (x_step == x_last);
-  assign x_capture = x_valid && (x_step == 3'd1);
+  assign x_capture = x_valid && (x_step == STEP_CAPTURE);
 
   // WRITE STAGE
   logic        w_pending;
@@ -194,7 +201,9 @@ module rpe_lookup
   assign close_clear = close_armed && !segments_ahead && (posts_ahead == '0);
 
   // ARBITRATION
-  logic        hold;
+  logic [2:0]  sel_kind;
+  logic [7:0]  sel_conn;
+  logic [2:0]  sel_last;
   logic        post_turn;
   logic        clear_pending;
   logic        select_allowed;
@@ -210,7 +219,24 @@ module rpe_lookup
   logic        take_seg;
   logic        select;
 
-  assign select_allowed = even && !hold && core_ready && !clear_pending && (!x_valid || x_final);
+  if (STAGED) begin : g_allow_staged
+    assign select_allowed = even && !p_valid && core_ready && !clear_pending && (!x_valid || (x_step >= 3'd4));
+  end else begin : g_allow_pair
+    // An edge update decides on an odd cycle, so the even cycle after its selection is skipped.
+    logic hold;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        hold <= 1'b0;
+      end else if (select) begin
+        hold <= sel_last > 3'd2;
+      end else if (even) begin
+        hold <= 1'b0;
+      end
+    end
+
+    assign select_allowed = even && !hold && core_ready && !clear_pending && (!x_valid || x_final);
+  end
   assign ahead_job = x_valid && (x_kind != KIND_OPEN) && (x_kind != KIND_READ);
   assign room = job_free > {1'b0, ahead_job};
 
@@ -231,10 +257,6 @@ module rpe_lookup
   assign seg_rec_ready = take_seg;
 
   // SELECTED COMMAND
-  logic [2:0]  sel_kind;
-  logic [7:0]  sel_conn;
-  logic [2:0]  sel_last;
-
   always_comb begin
     sel_kind = KIND_SEGMENT;
     sel_conn = seg_rec.conn;
@@ -254,22 +276,16 @@ module rpe_lookup
     end
 
     case (sel_kind)
-      KIND_SEGMENT: sel_last = 3'(1 + PASSES);
-      KIND_EDGE: sel_last = 3'(2 + PASSES);
-      default: sel_last = 3'd2;
+      KIND_SEGMENT: sel_last = STAGED ? 3'd4 : 3'd2;
+      KIND_EDGE: sel_last = STAGED ? 3'd5 : 3'd3;
+      default: sel_last = STAGED ? 3'd4 : 3'd2;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      hold <= 1'b0;
       post_turn <= 1'b0;
     end else begin
-      if (select) begin
-        hold <= sel_last > 3'd2;
-      end else if (even) begin
-        hold <= 1'b0;
-      end
       if (take_post) begin
         post_turn <= 1'b0;
       end else if (take_seg) begin
@@ -296,6 +312,66 @@ module rpe_lookup
     end
   end
 
+  // COMMAND CONTEXT
+  typedef struct packed {
+    logic [2:0]  last;
+    logic [2:0]  kind;
+    logic [7:0]  conn;
+    logic [31:0] seq;
+    logic [31:0] seq_end;
+    logic [13:0] len;
+    logic [8:0]  beat;
+    logic        post_anon;
+    logic [15:0] post_len;
+    logic [15:0] post_addr;
+    logic [15:0] edge_low;
+    logic [31:0] arg;
+  } context_t;
+
+  context_t    sel_context;
+  context_t    load_context;
+
+  always_comb begin
+    sel_context.last = sel_last;
+    sel_context.kind = sel_kind;
+    sel_context.conn = sel_conn;
+    sel_context.seq = take_post ? post_head.seq : seg_rec.seq;
+    sel_context.seq_end = seg_rec.seq + {18'd0, seg_rec.len};
+    sel_context.len = seg_rec.len;
+    sel_context.beat = seg_rec.beat;
+    sel_context.post_anon = post_head.anon;
+    sel_context.post_len = post_head.len;
+    sel_context.post_addr = post_head.addr;
+    sel_context.edge_low = edge_update.edge_low;
+    sel_context.arg = cmd.arg0;
+  end
+
+  // The context waits one cycle in the front stage while the macro words are registered.
+  if (STAGED) begin : g_front_staged
+    context_t p_context;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        p_valid <= 1'b0;
+      end else begin
+        p_valid <= select;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (select) begin
+        p_context <= sel_context;
+      end
+    end
+
+    assign x_load = p_valid;
+    assign load_context = p_context;
+  end else begin : g_front_pair
+    assign p_valid = 1'b0;
+    assign x_load = select;
+    assign load_context = sel_context;
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       x_valid <= 1'b0;
@@ -304,12 +380,12 @@ module rpe_lookup
       x_kind <= '0;
       x_conn <= '0;
     end else begin
-      if (select) begin
+      if (x_load) begin
         x_valid <= 1'b1;
-        x_step <= 3'd1;
-        x_last <= sel_last;
-        x_kind <= sel_kind;
-        x_conn <= sel_conn;
+        x_step <= STEP_CAPTURE;
+        x_last <= load_context.last;
+        x_kind <= load_context.kind;
+        x_conn <= load_context.conn;
       end else if (x_final) begin
         x_valid <= 1'b0;
       end else if (x_valid) begin
@@ -319,16 +395,16 @@ module rpe_lookup
   end
 
   always_ff @(posedge clk) begin
-    if (select) begin
-      x_seq <= take_post ? post_head.seq : seg_rec.seq;
-      x_end <= seg_rec.seq + {18'd0, seg_rec.len};
-      x_len <= seg_rec.len;
-      x_beat <= seg_rec.beat;
-      x_post_anon <= post_head.anon;
-      x_post_len <= post_head.len;
-      x_post_addr <= post_head.addr;
-      x_edge_low <= edge_update.edge_low;
-      x_arg <= cmd.arg0;
+    if (x_load) begin
+      x_seq <= load_context.seq;
+      x_end <= load_context.seq_end;
+      x_len <= load_context.len;
+      x_beat <= load_context.beat;
+      x_post_anon <= load_context.post_anon;
+      x_post_len <= load_context.post_len;
+      x_post_addr <= load_context.post_addr;
+      x_edge_low <= load_context.edge_low;
+      x_arg <= load_context.arg;
     end
   end
 
@@ -416,15 +492,47 @@ module rpe_lookup
   descriptor_t [7:0] desc_now;
   logic        bypass_state;
   logic [3:0]  bypass_desc;
+  logic [3:0]  bypass_desc_early;       // applied as the macro words are registered
 
-  assign state_now = bypass_state ? w_state_final : state_t'(state_rdata);
+  // MACRO WORDS
+  logic [63:0]  state_word;
+  logic [127:0] desc_word [4];
+  descriptor_t [7:0] desc_arriving;
+
+  if (STAGED) begin : g_capture_staged
+    always_ff @(posedge clk) begin
+      if (p_valid) begin
+        state_word <= state_rdata;
+      end
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_desc_capture
+      logic [127:0] arriving;
+
+      assign arriving = bypass_desc_early[m] ? w_desc_word : desc_rdata[m];
+      assign desc_arriving[2 * m] = descriptor_t'(arriving[63:0]);
+      assign desc_arriving[2 * m + 1] = descriptor_t'(arriving[127:64]);
+
+      always_ff @(posedge clk) begin
+        if (p_valid) begin
+          desc_word[m] <= arriving;
+        end
+      end
+    end
+  end else begin : g_capture_pair
+    assign state_word = state_rdata;
+    assign desc_word = desc_rdata;
+    assign desc_arriving = '0;
+  end
+
+  assign state_now = bypass_state ? w_state_final : state_t'(state_word);
 
   logic [7:0][1:0] start_window_now;    // window of the buffer start above the window of seq
   logic [7:0]      start_aligned_now;
 
   for (genvar m = 0; m < 4; m++) begin : g_desc_bypass
     logic [127:0] word;
-    assign word = bypass_desc[m] ? w_desc_word : desc_rdata[m];
+    assign word = bypass_desc[m] ? w_desc_word : desc_word[m];
     assign desc_now[2 * m] = descriptor_t'(word[63:0]);
     assign desc_now[2 * m + 1] = descriptor_t'(word[127:64]);
     assign start_window_now[2 * m] = word[13:12] - x_seq[13:12];
@@ -437,18 +545,37 @@ module rpe_lookup
   logic [31:0] rcv;
   logic [31:0] ahead;
   logic [31:0] behind;
+  logic [16:0] edge_diff;
   logic [15:0] edge_delta;
-  descriptor_t head_desc;
-  logic [31:0] head_gap;
+  logic [15:0] rcv_high_next;
+  logic [31:0] edge_to;
   logic [13:0] last_byte;
 
+  // The differences are formed from the macro word and from the bypass word alike and selected afterwards, to
+  // keep the wide bypass select off the carry chains.
+  logic [31:0] rcv_read;
+  logic [31:0] rcv_ahead;
+  logic [16:0] edge_diff_read;
+  logic [16:0] edge_diff_ahead;
+  logic [15:0] rcv_high_read;
+  logic [15:0] rcv_high_ahead;
+
   assign rcv = state_now.rcv_nxt;
-  assign ahead = x_end - rcv;
-  assign behind = x_seq - rcv;
-  assign edge_delta = x_edge_low - rcv[15:0];
-  assign head_desc = desc_now[state_now.head];
-  assign head_gap = head_desc.start - rcv;
+  assign rcv_read = state_word[31:0];
+  assign rcv_ahead = w_state.rcv_nxt;
+  assign ahead = bypass_state ? (x_end - rcv_ahead) : (x_end - rcv_read);
+  assign behind = bypass_state ? (x_seq - rcv_ahead) : (x_seq - rcv_read);
   assign last_byte = x_end[13:0] - 14'd1;
+
+  // The borrow of the low half picks one of two upper halves, so no carry runs through all 32 bits.
+  assign edge_diff_read = {1'b0, x_edge_low} - {1'b0, rcv_read[15:0]};
+  assign edge_diff_ahead = {1'b0, x_edge_low} - {1'b0, rcv_ahead[15:0]};
+  assign rcv_high_read = edge_diff_read[16] ? (rcv_read[31:16] + 16'd1) : rcv_read[31:16];
+  assign rcv_high_ahead = edge_diff_ahead[16] ? (rcv_ahead[31:16] + 16'd1) : rcv_ahead[31:16];
+  assign edge_diff = bypass_state ? edge_diff_ahead : edge_diff_read;
+  assign edge_delta = edge_diff[15:0];
+  assign rcv_high_next = bypass_state ? rcv_high_ahead : rcv_high_read;
+  assign edge_to = {rcv_high_next, x_edge_low};
 
   // CAPTURE
   state_t      c_state;
@@ -476,9 +603,6 @@ module rpe_lookup
       c_state <= state_now;
       c_desc <= desc_now;
 
-      c_dup <= ahead[31] || (ahead == '0);
-      c_window <= !ahead[31] && (ahead > 32'd32768);
-      c_inorder <= behind[31] || (behind == '0);
       c_offset <= rcv[13:0] - x_seq[13:0];
       c_rcv_window <= rcv[13:12] - x_seq[13:12];
       c_end_window <= last_byte[13:12] - x_seq[13:12];
@@ -487,9 +611,8 @@ module rpe_lookup
 
       c_edge_ok <= (edge_delta != '0) && (edge_delta <= 16'h8000);
       c_edge_delta <= edge_delta;
-      c_edge_to <= {rcv[31:16] + {15'd0, x_edge_low < rcv[15:0]}, x_edge_low};
+      c_edge_to <= edge_to;
 
-      c_head_le_rcv <= head_gap[31] || (head_gap == '0);
       c_start_window <= start_window_now;
       c_start_aligned <= start_aligned_now;
 
@@ -497,6 +620,45 @@ module rpe_lookup
         c_valid[i] <= {1'b0, 3'(i) - state_now.head} < state_now.count;
         c_head[i] <= 3'(i) == state_now.head;
         c_last[i] <= (state_now.count != '0) && ({1'b0, 3'(i) - state_now.head} == state_now.count - 4'd1);
+      end
+    end
+  end
+
+  // ORDER FLAGS
+  if (STAGED) begin : g_order_staged
+    // The differences are registered and their flags follow one step later, off the bypass path.
+    logic [31:0] ahead_held;
+    logic [31:0] behind_held;
+    logic [31:0] head_gap;
+
+    always_ff @(posedge clk) begin
+      if (x_capture) begin
+        ahead_held <= ahead;
+        behind_held <= behind;
+      end
+    end
+
+    assign head_gap = c_desc[c_state.head].start - c_state.rcv_nxt;
+
+    always_ff @(posedge clk) begin
+      if (x_valid && (x_step == STEP_CAPTURE + 3'd1)) begin
+        c_dup <= ahead_held[31] || (ahead_held == '0);
+        c_window <= !ahead_held[31] && (ahead_held > 32'd32768);
+        c_inorder <= behind_held[31] || (behind_held == '0);
+        c_head_le_rcv <= head_gap[31] || (head_gap == '0);
+      end
+    end
+  end else begin : g_order_pair
+    logic [31:0] head_gap;
+
+    assign head_gap = desc_now[state_now.head].start - rcv;
+
+    always_ff @(posedge clk) begin
+      if (x_capture) begin
+        c_dup <= ahead[31] || (ahead == '0);
+        c_window <= !ahead[31] && (ahead > 32'd32768);
+        c_inorder <= behind[31] || (behind == '0);
+        c_head_le_rcv <= head_gap[31] || (head_gap == '0);
       end
     end
   end
@@ -509,12 +671,44 @@ module rpe_lookup
   logic [31:0] bound_low;
   logic [31:0] bound_high;
 
-  assign pass_live = x_step == 3'd1;
-  assign pass_index = (x_kind == KIND_EDGE) ? (x_step - 3'd2) : (x_step - 3'd1);
-  assign pass_active = x_valid && (((x_kind == KIND_SEGMENT) && (x_step >= 3'd1) && (x_step <= 3'(PASSES))) ||
-                                   ((x_kind == KIND_EDGE) && (x_step >= 3'd2) && (x_step <= 3'(PASSES + 1))));
-  assign bound_low = (x_kind == KIND_EDGE) ? c_edge_to : x_seq;
-  assign bound_high = (x_kind == KIND_EDGE) ? c_edge_to : x_end;
+  // Pass controls and bounds are decided a cycle ahead, so the comparators start from flops.
+  logic        next_valid;
+  logic [2:0]  next_step;
+  logic [2:0]  next_kind;
+  logic [2:0]  next_index;
+
+  always_comb begin
+    next_valid = x_load || (x_valid && !x_final);
+    next_step = x_load ? STEP_CAPTURE : (x_step + 3'd1);
+    next_kind = x_load ? load_context.kind : x_kind;
+    next_index = (next_kind == KIND_EDGE) ? (next_step - STEP_CAPTURE - 3'd1) : (next_step - STEP_CAPTURE);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pass_active <= 1'b0;
+      pass_live <= 1'b0;
+      pass_index <= '0;
+    end else begin
+      pass_active <= next_valid &&
+                     (((next_kind == KIND_SEGMENT) && (next_step >= STEP_CAPTURE) &&
+                       (next_step < STEP_CAPTURE + 3'(PASSES))) ||
+                      ((next_kind == KIND_EDGE) && (next_step > STEP_CAPTURE) &&
+                       (next_step <= STEP_CAPTURE + 3'(PASSES))));
+      pass_live <= x_load;
+      pass_index <= next_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (x_load) begin
+      bound_low <= load_context.seq;
+      bound_high <= load_context.seq_end;
+    end else if (x_capture && (x_kind == KIND_EDGE)) begin
+      bound_low <= edge_to;
+      bound_high <= edge_to;
+    end
+  end
 
   logic [7:0]  f_start_le_low;
   logic [7:0]  f_start_ge_high;
@@ -535,20 +729,41 @@ module rpe_lookup
   logic [1:0]                    cmp_end_window [LOOKUP_COMPARATORS];
 
   for (genvar j = 0; j < LOOKUP_COMPARATORS; j++) begin : g_compare
-    logic [2:0]  slot;
     descriptor_t desc;
-    descriptor_t next_desc;
     logic [13:0] next_start;
 
-    if (j + LOOKUP_COMPARATORS < 8) begin : g_two_slots
-      assign slot = pass_index[0] ? 3'(j + LOOKUP_COMPARATORS) : 3'(j);
-    end else begin : g_one_slot
-      assign slot = 3'(j);
-    end
+    // With two passes each comparator has its own operand registers, loaded with its first slot as the macro
+    // words arrive and with its second slot after the first pass, so no slot select sits before the adders.
+    if (STAGED) begin : g_source_staged
+      descriptor_t operand;
+      logic [13:0] operand_next;
 
-    assign desc = pass_live ? desc_now[slot] : c_desc[slot];
-    assign next_desc = pass_live ? desc_now[slot + 3'd1] : c_desc[slot + 3'd1];
-    assign next_start = next_desc.start[13:0];
+      always_ff @(posedge clk) begin
+        if (p_valid) begin
+          operand <= desc_arriving[j];
+          operand_next <= desc_arriving[(j + 1) % 8].start[13:0];
+        end else if (pass_active && (pass_index == 3'd0) && (j + LOOKUP_COMPARATORS < 8)) begin
+          operand <= desc_now[(j + LOOKUP_COMPARATORS) % 8];
+          operand_next <= desc_now[(j + LOOKUP_COMPARATORS + 1) % 8].start[13:0];
+        end
+      end
+
+      assign desc = operand;
+      assign next_start = operand_next;
+    end else begin : g_source_pair
+      logic [2:0]  slot;
+      descriptor_t next_desc;
+
+      if (j + LOOKUP_COMPARATORS < 8) begin : g_two_slots
+        assign slot = pass_index[0] ? 3'(j + LOOKUP_COMPARATORS) : 3'(j);
+      end else begin : g_one_slot
+        assign slot = 3'(j);
+      end
+
+      assign desc = pass_live ? desc_now[slot] : c_desc[slot];
+      assign next_desc = pass_live ? desc_now[slot + 3'd1] : c_desc[slot + 3'd1];
+      assign next_start = next_desc.start[13:0];
+    end
 
     rpe_lookup_compare u_compare (
       .desc          (desc),
@@ -722,9 +937,24 @@ module rpe_lookup
     end
   end
 
-  assign above_last = x_seq - last_desc.start - {16'd0, last_desc.len};
-  assign above_floor = x_seq - c_state.rcv_nxt - {16'd0, c_state.anon_off};
-  assign last_over_floor = last_desc.start + {16'd0, last_desc.len} - c_state.rcv_nxt - {16'd0, c_state.anon_off};
+  logic [31:0] last_end;
+  logic [31:0] floor;
+
+  if (STAGED) begin : g_floor_staged
+    always_ff @(posedge clk) begin
+      if (x_valid && (x_step == STEP_CAPTURE + 3'd1)) begin
+        last_end <= last_desc.start + {16'd0, last_desc.len};
+        floor <= c_state.rcv_nxt + {16'd0, c_state.anon_off};
+      end
+    end
+  end else begin : g_floor_pair
+    assign last_end = last_desc.start + {16'd0, last_desc.len};
+    assign floor = c_state.rcv_nxt + {16'd0, c_state.anon_off};
+  end
+
+  assign above_last = x_seq - last_end;
+  assign above_floor = x_seq - floor;
+  assign last_over_floor = last_end - floor;
 
   // The post is compared with the later of the two ends alone. Two separate tests would differ from that once the
   // ends lie more than 2^31 apart, where serial order is not transitive.
@@ -871,6 +1101,18 @@ module rpe_lookup
   assign job_in = job_out;
 
   // PAGE ACCOUNT
+  // A reservation is subtracted one cycle after the decision; the next decision that reads the count is two
+  // or more cycles later.
+  logic [3:0] pages_reserved;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pages_reserved <= '0;
+    end else begin
+      pages_reserved <= (x_final && (x_kind == KIND_SEGMENT) && place) ? pages : 4'd0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       pages_free <= '0;
@@ -878,8 +1120,8 @@ module rpe_lookup
     end else begin
       if (page_queue_clear) begin
         pages_free <= '0;
-      end else if (x_final && (x_kind == KIND_SEGMENT) && place) begin
-        pages_free <= pages_free - {2'd0, pages};
+      end else if (pages_reserved != '0) begin
+        pages_free <= pages_free - {2'd0, pages_reserved};
       end else if (x_final && (x_kind == KIND_POST) && x_post_anon && page_accept) begin
         pages_free <= pages_free + 6'd1;
       end
@@ -892,28 +1134,65 @@ module rpe_lookup
   end
 
   // BYPASS SELECT
-  // The selects are decided at selection, from the command at its decision or waiting to write, so that the
-  // capture cycle starts with them in flops.
-  logic       bypass_state_next;
-  logic [3:0] bypass_desc_next;
+  if (STAGED) begin : g_bypass_staged
+    // The command ahead has not written when this one reads. Descriptor words are taken as they are registered,
+    // since only a post writes them and a post decides before that. The state word is taken one cycle later,
+    // because an edge update decides in the cycle the words are registered. Write enables are kept until the
+    // next decision, since the write itself may land first.
+    logic       bypass_match;
+    logic       w_state_held;
+    logic [3:0] w_desc_held;
+    logic       edge_deciding;
 
-  always_comb begin
-    if (x_final) begin
-      bypass_state_next = next_state_we && (x_conn == sel_conn);
-      bypass_desc_next = next_desc_we & {4{x_conn == sel_conn}};
-    end else begin
-      bypass_state_next = w_pending && w_state_we && (w_conn == sel_conn);
-      bypass_desc_next = w_desc_we & {4{w_pending && (w_conn == sel_conn)}};
+    assign edge_deciding = x_final && (x_kind == KIND_EDGE);
+    assign bypass_desc_early = w_desc_held & {4{bypass_match && !edge_deciding}};
+    assign bypass_desc = '0;
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        bypass_match <= 1'b0;
+        bypass_state <= 1'b0;
+        w_state_held <= 1'b0;
+        w_desc_held <= '0;
+      end else begin
+        if (select) begin
+          bypass_match <= (x_valid && (x_conn == sel_conn)) || (!x_valid && w_pending && (w_conn == sel_conn));
+        end
+        if (x_load) begin
+          bypass_state <= bypass_match && (edge_deciding ? edge_advanced : w_state_held);
+        end
+        if (x_final) begin
+          w_state_held <= next_state_we;
+          w_desc_held <= next_desc_we;
+        end
+      end
     end
-  end
+  end else begin : g_bypass_pair
+    assign bypass_desc_early = '0;
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      bypass_state <= 1'b0;
-      bypass_desc <= '0;
-    end else if (select) begin
-      bypass_state <= bypass_state_next;
-      bypass_desc <= bypass_desc_next;
+    // The selects are decided at selection, from the command at its decision or waiting to write, so that the
+    // capture cycle starts with them in flops.
+    logic       bypass_state_next;
+    logic [3:0] bypass_desc_next;
+
+    always_comb begin
+      if (x_final) begin
+        bypass_state_next = next_state_we && (x_conn == sel_conn);
+        bypass_desc_next = next_desc_we & {4{x_conn == sel_conn}};
+      end else begin
+        bypass_state_next = w_pending && w_state_we && (w_conn == sel_conn);
+        bypass_desc_next = w_desc_we & {4{w_pending && (w_conn == sel_conn)}};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        bypass_state <= 1'b0;
+        bypass_desc <= '0;
+      end else if (select) begin
+        bypass_state <= bypass_state_next;
+        bypass_desc <= bypass_desc_next;
+      end
     end
   end
 
@@ -973,7 +1252,7 @@ module rpe_lookup
     end
   end
 
-  assign lookup_idle = (post_count == '0) && !x_valid && !w_pending && (job_count == '0) && !clear_pending;
+  assign lookup_idle = (post_count == '0) && !p_valid && !x_valid && !w_pending && (job_count == '0) && !clear_pending;
 
   // CHECKS
   // Admission keeps room for every job, and a decision never falls in the cycle of the previous write. Checks start
@@ -991,7 +1270,7 @@ module rpe_lookup
     if (core_rst_n && (reset_mark == 8'hA5)) begin
       assert (!job_push || job_queue_ready);
       assert (!(x_final && write_now));
-      assert (!(x_capture && (bypass_state || (bypass_desc != '0))) || write_now);
+      assert (STAGED || !(x_capture && (bypass_state || (bypass_desc != '0))) || write_now);
       assert (posts_ahead <= post_count);
     end
   end

@@ -75,6 +75,7 @@ module rpe_split
   descriptor_t [7:0] work_desc;
 
   logic              cur_buffer;
+  logic [4:0]        cur_index;
   logic [13:0]       cur_left;
   logic [13:0]       cur_end;
   logic [12:0]       io_left;            // bytes to the next IO page edge
@@ -83,6 +84,7 @@ module rpe_split
   logic [13:0]       position;
 
   logic              nxt_valid;
+  logic              nxt_ready;          // following region looked up
   logic [4:0]        nxt_index;
   logic              nxt_buffer;
   logic [13:0]       nxt_end;
@@ -145,9 +147,8 @@ module rpe_split
   logic [7:0][13:0]  new_buffer_end;
   logic [13:0]       new_total;
   logic [4:0]        first_index;
-  logic [4:0]        second_index;
+  logic              more_regions;
   logic [13:0]       first_end;
-  logic [2:0]        second_slot;
   descriptor_t       clamped_desc;
   logic [23:0]       first_io;
   logic [7:0]        new_pops;
@@ -189,9 +190,8 @@ module rpe_split
     end
 
     first_index = lowest_region(new_mask);
-    second_index = lowest_region(regions_after(new_mask, first_index));
+    more_regions = (new_mask & (new_mask - 17'd1)) != '0;
     first_end = region_end(first_index, job.head, job.count, new_total, new_start_end, new_buffer_end);
-    second_slot = job.head + second_index[3:1];
 
     clamped_desc = '0;
     for (int i = 0; i < 8; i++) begin
@@ -208,6 +208,7 @@ module rpe_split
   logic [12:0] step_limit;
   logic        region_done;
   logic [13:0] piece_len;
+  logic        piece_hold;
   logic [14:0] seq_left_raw;
   logic [16:0] following;
   logic [4:0]  after_index;
@@ -221,7 +222,8 @@ module rpe_split
   assign region_done = cur_left <= {1'b0, step_limit};
   assign piece_len = region_done ? cur_left : {1'b0, step_limit};
   assign seq_left_raw = {2'b0, seq_left} - {1'b0, piece_len};
-  assign following = regions_after(region_mask, nxt_index);
+  assign piece_hold = region_done && nxt_valid && !nxt_ready;
+  assign following = regions_after(region_mask, nxt_ready ? nxt_index : cur_index);
   assign after_index = lowest_region(following);
   assign after_slot = work.head + after_index[3:1];
   assign piece_seq = work.first + {18'd0, position};
@@ -245,8 +247,10 @@ module rpe_split
     emit_last = 1'b0;
 
     case (phase)
+      // The following region is looked up in the first cycle of a job, so a first region that ends in its first
+      // piece waits one cycle for it.
       PHASE_PIECES: begin
-        emit = emit_ready;
+        emit = emit_ready && !piece_hold;
         emit_rec.kind = REC_PIECE;
         emit_rec.seq = piece_seq;
         emit_rec.len = {2'd0, piece_len};
@@ -366,6 +370,7 @@ module rpe_split
       pops_left <= new_pops;
 
       cur_buffer <= first_index[0];
+      cur_index <= first_index;
       cur_left <= first_end;
       cur_end <= first_end;
       io_left <= page_distance(first_io[11:0]);
@@ -373,31 +378,41 @@ module rpe_split
       seq_left <= page_distance(job.first[11:0]);
       position <= '0;
 
-      nxt_valid <= second_index != NO_REGION;
-      nxt_index <= second_index;
-      nxt_buffer <= second_index[0];
-      nxt_end <= region_end(second_index, job.head, job.count, new_total, new_start_end, new_buffer_end);
-      nxt_addr <= job_desc[second_slot].addr;
-    end else if (emit && (phase == PHASE_PIECES)) begin
-      position <= position + piece_len;
-      seq_left <= (seq_left_raw[14] || (seq_left_raw == '0)) ? 13'(seq_left_raw + 15'h1000) : seq_left_raw[12:0];
-
-      if (!region_done) begin
-        cur_left <= cur_left - piece_len;
-        io_left <= 13'h1000;
-        io_next <= io_next + {10'd0, piece_len};
-      end else if (nxt_valid) begin
-        cur_buffer <= nxt_buffer;
-        cur_left <= nxt_end - cur_end;
-        cur_end <= nxt_end;
-        io_left <= page_distance({nxt_addr[3:0], 8'h00});
-        io_next <= {nxt_addr, 8'h00};
-
-        nxt_valid <= after_index != NO_REGION;
+      nxt_valid <= more_regions;
+      nxt_ready <= 1'b0;
+    end else if (phase == PHASE_PIECES) begin
+      if (!nxt_ready) begin
+        nxt_ready <= 1'b1;
         nxt_index <= after_index;
         nxt_buffer <= after_index[0];
         nxt_end <= region_end(after_index, work.head, work.count, total, start_end, buffer_end);
         nxt_addr <= work_desc[after_slot].addr;
+      end
+
+      if (emit) begin
+        position <= position + piece_len;
+        seq_left <= (seq_left_raw[14] || (seq_left_raw == '0)) ? 13'(seq_left_raw + 15'h1000) : seq_left_raw[12:0];
+
+        // A buffer piece that leaves bytes in its region ends on an IO page edge, so the next one starts on the
+        // following page. Anonymous regions do not use the IO address.
+        if (!region_done) begin
+          cur_left <= cur_left - piece_len;
+          io_left <= 13'h1000;
+          io_next <= {io_next[23:12] + 12'd1, 12'h000};
+        end else if (nxt_valid) begin
+          cur_buffer <= nxt_buffer;
+          cur_index <= nxt_index;
+          cur_left <= nxt_end - cur_end;
+          cur_end <= nxt_end;
+          io_left <= page_distance({nxt_addr[3:0], 8'h00});
+          io_next <= {nxt_addr, 8'h00};
+
+          nxt_valid <= after_index != NO_REGION;
+          nxt_index <= after_index;
+          nxt_buffer <= after_index[0];
+          nxt_end <= region_end(after_index, work.head, work.count, total, start_end, buffer_end);
+          nxt_addr <= work_desc[after_slot].addr;
+        end
       end
     end else if (emit && (phase == PHASE_POPS)) begin
       pops_left <= pops_rest;

@@ -4,6 +4,7 @@ module rpe_write
 (
   input  logic              clk,
   input  logic              core_rst_n,
+  input  logic              port_rst_n,       // copy of core_rst_n for the port gating
 
   // TRANSLATED RECORDS
   input  logic              xrec_valid,
@@ -49,7 +50,7 @@ module rpe_write
 
   localparam int RETIRE_DEPTH = 16;     // records between acceptance and retirement, bursts included
   localparam int JOB_DEPTH = 4;
-  localparam int W_DEPTH = 3;           // W beats buffered beside the port register
+  localparam int W_DEPTH = 4;           // W beats buffered, the one on the port included
 
   typedef struct packed {
     logic       release_only;
@@ -160,7 +161,7 @@ module rpe_write
     end
   end
 
-  assign axi_awvalid = aw_valid && core_rst_n;
+  assign axi_awvalid = aw_valid && port_rst_n;
   assign axi_awaddr = aw_addr;
   assign axi_awlen = aw_len;
 
@@ -225,7 +226,7 @@ module rpe_write
   logic       credit_ok;
   logic       fire;
   logic       act_done;
-  logic [1:0] w_count;
+  logic [2:0] w_count;
   logic       tk1_valid;
   logic       tk1_read;
   logic       tk1_out;
@@ -237,15 +238,11 @@ module rpe_write
   logic       tk2_valid;
   logic       tk2_read;
   logic       tk2_out;
-  logic       tk2_first;
   logic       tk2_last;
-  logic [4:0] tk2_rotate;
-  logic [4:0] tk2_first_lane;
-  logic [4:0] tk2_last_lane;
   logic [2:0] pending_beats;
 
   assign token_out = !act_prime;
-  assign pending_beats = 3'(w_count) + 3'(tk1_valid && tk1_out) + 3'(tk2_valid && tk2_out);
+  assign pending_beats = w_count + 3'(tk1_valid && tk1_out) + 3'(tk2_valid && tk2_out);
   assign credit_ok = !token_out || (pending_beats < 3'(W_DEPTH));
   assign rd_req = act_valid && !act_release_only && act_read_now && credit_ok;
   assign rd_beat = act_beat;
@@ -342,36 +339,63 @@ module rpe_write
     tk1_last_lane <= act_last_lane;
     tk2_read <= tk1_read;
     tk2_out <= tk1_out;
-    tk2_first <= tk1_first;
     tk2_last <= tk1_last;
-    tk2_rotate <= tk1_rotate;
-    tk2_first_lane <= tk1_first_lane;
-    tk2_last_lane <= tk1_last_lane;
     stage_word <= rd_data;
+  end
+
+  // The lane masks depend on the token alone, so they are formed in tk1 and the alignment stage
+  // starts from flops.
+  logic [31:0] tk2_previous_lane;
+  logic [31:0] tk2_strobe;
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 32; lane++) begin
+      tk2_previous_lane[lane] <= 5'(lane) < tk1_rotate;
+      tk2_strobe[lane] <= (!tk1_first || (5'(lane) >= tk1_first_lane)) && (!tk1_last || (5'(lane) <= tk1_last_lane));
+    end
+  end
+
+  // Each 32-bit group of the rotator has its own copy of the rotate amount, which keeps the select
+  // fanout off the alignment path. Keep stops synthesis from merging the copies.
+  localparam int ROTATE_GROUPS = 8;
+
+  logic [4:0] tk2_rotate [ROTATE_GROUPS];
+
+  for (genvar group = 0; group < ROTATE_GROUPS; group++) begin : g_rotate
+    (* keep *)
+    logic [4:0] amount;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      amount <= tk1_rotate;
+    end
+
+    assign tk2_rotate[group] = amount;
   end
 
   // ALIGNMENT
   // The staging word is rotated up by rotate lanes. Lanes below rotate come from the previous rotated word.
+  // Lanes whose strobe is low carry whatever the merge gives, since their data is not used.
   logic [255:0] rotated;
+  logic [255:0] shifted;
   logic [255:0] previous;
-  logic [255:0] merged;
-  logic [31:0]  strobe;
   logic [255:0] beat_data;
 
   always_comb begin
     rotated = stage_word;
     for (int level = 0; level < 5; level++) begin
-      if (tk2_rotate[level]) begin
-        rotated = (rotated << (8 << level)) | (rotated >> (256 - (8 << level)));
+      shifted = (rotated << (8 << level)) | (rotated >> (256 - (8 << level)));
+      for (int group = 0; group < ROTATE_GROUPS; group++) begin
+        if (tk2_rotate[group][level]) begin
+          rotated[32*group +: 32] = shifted[32*group +: 32];
+        end
       end
     end
   end
 
   always_comb begin
     for (int lane = 0; lane < 32; lane++) begin
-      merged[8*lane +: 8] = (5'(lane) < tk2_rotate) ? previous[8*lane +: 8] : rotated[8*lane +: 8];
-      strobe[lane] = (!tk2_first || (5'(lane) >= tk2_first_lane)) && (!tk2_last || (5'(lane) <= tk2_last_lane));
-      beat_data[8*lane +: 8] = merged[8*lane +: 8] & {8{strobe[lane]}};
+      beat_data[8*lane +: 8] = tk2_previous_lane[lane] ? previous[8*lane +: 8] : rotated[8*lane +: 8];
     end
   end
 
@@ -381,60 +405,75 @@ module rpe_write
     end
   end
 
-  // W BUFFER AND PORT REGISTER
-  // Every beat is written into the buffer, and an empty buffer also passes the new beat straight to the port
-  // register. The buffer write therefore never depends on wready, and only the port register load does.
-  localparam logic [1:0] W_LAST = 2'(W_DEPTH - 1);
+  // W BUFFER
+  // The W port shows the oldest entry of a four-beat buffer. A beat is written into the buffer
+  // whatever wready does, and wready moves only the read pointer, the count and wvalid. Each 32-bit
+  // group of the port multiplexer has its own copy of the one-hot read pointer.
+  localparam int W_GROUPS = 10;
 
-  logic [288:0] w_entry [W_DEPTH];
-  logic [288:0] w_new;
-  logic [1:0]   w_write;
-  logic [1:0]   w_read;
-  logic         w_push;
-  logic         w_pop;
-  logic         w_empty;
-  logic         w_available;
-  logic         w_out_free;
-  logic         w_out_valid;
-  logic [288:0] w_out;
+  logic [288:0]         w_entry [W_DEPTH];
+  logic [288:0]         w_new;
+  logic [W_DEPTH-1:0]   w_write;
+  logic [W_DEPTH-1:0]   w_read [W_GROUPS];
+  logic [W_DEPTH-1:0]   w_read_next;
+  logic                 w_push;
+  logic                 w_pop;
+  logic                 w_valid;
+  logic [288:0]         w_out;
 
-  assign w_new = {tk2_last, strobe, beat_data};
+  assign w_new = {tk2_last, tk2_strobe, beat_data};
   assign w_push = tk2_valid && tk2_out;
-  assign w_empty = w_count == '0;
-  assign w_available = !w_empty || w_push;
-  assign w_out_free = !w_out_valid || axi_wready;
-  assign w_pop = w_out_free && w_available;
+  assign w_pop = w_valid && axi_wready;
+  assign w_read_next = w_pop ? {w_read[0][W_DEPTH-2:0], w_read[0][W_DEPTH-1]} : w_read[0];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      w_write <= '0;
-      w_read <= '0;
+      w_write <= W_DEPTH'(1);
       w_count <= '0;
-      w_out_valid <= 1'b0;
+      w_valid <= 1'b0;
     end else begin
       if (w_push) begin
-        w_write <= (w_write == W_LAST) ? '0 : w_write + 1'b1;
+        w_write <= {w_write[W_DEPTH-2:0], w_write[W_DEPTH-1]};
       end
-      if (w_pop) begin
-        w_read <= (w_read == W_LAST) ? '0 : w_read + 1'b1;
-      end
-      w_count <= w_count + 2'(w_push) - 2'(w_pop);
-      if (w_out_free) begin
-        w_out_valid <= w_available;
+      w_count <= w_count + 3'(w_push) - 3'(w_pop);
+      w_valid <= w_push || (w_count > 3'(w_pop));
+    end
+  end
+
+  for (genvar group = 0; group < W_GROUPS; group++) begin : g_w_read
+    (* keep *)
+    logic [W_DEPTH-1:0] pointer;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        pointer <= W_DEPTH'(1);
+      end else begin
+        pointer <= w_read_next;
       end
     end
+
+    assign w_read[group] = pointer;
   end
 
   always_ff @(posedge clk) begin
-    if (w_push) begin
-      w_entry[w_write] <= w_new;
-    end
-    if (w_out_free) begin
-      w_out <= w_empty ? w_new : w_entry[w_read];
+    for (int entry = 0; entry < W_DEPTH; entry++) begin
+      if (w_push && w_write[entry]) begin
+        w_entry[entry] <= w_new;
+      end
     end
   end
 
-  assign axi_wvalid = w_out_valid && core_rst_n;
+  always_comb begin
+    w_out = '0;
+    for (int entry = 0; entry < W_DEPTH; entry++) begin
+      for (int bit_index = 0; bit_index < 289; bit_index++) begin
+        w_out[bit_index] = w_out[bit_index] | (w_entry[entry][bit_index] & w_read[bit_index / 32][entry]);
+      end
+    end
+  end
+
+  assign axi_wvalid = w_valid && port_rst_n;
   assign axi_wlast = w_out[288];
   assign axi_wstrb = w_out[287:256];
   assign axi_wdata = w_out[255:0];
@@ -450,7 +489,7 @@ module rpe_write
   logic                              response_pop;
   logic [$clog2(RETIRE_DEPTH+2)-1:0] response_count;
 
-  assign axi_bready = core_rst_n;
+  assign axi_bready = port_rst_n;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -608,7 +647,7 @@ module rpe_write
   end
 
   assign write_idle = !head_valid && !job_valid && !act_valid && !tk1_valid && !tk2_valid && (w_count == '0)
-                      && !w_out_valid && !aw_valid && !aw_skid_valid && !done_loaded && !release_valid;
+                      && !aw_valid && !aw_skid_valid && !done_loaded && !release_valid;
 
   // CHECKS
   always_ff @(posedge clk) begin
