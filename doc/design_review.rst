@@ -25,8 +25,9 @@ Scripts of our own that are not yet written are marked so.
      - Two lookup commands run two cycles apart, and the first writes its state word in the cycle in which the second reads
        it. The state macro has one port, so an access is lost or the interval grows to three cycles.
      - serious
-     - Reads on even cycles and writes on odd ones. The state write moves to cycle 3, and the next command takes the word
-       through the bypass.
+     - Reads on even cycles and writes on odd ones. The state write lands one cycle after the next command's read (cycle 5
+       of a four-cycle slot at ``LOOKUP_COMPARATORS`` = 4, cycle 3 of a two-cycle slot at 8), and the next command takes
+       the word through the bypass.
      - ``test=pipeline`` (one-beat segments at the lookup rate, four connections interleaved, state read back after each),
        ``test=latency``
    * - R2
@@ -106,8 +107,9 @@ Scripts of our own that are not yet written are marked so.
      - Posts and edge updates take lookup slots, so 64-byte segments with posts interleaved fall below 32 bytes a cycle.
      - minor
      - The full rate is claimed only while nothing else waits, for whole-beat payloads of four beats or more at
-       ``LOOKUP_COMPARATORS`` = 4 and three or more at 8.
-     - ``test=workload`` (4,096-byte and 1,460-byte segments, and 64-byte segments with a post after every eighth)
+       ``LOOKUP_COMPARATORS`` = 4 and three or more at 8. At 4 every command takes a four-cycle slot.
+     - ``test=workload`` (4,096-byte and 1,460-byte segments, and 64-byte segments with a post after every eighth,
+       14,222 bytes a kilocycle, reported only)
    * - R13
      - The staging read bus was to cross the translation macros on M5 to M7, but only M6 runs east-west over them.
      - minor

@@ -28,7 +28,7 @@ Parameter
    * - ``LOOKUP_COMPARATORS``
      - 4 to 8, default and built value 4
      - Descriptors compared in one pass. At 8 a segment takes a two-cycle lookup slot. At 4 to 7 the ring is compared in
-       two passes and a segment takes a four-cycle slot. Where bytes are placed does not change, only rates and
+       two passes and every command takes a four-cycle slot. Where bytes are placed does not change, only rates and
        latencies (see Placement).
 
 
@@ -53,7 +53,7 @@ Clocks and resets
      - TAP
 
 The three clocks are asynchronous to each other, and every reset is active low. ``rst_n`` is asserted asynchronously and
-released on the second rising edge of ``clk`` after the pin rises. While it is in effect ``seg_tready``, ``post_ready``,
+released on the third rising edge of ``clk`` after the pin rises. While it is in effect ``seg_tready``, ``post_ready``,
 ``cpl_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` are low.
 
 ``hresetn`` is a synchronous reset of the ``hclk`` domain, taken from the pin without a synchronizer. It is sampled on the
@@ -485,7 +485,9 @@ as one framing error. A frame of any length therefore ends, and it is not writte
 ``seg_tlast`` beat until it is looked up or dropped), while ``rst_n`` is in effect or the clear walk runs, and while MBIST is
 draining or running. With nothing else waiting, a good segment is selected for lookup 4 or 5 cycles after its ``seg_tlast``
 beat. The lookup selects in every second cycle, and the figure is 4 when the ``seg_tlast`` transfer falls in a selection
-cycle and 5 otherwise. The ports do not show this phase, so a testbench accepts either value.
+cycle and 5 otherwise. The ports do not show this phase, so a testbench accepts either value. The first burst of the
+segment is then presented on ``axi_awvalid`` 10 cycles after its selection at ``LOOKUP_COMPARATORS`` = 4 and 8 cycles
+after it at 8, so 14 or 15 cycles after the ``seg_tlast`` beat in the built block.
 
 
 Connections
@@ -575,7 +577,7 @@ Segments, posts, edge updates and core commands share the lookup. Each takes a s
      - 4
    * - post, OPEN, CLOSE, READ_STATE
      - 2
-     - 2
+     - 4
 
 When several wait, a core command goes first, then an edge update, and posts and segments alternate. A CLOSE waits for the
 segments and posts queued ahead of it (see Connection close), and other commands pass it meanwhile. Every command sees the

@@ -157,12 +157,15 @@ Lookup
 
 The state macro (one 64-bit word a connection) and the four descriptor macros (eight 64-bit descriptors a connection,
 descriptor i in macro i/2, bits 63:0 for even i and 127:64 for odd i) are single-ported and have no write mask. Every lookup
-command reads its connection's state and whole ring and writes them back, so the lookup takes one command every two cycles.
-Reads fall on even cycles and writes on odd ones. A command's write therefore lands one cycle after the next command's read,
+command reads its connection's state and whole ring and writes them back. Reads fall on even cycles and writes on odd ones.
+
+At the built ``LOOKUP_COMPARATORS`` = 4 every command takes a four-cycle slot. The macro words are registered before any
+logic, the ring is compared in two passes of four slots from registered operands, and the next command is selected in the
+cycle in which the current one is classified. A command's write therefore lands one cycle after the next command's read,
 and the next command takes the whole state word, and any descriptor word just written, from the command ahead through a
 one-deep bypass.
 
-.. list-table:: Two commands of one connection in adjacent slots
+.. list-table:: Two commands of one connection in adjacent slots, ``LOOKUP_COMPARATORS`` = 4
    :header-rows: 1
    :widths: 10 45 45
 
@@ -170,23 +173,44 @@ one-deep bypass.
      - command A
      - command B
    * - 0
-     - select, read state and ring
+     - select, read state and descriptor macros
      -
    * - 1
-     - macro data, bypass, compare
+     - macro words registered, descriptor bypass applied
      -
    * - 2
-     - classify, reserve pages, new state word formed
-     - select, read (returns the old word)
-   * - 3
-     - write state and descriptor words
-     - macro data, A's words taken from the bypass
-   * - 4
+     - state bypass applied, receive pointer arithmetic, compare slots 0 to 3
      -
-     - classify
+   * - 3
+     - compare slots 4 to 7, order flags, post floor terms
+     -
+   * - 4
+     - classify, reserve pages, push the job
+     - select, read (returns the old words)
    * - 5
+     - write state and descriptor words
+     - macro words registered, A's descriptor words taken from the bypass
+   * - 6
+     -
+     - A's state word taken from the bypass, compare slots 0 to 3
+   * - 7
+     -
+     - compare slots 4 to 7
+   * - 8
+     -
+     - classify, next command selected
+   * - 9
      -
      - write
+
+The two bypasses act in different cycles. Only a post writes descriptor words, and a post has decided before the next
+command's words are registered, so its descriptor words are applied there. The state word is applied one cycle later,
+because an edge update decides in cycle 5. An edge update compares against its new edge in cycles 3 and 4, decides in
+cycle 5 and writes in cycle 7, which is still before the read of the command after next.
+
+At ``LOOKUP_COMPARATORS`` = 8 the macro words feed the compare directly and the slot is two cycles: read in cycle 0,
+bypass and compare in cycle 1, classify in cycle 2 while the next command is read, and write in cycle 3. Both bypasses are
+applied in the next command's cycle 1. An edge update compares one step later and takes four cycles.
 
 Priority goes to a core command, then an edge update, and posts and segments alternate when both wait. A CLOSE waits until
 the segments and posts queued ahead of it have been looked up, and lets other commands pass meanwhile. A command is admitted
@@ -194,10 +218,7 @@ only when the two-deep job queue to the split has room for its one job, counting
 pipeline, so an admitted command never stalls. The split turns a job into records and may itself stall on the record
 stream, but completion never waits on the lookup, so that stream always drains.
 
-With fewer than eight comparators the ring is compared in two passes. Segments and edge updates then take four-cycle slots,
-while posts and core commands keep two-cycle slots. At eight comparators segments take two cycles and edge updates four,
-since an update compares against the new edge one step later. Posts, edge updates and core commands take slots too, so
-segments run at the full rate only while nothing else waits.
+Posts, edge updates and core commands take slots too, so segments run at the full rate only while nothing else waits.
 
 Split, translation and write engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,7 +227,8 @@ The split turns each command's job into records, one a cycle, in lookup order: t
 then its buffer completions. A piece is at most 4,096 bytes and never crosses a 4 KB IO page. Translation reads
 ``{valid, host_page[37:0]}`` for the piece's IO page (bit 11 selects the macro, bits 10:0 address it). The write engine issues
 one INCR burst a piece on a single AXI ID, reads the piece's beats from staging, shifts them to the host byte lane and sends
-one W beat a cycle. Records retire in issue order: a piece when its response arrives, other records when everything ahead has
+one W beat a cycle through a four-entry W buffer whose oldest entry is on the port. Lanes whose strobe is 0 are not
+cleared. Records retire in issue order: a piece when its response arrives, other records when everything ahead has
 retired. A segment's staging beats are freed when its last record has read them.
 
 Completion
@@ -331,12 +353,18 @@ AHB-Lite slave and its registers, and ``tck`` the TAP. They are asynchronous to 
    * - ``core_ready`` and command status to ``hclk``
      - through ``rpe_sync``
 
-Only ``rst_n`` has a reset synchronizer (``rpe_reset_sync``), asserted asynchronously and released on the second edge of
-``clk``. ASAP7 has no scan flop with an asynchronous reset, so the ``clk`` flops reset synchronously from the synchronized
-reset, which also forces the ready and valid outputs low at once. Under ``test_mode`` the synchronized reset follows its pin,
-so capture controls it. The ``hclk`` flops reset synchronously from the ``hresetn`` pin itself. AHB-Lite releases HRESETn
-synchronously to HCLK, so the pin is timed as an ``hclk`` input with the AHB-Lite budget, and the slave answers a transfer in
-the first cycle after the release, which a synchronizer would have lost. ``test_mode`` does not touch it.
+Only ``rst_n`` has a reset synchronizer (``rpe_reset_sync``). The synchronized reset is distributed as twelve registered
+copies, one for each ``clk`` unit (intake, staging, lookup, split, translation, write engine, completion, command side and
+MBIST) and one each for the port gating of the intake, write engine and completion, so no single die-wide reset tree is
+needed. The synchronizer and every copy are cleared by the pin, so every copy asserts at once with ``rst_n``, and all of
+them release on the same edge, the third rising edge of ``clk`` after the pin rises. The copies are kept through synthesis
+so that they are not merged. ASAP7 has no scan flop with an asynchronous reset, so the ``clk`` flops reset synchronously
+from their unit's copy, and the port copies force the ready and valid outputs low at once. Under ``test_mode`` every copy
+follows the pin, so capture controls it.
+
+The ``hclk`` flops reset synchronously from the ``hresetn`` pin itself. AHB-Lite releases HRESETn synchronously to HCLK, so
+the pin is timed as an ``hclk`` input with the AHB-Lite budget, and the slave answers a transfer in the first cycle after the
+release, which a synchronizer would have lost. ``test_mode`` does not touch it.
 
 ``tck`` may be stopped while ``trst_n`` is low, so the TAP's flops and the ``tck`` side of its crossings reset asynchronously
 from ``trst_n`` and stay off the chains. A reset of each domain alone and the first access after it are specified in the
@@ -393,8 +421,11 @@ Receive pointer path
 ~~~~~~~~~~~~~~~~~~~~
 
 A connection's new ``rcv_nxt`` must feed its next segment in the following cycle. The path starts at the state macro's clock
-pin (or the bypass register), goes through the bypass select and the 32-bit compare and add, and ends at a register. It is the
-one single-cycle path that the architecture fixes, so the lookup logic sits beside the state macro.
+pin (or the bypass register), goes through the 32-bit compare and add and then the bypass select, and ends at a register.
+The differences are formed from the macro word and from the bypass word alike and selected afterwards, which keeps the
+bypass select off the carry chains. It is the one single-cycle path that the architecture fixes, so the lookup logic sits
+beside the state macro. The budget below is that of ``LOOKUP_COMPARATORS`` = 8. At 4 the macro words are registered first,
+so the path starts at a flop and the macro's clock-to-output has a cycle of its own.
 
 .. list-table::
    :header-rows: 1
@@ -422,10 +453,10 @@ scan flop's setup is about 30 ps. The expected use, as library delay, is then:
 
    * - stage (estimate)
      - ps
-   * - bypass select on a registered select, with its buffering, 2 levels
-     - 60
    * - 32-bit compare and add, parallel prefix, about 9 levels
      - 290
+   * - bypass select on a registered select, with its buffering, 2 levels
+     - 60
    * - result select into the register, 2 levels
      - 60
    * - scan flop setup
@@ -442,28 +473,39 @@ The figure at the slow corner with extracted parasitics is the one that counts.
 Lookup latency
 ~~~~~~~~~~~~~~
 
-.. list-table:: First piece of a segment, no contention
+.. list-table:: First piece of a segment, no contention, ``LOOKUP_COMPARATORS`` = 4
    :header-rows: 1
    :widths: 10 90
 
    * - cycle
      - step
    * - 0
-     - lookup command selected, state and descriptor addresses registered (read)
+     - lookup command selected, state and descriptor macros read
    * - 1
-     - macro data (240 ps after the edge with derate), bypass, compare against all eight descriptors
+     - macro words registered (240 ps after the edge with derate), descriptor bypass
    * - 2
-     - classify (duplicate, in order, out of order, anonymous), reserve anonymous pages, first cut
+     - state bypass, receive pointer arithmetic, compare slots 0 to 3
    * - 3
-     - state and descriptor write, piece formed, translation address registered
+     - compare slots 4 to 7, order flags
    * - 4
-     - host page read, AXI address formed
+     - classify (duplicate, in order, out of order, anonymous), reserve anonymous pages, push the job
    * - 5
+     - state and descriptor write, the split takes the job
+   * - 6
+     - first piece cut
+   * - 7
+     - translation macro read
+   * - 8
+     - host page registered
+   * - 9
+     - the write engine takes the piece, AXI address formed
+   * - 10
      - ``axi_awvalid`` from a register
 
-The budget is 10 cycles from cycle 0 to ``axi_awvalid``. The schedule uses 5, which leaves 5 cycles for registered
-hand-offs between lookup, split, translation and the write engine (three boundaries) and for one more stage wherever timing
-needs it. ``FIGURE lookup_to_aw_cycles`` measures it in an uncontended run. The RTL gives:
+The budget is 10 cycles from cycle 0 to ``axi_awvalid``, and at 4 the schedule uses all of them, so a stage can be added on
+this path only if one is taken out elsewhere. At 8 the lookup has no macro word register and a single compare pass, so the
+job is pushed in cycle 2 and the path takes 8 cycles. ``FIGURE lookup_to_aw_cycles`` measures it in an uncontended run.
+The RTL gives:
 
 .. list-table::
    :header-rows: 1
@@ -475,14 +517,12 @@ needs it. ``FIGURE lookup_to_aw_cycles`` measures it in an uncontended run. The 
    * - ``tlast`` transfer to lookup selection
      - 4 or 5
      - 4 when the transfer falls in a selection cycle, 5 otherwise
+   * - lookup selection to ``axi_awvalid``, ``LOOKUP_COMPARATORS`` = 4
+     - 10
+     - latency run
    * - lookup selection to ``axi_awvalid``, ``LOOKUP_COMPARATORS`` = 8
      - 8
      - latency run
-   * - lookup selection to ``axi_awvalid``, ``LOOKUP_COMPARATORS`` = 4
-     - 9
-     - unit simulation of lookup and split, until the latency run confirms it
-
-At 4 the second compare pass adds one cycle. Both figures are within the budget of 10.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -553,9 +593,11 @@ figure.
      -
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 5 fF, with minimum delays of 0. The AXI4 group is the
-tightest and its pins are across the translation macros from the write engine, so every ``axi_*`` output comes straight from
-a register placed beside the east macros, and ``axi_awready`` and ``axi_wready`` each drive a few registers (a skid stage)
-and not the 256-bit data path. ``scan_en`` and ``test_mode`` are held by case analysis.
+tightest and its pins are across the translation macros from the write engine, so its outputs are driven from registers
+placed beside the east macros. The AW outputs come straight from registers. The W outputs come from the four-entry W
+buffer through a 4-to-1 select, whose one-hot read pointer is registered in one copy for each 32-bit group. ``axi_awready``
+drives a skid stage and ``axi_wready`` the W buffer's read pointers, count and valid, never the 256-bit data path.
+``scan_en`` and ``test_mode`` are held by case analysis.
 
 Throughput
 ~~~~~~~~~~
@@ -566,7 +608,9 @@ slot in 128 cycles. The goal of 32,000 placed bytes a kilocycle leaves no room f
 31,752. The write engine must therefore send W beats back to back across pieces and segments, with the next AW issued under
 the current burst. A 1,460-byte segment takes 46 beats, so that run gives at most 31,739 and is reported beside the goal.
 Small segments share lookup slots with posts and edge updates. 32 bytes a cycle is claimed only while nothing else waits,
-for payloads of four beats or more at ``LOOKUP_COMPARATORS`` = 4 (four-cycle slots) and of three beats or more at 8.
+for payloads of four beats or more at ``LOOKUP_COMPARATORS`` = 4 (four-cycle slots) and of three beats or more at 8. The
+run of 64-byte segments with a post after every eighth is set by the lookup: eight segments (512 bytes) and one post take
+nine four-cycle slots, 36 cycles, which is 14,222 bytes a kilocycle. The run measures 14,222 and the figure is reported only.
 
 
 Test
@@ -833,7 +877,8 @@ word just written must make every interleaving of segment, post, edge update, CL
 the same result as executing the commands one at a time.
 
 The models leave out sequence wrap, 16-bit range offsets, AXI4 and translation errors, the edge-report buffer, reset, MBIST,
-rings deeper than two, page cuts and the four-cycle interval of ``LOOKUP_COMPARATORS`` = 4. The testbench covers those.
+rings deeper than two, page cuts and the four-cycle schedule of ``LOOKUP_COMPARATORS`` = 4 with its bypass timing. The
+testbench covers those.
 ``make model-faults`` removes one rule at a time and shows that a check fails each time.
 
 .. list-table:: Model runs (rumur, 4 threads)
