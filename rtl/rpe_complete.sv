@@ -457,7 +457,13 @@ module rpe_complete
 
     new_row = merged_row;
     new_row[31:0] = merged_row[32*straddle_slot +: 32];
-    new_row[32*straddle_slot +: 32] = merged_row[31:0];
+    // Constant slot positions: a written part-select with a variable start comes back from Yosys as a
+    // negative start, which Verilator simulates wrongly in the netlist that the mutant check runs.
+    for (int i = 1; i < SLOTS; i++) begin
+      if (straddle_slot == 2'(i)) begin
+        new_row[32*i +: 32] = merged_row[31:0];
+      end
+    end
 
     case (c2_job.kind)
       RANGE_EDGE: begin
