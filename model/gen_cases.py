@@ -47,6 +47,8 @@ BLOCK_LOOKUP = 0x22
 LOOSE = 0x23
 RACE = 0x24
 EXPECT_RACE = 0x25
+FILL = 0x26
+EXPECT_SWEEP = 0x27
 
 SEG_BAD_CSUM = 1 << 0
 SEG_TLAST_EARLY = 1 << 1
@@ -56,6 +58,8 @@ SEG_PARTIAL = 1 << 4
 SEG_RAW_BEATS = 1 << 5
 SEG_LATENCY = 1 << 6
 SEG_MARK = 1 << 7
+SEG_CSUM_GIVEN = 1 << 8
+SEG_TIMED = 1 << 9
 
 POST_ANON = 1 << 0
 POST_ASYNC = 1 << 1
@@ -213,7 +217,7 @@ class Case:
         self.op(POST, conn, seq, length, unit, flags=flags, note="anonymous page %03x" % (unit >> 4))
         return unit >> 4
 
-    def seg(self, conn, seq, length, wait=False, flags=0, arg=0, intake=None, model=True):
+    def seg(self, conn, seq, length, wait=False, flags=0, arg=0, intake=None, model=True, addr=0):
         """A segment; intake names the intake error that drops it, if any."""
         seq &= rm.MASK32
         if intake is not None:
@@ -224,7 +228,7 @@ class Case:
             self.expect(out)
         if not wait:
             flags |= SEG_ASYNC
-        self.op(SEG, conn, seq, length, 0, arg, flags, "segment conn %d seq %08x len %d" % (conn, seq, length))
+        self.op(SEG, conn, seq, length, addr, arg, flags, "segment conn %d seq %08x len %d" % (conn, seq, length))
 
     def wait(self, cycles):
         self.op(WAIT, arg=cycles)
@@ -389,10 +393,12 @@ def latency():
     c.open(9, 0x12345000)
     c.post(9, 0x12345000, 4096, c.alloc(4096, align=4096))
     c.quiet()
-    c.comment("one uncontended segment, timed from its tlast to axi_awvalid")
-    c.seg(9, 0x12345000, 256, wait=True, flags=SEG_LATENCY)
+    c.comment("two uncontended segments, each timed from its tlast to axi_awvalid, with tlasts of opposite lookup phase")
+    c.seg(9, 0x12345000, 256, wait=True, flags=SEG_LATENCY, arg=0)
     c.quiet()
-    c.seg(9, 0x12345100, 3840, wait=True)
+    c.seg(9, 0x12345100, 256, wait=True, flags=SEG_LATENCY, arg=1)
+    c.quiet()
+    c.seg(9, 0x12345200, 3584, wait=True)
     c.quiet()
     c.check_state(9)
     c.check_counters([rm.SEGMENTS_PLACED, rm.BYTES_PLACED, rm.PIECES_WRITTEN])
@@ -958,19 +964,34 @@ def reorder():
     c.open(conn, 0)
     c.check_state(conn)
 
-    c.comment("CLOSE order: CLOSE of conn 50 in the cycle of the tlast of its segment, queued behind 9000-byte segments of conn 51")
+    c.comment("CLOSE order: seven one-beat segments of conn 50 while the lookup waits for room, timed from the first, which")
+    c.comment("is marked. The CMD write of the CLOSE ends among them and the last two end just before the CLOSE reaches the")
+    c.comment("lookup. Those transferred before the write go first, and those looked up first are a prefix of the stream.")
     old = 50
-    other = 51
+    filler = 51
+    sweep = 7
+    offsets = [0, 3, 4, 5, 6, 10, 11]
     c.open(old, 0)
-    c.open(other, 0x05100000)
-    for b in range(3):
-        c.post(other, 0x05100000 + b * 9000, 9000, wait=False)
-    c.page()
+    c.open(filler, 0x05100000)
+    c.post(filler, 0x05100000, 4096)
+    c.post(old, 0, 1000)
     c.quiet()
-    for b in range(3):
-        c.seg(other, 0x05100000 + b * 9000, 9000)
-    c.seg(old, 0, 1000, flags=SEG_MARK)
-    c.close(old, at_mark=True)
+    c.op(SEG_MODE, arg=0)
+    c.op(AXI_MODE, arg=3)
+    c.seg(filler, 0x05100000, 32)
+    c.block_lookup(filler, 0x05100000)
+    c.op(LOOSE, old, arg=1)
+    for k in range(sweep):
+        c.seg(old, k * 32, 32, flags=SEG_TIMED | (SEG_MARK if k == 0 else 0), arg=offsets[k], model=False)
+    # How many go first is free, so the model takes none and the counters get the slack.
+    c.model.close(old)
+    c.op(CLOSE, old, arg=300, flags=CLOSE_AT_MARK, note="close conn %d in the cycle of the first marked transfer" % old)
+    c.op(EXPECT_SWEEP, old, 0, 32, arg=sweep, note="segments before the CMD write looked up first")
+    c.op(LOOSE, old, arg=0)
+    c.allow(rm.SEGMENTS_PLACED, 0, sweep)
+    c.allow(rm.CLOSED_DROPS, 0, sweep)
+    c.allow(rm.BYTES_PLACED, 0, sweep * 32)
+    c.allow(rm.PIECES_WRITTEN, 0, sweep)
     c.open(old, 0)
     c.post(old, 0, 1000)
     c.quiet()
@@ -1219,6 +1240,22 @@ def errors():
     c.quiet()
     c.check_state(conn)
     c.check_counters()
+
+    c.comment("checksum carries: payload of all-ones bytes, verdicts from the one's-complement rule")
+    conn = 23
+    rcv = 0x0A000000
+    c.op(FILL, conn, arg=1, note="conn %d carries 8'hFF bytes only" % conn)
+    c.open(conn, rcv)
+    c.post(conn, rcv, 20000, c.alloc(20000, align=4096))
+    pos = rcv
+    for n, csum in ((32, 0xFFFF), (32, 0x0000), (32, 0xFFFE), (32, 0x0001), (33, 0x00FF), (33, 0x00FE),
+                    (31, 0x00FF), (31, 0xFF00), (9000, 0xFFFF), (9000, 0x0001), (9000, 0x0000), (64, 0xFFFF)):
+        c.seg(conn, pos, n, flags=SEG_CSUM_GIVEN, addr=csum, intake=None if rm.checksum_good(b"\xff" * n, csum) else "checksum")
+        if rm.checksum_good(b"\xff" * n, csum):
+            pos += n
+    c.quiet()
+    c.check_state(conn)
+    c.check_counters([rm.CHECKSUM_ERRORS, rm.SEGMENTS_PLACED])
 
     c.comment("translation miss on a buffer page and on an anonymous page")
     conn = 21

@@ -43,6 +43,18 @@ def add(a, b):
     return (a + b) & MASK32
 
 
+def checksum_good(payload, csum):
+    """One's-complement sum of csum and the payload as big-endian 16-bit words, an odd last byte padded with zero."""
+    total = csum & 0xFFFF
+    for j in range(0, len(payload), 2):
+        word = payload[j] << 8
+        if j + 1 < len(payload):
+            word |= payload[j + 1]
+        total += word
+        total = (total & 0xFFFF) + (total >> 16)
+    return total == 0xFFFF
+
+
 class Completion:
     def __init__(self, conn, seq, length, addr, anon, status):
         self.conn = conn

@@ -91,6 +91,7 @@ module rpe_tb;
     int next_beat;
     bit latency;
     bit mark;
+    bit timed;
     longint start_cycle;
   } seg_item_t;
 
@@ -319,15 +320,22 @@ module rpe_tb;
 
   bit lat_armed;
   longint lat_tlast_cycle;
-  longint lat_value;
-  bit lat_done;
+  longint lat_tlasts[$];                // tlast cycle of each timed segment
+  longint lat_values[$];                // tlast to the first axi_awvalid after it
+
+  bit ones_fill[256];
+
+  realtime sweep_tlast_ns[$];           // tlast of each segment of a CLOSE sweep
+  realtime cmd_write_ns;                // hclk edge that ends the data phase of the last CMD write
+  int closed_prefix[256];               // bytes acknowledged from the start of the last buffer returned by CLOSE
+  int closed_acked[256];
 
   longint measure_cycle;
   realtime measure_ns;
   longint measure_bytes;
 
-  // Cycles from a segment's tlast beat to its lookup (INTAKE_LATENCY of the specification)
-  localparam int INTAKE_LATENCY = 5;
+  // Cycles from a tlast transfer in a lookup read cycle to its selection, as the specification states
+  localparam int INTAKE_LATENCY = 4;
   localparam int LOOKUP_TO_AW_LIMIT = 10;
 
   // TAP and AHB start of one run meet at this event
@@ -386,14 +394,13 @@ module rpe_tb;
     mbist_window = 0;
     rst_low_cycles = 0;
     lat_armed = 0;
-    lat_done = 0;
+    cmd_write_ns = 0;
     mark_seen = 0;
     mark_cycle = 0;
     b_fixed_delay = 0;
     b_fixed_count = 0;
     foreach (counter_adjust[i])
       counter_adjust[i] = 0;
-    lat_value = 0;
     lat_tlast_cycle = 0;
     measure_cycle = 0;
     measure_bytes = 0;
@@ -445,6 +452,9 @@ module rpe_tb;
       tally_done[c] = 0;
       tally_refused[c] = 0;
       tally_anon[c] = 0;
+      ones_fill[c] = 0;
+      closed_prefix[c] = 0;
+      closed_acked[c] = 0;
     end
   end
 
@@ -490,7 +500,7 @@ module rpe_tb;
       int k;
       k = beat * 32 + lane;
       if (k < item.len)
-        data[lane*8 +: 8] = payload(item.conn, item.seq + k, item.gen);
+        data[lane*8 +: 8] = payload(item.conn, item.seq + k, item.gen, ones_fill[item.conn]);
       else
         data[lane*8 +: 8] = 8'($urandom);
     end
@@ -563,9 +573,14 @@ module rpe_tb;
           @(posedge clk);
           taken = (seg_tready === 1'b1);
           if (taken && beat == item.tlast_beat && item.latency) begin
+            if (lat_armed)
+              fail("case timing: a latency segment ended before the previous one reached axi_awvalid");
             lat_tlast_cycle = cycle;
+            lat_tlasts.push_back(cycle);
             lat_armed = 1;
           end
+          if (taken && beat == item.tlast_beat && item.timed)
+            sweep_tlast_ns.push_back($realtime);
           if (taken && beat == item.tlast_beat && item.mark) begin
             mark_cycle = cycle;
             mark_seen = 1;
@@ -889,6 +904,14 @@ module rpe_tb;
       stale_ok[conn] = 0;
     if (status == ST_DONE)
       verify_buffer(entry, entry.len, "DONE");
+    if (status == ST_ABORTED && entry.closed) begin
+      closed_prefix[conn] = 0;
+      closed_acked[conn] = 0;
+      while (closed_prefix[conn] < entry.len && entry.acked[closed_prefix[conn]])
+        closed_prefix[conn]++;
+      foreach (entry.acked[off])
+        closed_acked[conn] += entry.acked[off];
+    end
     if (entry.edge_fault != "")
       fail(entry.edge_fault);
     void'(conn_bufs[conn].pop_front());
@@ -967,7 +990,7 @@ module rpe_tb;
       bad = 0;
       for (int k = 0; k < 4096; k++) begin
         if (k >= first && k < last) begin
-          if (!page.ack[k] || page.data[k] != payload(conn, seq + 32'(k - first), gen[conn]))
+          if (!page.ack[k] || page.data[k] != payload(conn, seq + 32'(k - first), gen[conn], ones_fill[conn]))
             bad++;
           else
             bytes_verified++;
@@ -1082,9 +1105,8 @@ module rpe_tb;
       axi_wready <= #(SKEW) (ready_draw(0) && aw_q.size() > 0);
 
       if (lat_armed && axi_awvalid) begin
-        lat_value = cycle - lat_tlast_cycle;
+        lat_values.push_back(cycle - lat_tlast_cycle);
         lat_armed = 0;
-        lat_done = 1;
       end
     end
   end
@@ -1174,7 +1196,7 @@ module rpe_tb;
         fail($sformatf("write at IO %06x past the end of buffer conn %0d seq %08x len %0d", io, entry.conn, entry.seq, entry.len));
         return;
       end
-      want = payload(entry.conn, entry.seq + 32'(off), entry.gen);
+      want = payload(entry.conn, entry.seq + 32'(off), entry.gen, ones_fill[entry.conn]);
       if (value != want)
         fail($sformatf("byte at IO %06x (conn %0d seq %08x) is %02x, expected %02x", io, entry.conn, entry.seq + 32'(off), value, want));
       entry.written = 1;
@@ -1377,6 +1399,7 @@ module rpe_tb;
     for (int i = 0; i < conn_bufs[conn].size(); i++)
       bufs[conn_bufs[conn][i]].closed = 1;
     ahb_write(REG_CMD, {16'h0, conn, 4'h0, CMD_CLOSE});
+    cmd_write_ns = $realtime;
     if (at_mark)
       $display("- CLOSE of conn %0d written %0d cycles after the marked transfer", conn, cycle - mark_cycle);
     if (release_after > 0)
@@ -1479,6 +1502,32 @@ module rpe_tb;
       fail($sformatf("race sweep gave %0d post-first and %0d segment-first outcomes, both are needed",
                      post_first, segment_first));
     counter_adjust[11] += segment_first;
+  endtask
+
+  // Segments of count bytes each were sent one a cycle while the lookup waited, and the CLOSE was written among
+  // them. Every segment transferred before the CMD write must be looked up before the CLOSE, and those looked up
+  // form a prefix of the stream, so the buffer that the CLOSE returns holds a whole number of them from its start.
+  task automatic expect_sweep(input logic [7:0] conn, input int size, input int count);
+    int early;
+    int placed;
+    early = 0;
+    foreach (sweep_tlast_ns[i])
+      if (sweep_tlast_ns[i] < cmd_write_ns)
+        early++;
+    placed = closed_prefix[conn] / size;
+    $display("- CLOSE sweep on conn %0d: %0d of %0d segments looked up first, %0d transferred before the CMD write",
+             conn, placed, sweep_tlast_ns.size(), early);
+    if (sweep_tlast_ns.size() != count)
+      fail($sformatf("CLOSE sweep on conn %0d: %0d segments transferred, expected %0d", conn, sweep_tlast_ns.size(), count));
+    if (early == 0 || early == count)
+      fail($sformatf("case timing: the CMD write of the CLOSE of conn %0d is not among its %0d segments", conn, count));
+    if (closed_acked[conn] != closed_prefix[conn] || closed_prefix[conn] % size != 0)
+      fail($sformatf("CLOSE sweep on conn %0d: %0d bytes written, %0d of them from the buffer start, not whole segments",
+                     conn, closed_acked[conn], closed_prefix[conn]));
+    if (placed < early)
+      fail($sformatf("CLOSE of conn %0d looked up before %0d of the segments transferred ahead of its CMD write",
+                     conn, early - placed));
+    sweep_tlast_ns.delete();
   endtask
 
   // TAP MASTER
@@ -1886,7 +1935,7 @@ module rpe_tb;
   // SEGMENTS AND POSTS FROM THE CASE FILE
 
   function automatic seg_item_t make_segment(input logic [7:0] conn, input logic [31:0] seq, input int len,
-                                             input logic [15:0] flags, input int arg);
+                                             input logic [15:0] flags, input int arg, input logic [15:0] csum = 0);
     seg_item_t item;
     item.id = next_id;
     next_id++;
@@ -1907,7 +1956,9 @@ module rpe_tb;
       item.beats--;
       item.tlast_beat--;
     end
-    item.csum = good_csum(conn, seq, len, item.gen);
+    item.csum = good_csum(conn, seq, len, item.gen, ones_fill[conn]);
+    if (flags[SEG_CSUM_GIVEN])
+      item.csum = csum;
     if (flags[SEG_BAD_CSUM])
       item.csum ^= 16'h0100;
     item.partial = flags[SEG_PARTIAL] ? arg : 0;
@@ -1916,7 +1967,17 @@ module rpe_tb;
     item.next_beat = 0;
     item.latency = flags[SEG_LATENCY];
     item.mark = flags[SEG_MARK];
+    item.timed = flags[SEG_TIMED];
     item.start_cycle = flags[SEG_MARK] ? cycle + MARK_LEAD : 0;
+    // a timed segment without the mark starts arg cycles after a marked one written in the same cycle
+    if (flags[SEG_TIMED] && !flags[SEG_MARK] && arg > 0)
+      item.start_cycle = cycle + MARK_LEAD + longint'(arg);
+    // A latency segment starts so that its tlast falls in a cycle of parity arg, on an idle stream.
+    if (flags[SEG_LATENCY]) begin
+      item.start_cycle = cycle + 8;
+      if ((item.start_cycle + longint'(item.tlast_beat)) % 2 != longint'(arg % 2))
+        item.start_cycle++;
+    end
     return item;
   endfunction
 
@@ -2092,7 +2153,7 @@ module rpe_tb;
 
         OP_SEG: begin
           seg_item_t item;
-          item = make_segment(conn, seq, int'(len), flags, int'(arg));
+          item = make_segment(conn, seq, int'(len), flags, int'(arg), addr);
           seg_q.push_back(item);
           if (!flags[SEG_ASYNC])
             sync_drivers();
@@ -2261,6 +2322,12 @@ module rpe_tb;
         OP_EXPECT_RACE:
           expect_race(conn, int'(len));
 
+        OP_FILL:
+          ones_fill[conn] = arg[0];
+
+        OP_EXPECT_SWEEP:
+          expect_sweep(conn, int'(len), int'(arg));
+
         default:
           fatal($sformatf("unknown operation %02x at word %0d of %s", code, pc - 1, path));
       endcase
@@ -2287,11 +2354,27 @@ module rpe_tb;
     @(posedge clk);
     run_case(path);
 
-    if (lat_done) begin
-      $display("FIGURE tlast_to_aw_cycles %0d", lat_value);
-      $display("FIGURE lookup_to_aw_cycles %0d", lat_value - INTAKE_LATENCY);
-      if (lat_value - INTAKE_LATENCY > LOOKUP_TO_AW_LIMIT)
-        fail($sformatf("lookup to axi_awvalid took %0d cycles, limit %0d", lat_value - INTAKE_LATENCY, LOOKUP_TO_AW_LIMIT));
+    // The two latency segments end in cycles of opposite parity, so one tlast falls in a lookup read cycle and
+    // takes 4 cycles to its selection, and the other takes 5.
+    if (lat_tlasts.size() > 0) begin
+      longint shortest;
+      foreach (lat_values[i])
+        $display("- latency segment %0d: tlast in cycle %0d, axi_awvalid %0d cycles later", i, lat_tlasts[i], lat_values[i]);
+      if (lat_tlasts.size() != 2 || lat_values.size() != 2) begin
+        fail($sformatf("%0d latency segments and %0d measurements, expected 2 of each", lat_tlasts.size(), lat_values.size()));
+      end
+      else begin
+        shortest = (lat_values[0] < lat_values[1]) ? lat_values[0] : lat_values[1];
+        $display("FIGURE tlast_to_aw_cycles %0d", shortest);
+        $display("FIGURE lookup_to_aw_cycles %0d", shortest - INTAKE_LATENCY);
+        if ((lat_tlasts[0] - lat_tlasts[1]) % 2 == 0)
+          fail("case timing: both latency segments ended in cycles of the same parity");
+        if (lat_values[0] - lat_values[1] != 1 && lat_values[1] - lat_values[0] != 1)
+          fail($sformatf("latency measurements %0d and %0d do not differ by one cycle, so the lookup does not select on alternate cycles",
+                         lat_values[0], lat_values[1]));
+        if (shortest - INTAKE_LATENCY > LOOKUP_TO_AW_LIMIT)
+          fail($sformatf("lookup to axi_awvalid took %0d cycles, limit %0d", shortest - INTAKE_LATENCY, LOOKUP_TO_AW_LIMIT));
+      end
     end
     $display("FIGURE cycles %0d", cycle);
     $display("checked %0d completions, %0d bytes in host memory, %0d bursts", cpl_checked, bytes_verified, bursts_seen);

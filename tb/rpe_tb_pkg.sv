@@ -42,6 +42,8 @@ package rpe_tb_pkg;
   localparam logic [7:0] OP_LOOSE = 8'h23;
   localparam logic [7:0] OP_RACE = 8'h24;
   localparam logic [7:0] OP_EXPECT_RACE = 8'h25;
+  localparam logic [7:0] OP_FILL = 8'h26;
+  localparam logic [7:0] OP_EXPECT_SWEEP = 8'h27;
 
   // SEG FLAGS
   localparam int SEG_BAD_CSUM = 0;
@@ -52,6 +54,8 @@ package rpe_tb_pkg;
   localparam int SEG_RAW_BEATS = 5;
   localparam int SEG_LATENCY = 6;
   localparam int SEG_MARK = 7;
+  localparam int SEG_CSUM_GIVEN = 8;
+  localparam int SEG_TIMED = 9;
 
   // POST FLAGS
   localparam int POST_ANON = 0;
@@ -122,8 +126,12 @@ package rpe_tb_pkg;
   localparam int MBIST_LIMIT = 25000;
 
   // PAYLOAD AND CHECKSUM
-  function automatic logic [7:0] payload(input logic [7:0] conn, input logic [31:0] seq, input logic [7:0] gen);
+  // A connection set to ones carries bytes of 8'hFF only, which drives every carry of the checksum.
+  function automatic logic [7:0] payload(input logic [7:0] conn, input logic [31:0] seq, input logic [7:0] gen,
+                                         input bit ones = 0);
     logic [31:0] x;
+    if (ones)
+      return 8'hFF;
     x = (seq ^ {conn, 8'h00, conn, 8'h00}) * 32'h9E3779B1;
     return (x[31:24] ^ x[23:16]) + gen * 8'd37;
   endfunction
@@ -138,14 +146,14 @@ package rpe_tb_pkg;
 
   // seg_csum that makes the one's-complement sum 16'hFFFF
   function automatic logic [15:0] good_csum(input logic [7:0] conn, input logic [31:0] seq, input int len,
-                                            input logic [7:0] gen);
+                                            input logic [7:0] gen, input bit ones = 0);
     logic [31:0] sum;
     logic [7:0] high;
     logic [7:0] low;
     sum = 0;
     for (int j = 0; j < len; j += 2) begin
-      high = payload(conn, seq + j, gen);
-      low = (j + 1 < len) ? payload(conn, seq + j + 1, gen) : 8'h00;
+      high = payload(conn, seq + j, gen, ones);
+      low = (j + 1 < len) ? payload(conn, seq + j + 1, gen, ones) : 8'h00;
       sum = {16'h0, fold(sum)} + {16'h0, high, low};
     end
     return ~fold(sum);
