@@ -358,14 +358,18 @@ module rpe_lookup
       end
     end
 
+    // The context is taken every cycle and used only after a selection, so the arbitration drives no enable. The
+    // segment end is added here, one cycle after the selection.
     always_ff @(posedge clk) begin
-      if (select) begin
-        p_context <= sel_context;
-      end
+      p_context <= sel_context;
+    end
+
+    always_comb begin
+      load_context = p_context;
+      load_context.seq_end = p_context.seq + {18'd0, p_context.len};
     end
 
     assign x_load = p_valid;
-    assign load_context = p_context;
   end else begin : g_front_pair
     assign p_valid = 1'b0;
     assign x_load = select;
@@ -663,6 +667,17 @@ module rpe_lookup
     end
   end
 
+  // The upper half of a buffer end is selected by the carry of the lower half, so no carry runs through 32 bits.
+  function automatic logic [16:0] low_end(input descriptor_t desc);
+    low_end = {1'b0, desc.start[15:0]} + {1'b0, desc.len};
+  endfunction
+
+  function automatic logic [31:0] buffer_end(input descriptor_t desc);
+    logic [16:0] low_sum;
+    low_sum = {1'b0, desc.start[15:0]} + {1'b0, desc.len};
+    buffer_end = {low_sum[16] ? (desc.start[31:16] + 16'd1) : desc.start[31:16], low_sum[15:0]};
+  endfunction
+
   // COMPARE PASSES
   // A pass compares up to LOOKUP_COMPARATORS slots; edge updates compare against the new edge, one step later.
   logic        pass_active;
@@ -730,25 +745,45 @@ module rpe_lookup
 
   for (genvar j = 0; j < LOOKUP_COMPARATORS; j++) begin : g_compare
     descriptor_t desc;
+    logic [31:0] desc_end;
     logic [13:0] next_start;
 
     // With two passes each comparator has its own operand registers, loaded with its first slot as the macro
     // words arrive and with its second slot after the first pass, so no slot select sits before the adders.
+    // The low half of the buffer end is added as the operand is loaded and the pass adds only the carry to the
+    // upper half, which leaves two-operand compares in the pass and a 16-bit add behind the macro.
     if (STAGED) begin : g_source_staged
       descriptor_t operand;
+      logic [16:0] operand_low_end;
       logic [13:0] operand_next;
+      descriptor_t second;
+
+      // The low end is formed from the macro word and from the bypass word alike and selected afterwards, to keep
+      // the bypass select off the carry chain.
+      descriptor_t read_desc;
+      descriptor_t written_desc;
+      logic [16:0] arriving_low_end;
+
+      assign second = desc_now[(j + LOOKUP_COMPARATORS) % 8];
+      assign read_desc = (j % 2 == 0) ? descriptor_t'(desc_rdata[j / 2][63:0]) :
+                                        descriptor_t'(desc_rdata[j / 2][127:64]);
+      assign written_desc = (j % 2 == 0) ? descriptor_t'(w_desc_word[63:0]) : descriptor_t'(w_desc_word[127:64]);
+      assign arriving_low_end = bypass_desc_early[j / 2] ? low_end(written_desc) : low_end(read_desc);
 
       always_ff @(posedge clk) begin
         if (p_valid) begin
           operand <= desc_arriving[j];
+          operand_low_end <= arriving_low_end;
           operand_next <= desc_arriving[(j + 1) % 8].start[13:0];
         end else if (pass_active && (pass_index == 3'd0) && (j + LOOKUP_COMPARATORS < 8)) begin
-          operand <= desc_now[(j + LOOKUP_COMPARATORS) % 8];
+          operand <= second;
+          operand_low_end <= low_end(second);
           operand_next <= desc_now[(j + LOOKUP_COMPARATORS + 1) % 8].start[13:0];
         end
       end
 
       assign desc = operand;
+      assign desc_end = {operand.start[31:16] + {15'd0, operand_low_end[16]}, operand_low_end[15:0]};
       assign next_start = operand_next;
     end else begin : g_source_pair
       logic [2:0]  slot;
@@ -763,10 +798,12 @@ module rpe_lookup
       assign desc = pass_live ? desc_now[slot] : c_desc[slot];
       assign next_desc = pass_live ? desc_now[slot + 3'd1] : c_desc[slot + 3'd1];
       assign next_start = next_desc.start[13:0];
+      assign desc_end = buffer_end(desc);
     end
 
     rpe_lookup_compare u_compare (
       .desc          (desc),
+      .desc_end      (desc_end),
       .next_start    (next_start),
       .low           (bound_low),
       .high          (bound_high),
@@ -918,9 +955,6 @@ module rpe_lookup
 
   // POST ACCEPTANCE
   descriptor_t last_desc;
-  logic [31:0] above_last;
-  logic [31:0] above_floor;
-  logic [31:0] last_over_floor;
   logic        floor_ok;
   logic        post_accept;
   logic        page_accept;
@@ -937,28 +971,48 @@ module rpe_lookup
     end
   end
 
-  logic [31:0] last_end;
-  logic [31:0] floor;
+  // The three orders are signs of four-operand sums (x - y - z is x + ~y + ~z + 2), reduced by two carry-save
+  // rows whose free low carry bits supply the 2.
+  function automatic logic sum_sign(input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                                    input logic [31:0] d);
+    logic [31:0] row_sum;
+    logic [31:0] row_carry;
+    logic [31:0] final_sum;
+    logic [31:0] final_carry;
+    logic [31:0] total;
+    row_sum = a ^ b ^ c;
+    row_carry = {((a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0])), 1'b1};
+    final_sum = row_sum ^ row_carry ^ d;
+    final_carry = {((row_sum[30:0] & row_carry[30:0]) | (row_sum[30:0] & d[30:0]) |
+                    (row_carry[30:0] & d[30:0])), 1'b1};
+    total = final_sum + final_carry;
+    sum_sign = total[31];
+  endfunction
+
+  logic        below_last;              // seq before the last end
+  logic        below_floor;             // seq before rcv_nxt + anon_off
+  logic        last_below_floor;
 
   if (STAGED) begin : g_floor_staged
+    // Decided one step ahead, so the decision only selects.
     always_ff @(posedge clk) begin
       if (x_valid && (x_step == STEP_CAPTURE + 3'd1)) begin
-        last_end <= last_desc.start + {16'd0, last_desc.len};
-        floor <= c_state.rcv_nxt + {16'd0, c_state.anon_off};
+        below_last <= sum_sign(x_seq, ~last_desc.start, ~{16'd0, last_desc.len}, 32'd0);
+        below_floor <= sum_sign(x_seq, ~c_state.rcv_nxt, ~{16'd0, c_state.anon_off}, 32'd0);
+        last_below_floor <= sum_sign(last_desc.start, {16'd0, last_desc.len}, ~c_state.rcv_nxt,
+                                     ~{16'd0, c_state.anon_off});
       end
     end
   end else begin : g_floor_pair
-    assign last_end = last_desc.start + {16'd0, last_desc.len};
-    assign floor = c_state.rcv_nxt + {16'd0, c_state.anon_off};
+    assign below_last = sum_sign(x_seq, ~last_desc.start, ~{16'd0, last_desc.len}, 32'd0);
+    assign below_floor = sum_sign(x_seq, ~c_state.rcv_nxt, ~{16'd0, c_state.anon_off}, 32'd0);
+    assign last_below_floor = sum_sign(last_desc.start, {16'd0, last_desc.len}, ~c_state.rcv_nxt,
+                                       ~{16'd0, c_state.anon_off});
   end
-
-  assign above_last = x_seq - last_end;
-  assign above_floor = x_seq - floor;
-  assign last_over_floor = last_end - floor;
 
   // The post is compared with the later of the two ends alone. Two separate tests would differ from that once the
   // ends lie more than 2^31 apart, where serial order is not transitive.
-  assign floor_ok = (!count_zero && !last_over_floor[31]) ? !above_last[31] : !above_floor[31];
+  assign floor_ok = (!count_zero && !last_below_floor) ? !below_last : !below_floor;
   assign post_accept = open && !c_state.count[3] && (x_post_len != '0) && floor_ok;
   assign page_accept = pages_free != 6'd32;
 
@@ -970,6 +1024,29 @@ module rpe_lookup
     new_desc.len = x_post_len;
     new_desc.addr = x_post_addr;
   end
+
+  // FIRST IO ADDRESS
+  // The buffer that holds the first new byte is the head for an in-order segment, else the slot that starts at or
+  // below seq and ends above it. It is found from flags alone, ahead of the classify result, and is used only when
+  // the first region is a buffer.
+  logic [7:0]  first_slot;
+  logic [31:0] first_byte;
+  descriptor_t first_desc;
+  logic [23:0] first_io;
+
+  assign first_slot = c_inorder ? c_head : (c_valid & f_start_le_low & ~f_end_le_low);
+  assign first_byte = c_inorder ? c_state.rcv_nxt : x_seq;
+
+  always_comb begin
+    first_desc = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (first_slot[i]) begin
+        first_desc = first_desc | c_desc[i];
+      end
+    end
+  end
+
+  assign first_io = {first_desc.addr, 8'h00} + first_byte[23:0] - first_desc.start[23:0];
 
   // OUTCOME
   state_t      next_state;
@@ -1039,7 +1116,8 @@ module rpe_lookup
     job_out.seq = x_seq;
     job_out.len = x_len;
     job_out.beat = x_beat;
-    job_out.first = c_inorder ? c_state.rcv_nxt : x_seq;
+    job_out.first = first_byte;
+    job_out.first_io = first_io;
     job_out.offset = c_inorder ? c_offset : 14'd0;
     job_out.new_edge = next_state.rcv_nxt;
     job_out.head = c_state.head;

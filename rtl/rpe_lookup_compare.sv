@@ -3,6 +3,7 @@ module rpe_lookup_compare
   import rpe_pkg::*;
 (
   input  descriptor_t desc,
+  input  logic [31:0] desc_end,         // start + len, formed ahead of the pass
   input  logic [13:0] next_start,       // start of the following ring slot, low bits
   input  logic [31:0] low,
   input  logic [31:0] high,
@@ -25,12 +26,12 @@ module rpe_lookup_compare
   logic [13:0] end_bits;
 
   // ORDER
-  // Each order is the sign of one three-operand sum; a - b - 1 is a + ~b, so no zero detect follows the carry.
+  // Each order is the sign of one difference; a - b - 1 is a + ~b, so no zero detect follows the carry.
   assign start_low = desc.start + ~low;
   assign start_high = desc.start - high;
-  assign end_low = desc.start + {16'd0, desc.len} + ~low;
-  assign end_high = desc.start + {16'd0, desc.len} - high;
-  assign end_high_less = desc.start + {16'd0, desc.len} + ~high;
+  assign end_low = desc_end + ~low;
+  assign end_high = desc_end - high;
+  assign end_high_less = desc_end + ~high;
 
   assign start_le_low = start_low[31];
   assign start_ge_high = !start_high[31];
@@ -39,7 +40,7 @@ module rpe_lookup_compare
   assign end_le_high = end_high_less[31];
 
   // WINDOW POSITION
-  assign end_bits = desc.start[13:0] + desc.len[13:0];
+  assign end_bits = desc_end[13:0];
   assign adjacent = end_bits == next_start;
   assign start_offset = desc.start[13:0] - low[13:0];
   assign end_window = end_bits[13:12];

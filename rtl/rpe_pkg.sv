@@ -109,6 +109,7 @@ package rpe_pkg;
     logic [8:0]        beat;            // first staging beat
     logic [31:0]       first;           // first new byte of the segment
     logic [13:0]       offset;          // first - seq
+    logic [23:0]       first_io;        // IO address of the first byte when a buffer holds it
     logic [31:0]       new_edge;        // rcv_nxt after the command
     logic              advanced;
     logic              from_update;

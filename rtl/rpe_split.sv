@@ -149,8 +149,8 @@ module rpe_split
   logic [4:0]        first_index;
   logic              more_regions;
   logic [13:0]       first_end;
-  descriptor_t       clamped_desc;
-  logic [23:0]       first_io;
+  logic [7:0]        head_slot;
+  logic [7:0]        first_buffer;
   logic [7:0]        new_pops;
 
   assign new_total = job.len - job.offset;
@@ -191,18 +191,26 @@ module rpe_split
 
     first_index = lowest_region(new_mask);
     more_regions = (new_mask & (new_mask - 17'd1)) != '0;
-    first_end = region_end(first_index, job.head, job.count, new_total, new_start_end, new_buffer_end);
+  end
 
-    clamped_desc = '0;
+  // The first region ends where the first buffer that overlaps the segment ends, if it holds the first byte, or
+  // else where it starts. Overlapping buffers are adjacent in ring order, so the first one is found without a
+  // priority search over the region mask.
+  always_comb begin
     for (int i = 0; i < 8; i++) begin
-      if (job_clamped[i]) begin
-        clamped_desc = clamped_desc | job_desc[i];
+      head_slot[i] = job_head == 3'(i);
+    end
+    for (int i = 0; i < 8; i++) begin
+      first_buffer[i] = job_overlap[i] && (head_slot[i] || !job_overlap[(i + 7) % 8]);
+    end
+
+    first_end = (first_buffer == '0) ? new_total : 14'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (first_buffer[i]) begin
+        first_end = first_end | (job_clamped[i] ? new_buffer_end[i] : new_start_end[i]);
       end
     end
   end
-
-  // A segment can start inside a buffer, so its first IO address is the one add the walker does not make.
-  assign first_io = {clamped_desc.addr, 8'h00} + (job.first[23:0] - clamped_desc.start[23:0]);
 
   // PIECE STEP
   logic [12:0] step_limit;
@@ -373,8 +381,8 @@ module rpe_split
       cur_index <= first_index;
       cur_left <= first_end;
       cur_end <= first_end;
-      io_left <= page_distance(first_io[11:0]);
-      io_next <= first_io;
+      io_left <= page_distance(job.first_io[11:0]);
+      io_next <= job.first_io;
       seq_left <= page_distance(job.first[11:0]);
       position <= '0;
 
