@@ -49,6 +49,7 @@ RACE = 0x24
 EXPECT_RACE = 0x25
 FILL = 0x26
 EXPECT_SWEEP = 0x27
+FRAMING_FLOOD = 0x28
 
 SEG_BAD_CSUM = 1 << 0
 SEG_TLAST_EARLY = 1 << 1
@@ -1051,6 +1052,46 @@ def anon():
     c.reset()
     c.modes(axi=1, cpl=1, gaps=1)
 
+    c.comment("a buffer across a 4 KB sequence page edge inside an in-order segment whose seq has bit 12 clear:")
+    c.comment("anonymous bytes on both sides need two pages, and exactly two are free")
+    conn = 30
+    rcv = 0x00A00E00
+    c.open(conn, rcv)
+    c.post(conn, rcv + 0x100, 0x200)
+    c.page()
+    c.page()
+    assert len(c.model.pages) == 2
+    c.quiet()
+    c.seg(conn, rcv, 1000)
+    assert c.model.counters[rm.NOPAGE_DROPS] == 0 and len(c.model.pages) == 0
+    c.quiet()
+    c.check_state(conn)
+    c.check_counters([rm.SEGMENTS_PLACED, rm.NOPAGE_DROPS])
+
+    c.comment("a full ring whose slots 6 and 7 are adjacent, and an out-of-order segment over the gap before slot 6")
+    c.comment("that ends in slot 7: the anonymous mark stops at the start of slot 6")
+    conn = 31
+    rcv = 0x00B00000
+    c.open(conn, rcv)
+    for k in range(6):
+        c.post(conn, rcv + 100 * k, 100)
+    c.post(conn, rcv + 1000, 100)
+    c.post(conn, rcv + 1100, 100)
+    c.page()
+    c.page()
+    c.quiet()
+    c.seg(conn, rcv + 800, 350)
+    assert c.model.conns[conn].anon_off == 1000
+    c.quiet()
+    c.check_state(conn)
+    c.seg(conn, rcv, 800)
+    c.quiet()
+    c.check_state(conn)
+    c.seg(conn, rcv + 1150, 50)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+
     c.comment("case 1: anonymous bytes above rcv_nxt raise the floor of a post")
     conn = 7
     c.open(conn, 1000)
@@ -1204,7 +1245,7 @@ def anon():
 
 def errors():
     c = Case("errors")
-    c.op(WATCHDOG, arg=150000)
+    c.op(WATCHDOG, arg=250000)
     c.reset()
     c.modes(axi=1, cpl=1, gaps=1)
     conn = 20
@@ -1317,6 +1358,19 @@ def errors():
     c.op(CMD_RAW, 0, flags=0x100 | 0)
     c.op(CMD_RAW, 0, flags=0x100 | 15)
     c.check_counters()
+
+    c.comment("65,536 one-beat frames of length 0 at the intake rate carry the framing counter into its upper half")
+    c.op(SEG_MODE, arg=0)
+    flood = 65536
+    c.op(FRAMING_FLOOD, 0, 0, arg=flood, note="%d framing errors" % flood)
+    for _ in range(flood):
+        c.model.intake_error("framing")
+    c.quiet()
+    c.check_counters(range(16))
+    c.comment("rst_n alone clears every counter, upper halves included")
+    c.op(RESET, arg=20, flags=RESET_CORE)
+    c.core_reset()
+    c.check_counters(range(16))
     c.finish()
     return c
 

@@ -263,7 +263,6 @@ class Model:
             offsets.append(serial(anon_end, c.rcv_nxt))
         c.anon_off = max(offsets)
         self.counters[SEGMENTS_PLACED] += 1
-        self.counters[BYTES_PLACED] += serial(e, s)
 
         out = []
         for p in pieces:
@@ -283,11 +282,11 @@ class Model:
             self.counters[XLATE_MISSES] += 1
             error = True
         elif page in self.error_pages:
-            self.counters[PIECES_WRITTEN] += 1
             self.counters[AXI_ERRORS] += 1
             error = True
         else:
             self.counters[PIECES_WRITTEN] += 1
+            self.counters[BYTES_PLACED] += p.len
         if error and not p.anon:
             self.conns[p.conn].write_error = True
             if not self.first_error:

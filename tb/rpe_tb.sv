@@ -317,6 +317,7 @@ module rpe_tb;
   longint ports_quiet_until;
   bit mbist_window;
   int rst_low_cycles;
+  int rst_high_edges;                   // rising clk edges since rst_n rose, counted up to 8
 
   bit lat_armed;
   longint lat_tlast_cycle;
@@ -393,6 +394,7 @@ module rpe_tb;
     ports_quiet_until = 0;
     mbist_window = 0;
     rst_low_cycles = 0;
+    rst_high_edges = 0;
     lat_armed = 0;
     cmd_write_ns = 0;
     mark_seen = 0;
@@ -466,6 +468,17 @@ module rpe_tb;
       rst_low_cycles <= rst_low_cycles + 1;
     else
       rst_low_cycles <= 0;
+
+    // The core leaves reset on the third rising edge after rst_n rises, so axi_bready is still low when
+    // that edge samples it and high from the fourth.
+    if (!rst_n)
+      rst_high_edges <= 0;
+    else if (rst_high_edges < 8)
+      rst_high_edges <= rst_high_edges + 1;
+    if (rst_n && checking && rst_high_edges < 3 && axi_bready)
+      fail($sformatf("axi_bready high at rising edge %0d after rst_n rose, before the core left reset", rst_high_edges + 1));
+    if (rst_n && checking && rst_high_edges == 3 && !axi_bready)
+      fail("axi_bready low at the fourth rising edge after rst_n rose, after the core left reset");
 
     if (!rst_n && rst_low_cycles >= 2) begin
       if (seg_tready || post_ready || cpl_valid || axi_awvalid || axi_wvalid || axi_bready)
@@ -1298,6 +1311,9 @@ module rpe_tb;
     ahb_read(REG_ID, value);
     if (value != ID_VALUE)
       fail($sformatf("ID reads %08x", value));
+    ahb_read(REG_STATUS, value);
+    if (value[2:0] != 3'b001)
+      fail($sformatf("STATUS reads %08x in an idle core, expected core_ready alone", value));
     ahb_write(REG_CMD_ARG0, 32'hA5A5_0F0F);
     ahb_write(REG_CMD_ARG1, 32'h5A5A_F0F0);
     ahb_access(1, REG_CMD_ARG0, 32'h1234_5678, unused, 3'd0);
@@ -1339,6 +1355,8 @@ module rpe_tb;
       if (cycle - start > limit)
         fatal($sformatf("STATUS.core_ready not set %0d cycles after reset or MBIST", limit));
     end while (!status[0]);
+    if (cycle < ports_quiet_until)
+      fail($sformatf("STATUS.core_ready read 1 during the clear walk, %0d cycles before it ends", ports_quiet_until - cycle));
   endtask
 
   task automatic core_cmd(input logic [3:0] opcode, input logic [7:0] conn, input logic [31:0] arg0,
@@ -2327,6 +2345,12 @@ module rpe_tb;
 
         OP_EXPECT_SWEEP:
           expect_sweep(conn, int'(len), int'(arg));
+
+        OP_FRAMING_FLOOD: begin
+          for (int k = 0; k < int'(arg); k++)
+            seg_q.push_back(make_segment(conn, seq, 0, 16'(1 << SEG_RAW_BEATS), 1));
+          sync_drivers();
+        end
 
         default:
           fatal($sformatf("unknown operation %02x at word %0d of %s", code, pc - 1, path));

@@ -44,6 +44,7 @@ package rpe_tb_pkg;
   localparam logic [7:0] OP_EXPECT_RACE = 8'h25;
   localparam logic [7:0] OP_FILL = 8'h26;
   localparam logic [7:0] OP_EXPECT_SWEEP = 8'h27;
+  localparam logic [7:0] OP_FRAMING_FLOOD = 8'h28;
 
   // SEG FLAGS
   localparam int SEG_BAD_CSUM = 0;
