@@ -53,7 +53,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     },
     {
       "port": "trst_n",

@@ -1,0 +1,15 @@
+set clk_period 941
+set hclk_period 2000
+set tck_period 20000
+
+source constraints/clocks.sdc
+
+# TEST CONTROLS
+# Functional mode holds scan and test mode off.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/core_ports.sdc
+source constraints/fabric_ports.sdc
+source constraints/tap_ports.sdc
+source constraints/crossings.sdc

@@ -1,0 +1,360 @@
+# Holds a placed database and the flow's settings to the floorplan and scan targets.
+# Environment: ODB (placed database), CONFIG (flow/config.mk). Prints one line a finding and
+# FLOORPLAN PASS or FLOORPLAN FAIL last; exits 1 on a failure or on anything it cannot read.
+
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc pass {message} {
+  puts "pass $message"
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc config_value {name} {
+  global config_text
+  foreach line [split $config_text "\n"] {
+    if {[regexp "^\\s*export\\s+$name\\s*\\??=\\s*(.*)$" $line -> value]} {
+      return [string trim $value]
+    }
+  }
+  error "flow setting $name not found"
+}
+
+set failures 0
+if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
+  puts "FAIL no placed database (ODB)"
+  puts "FLOORPLAN FAIL"
+  exit 1
+}
+set handle [open $::env(CONFIG)]
+set config_text [read $handle]
+close $handle
+
+read_db $::env(ODB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+
+# OUTLINE
+# A 3:2 rectangle, long side east-west.
+set ratio [expr {[um [$die dx]] / [um [$die dy]]}]
+if {abs($ratio - 1.5) > 0.015} {
+  fail "die aspect [format %.3f $ratio], not 3:2 east-west"
+} else {
+  pass "die [format %.2f [um [$die dx]]] x [format %.2f [um [$die dy]]] um, aspect [format %.3f $ratio]"
+}
+
+# MACROS
+set macros {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[$master getType] eq "CORE"} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+if {[llength $macros] != 12} {
+  fail "[llength $macros] macros, expected 12"
+}
+
+# Where each macro belongs, as the plan's floorplan gives it: region by centre, touching edges,
+# and the side its pins face (the kit's SRAMs have all pins on the west edge at R0).
+set expected {
+  u_bank0_low.u_ram  west   south east
+  u_bank0_high.u_ram west   north east
+  u_bank1_low.u_ram  west   south east
+  u_bank1_high.u_ram west   north east
+  u_state.u_ram      middle {}    any
+  u_desc0.u_ram      middle north any
+  u_desc1.u_ram      middle north any
+  u_desc2.u_ram      middle north any
+  u_desc3.u_ram      middle north any
+  u_ranges.u_ram     east   north any
+  u_xlate0.u_ram     east   south west
+  u_xlate1.u_ram     east   south west
+}
+set macro_area 0.0
+set boxes {}
+foreach {path region edge facing} $expected {
+  set pattern "*[string map {. ?} $path]"
+  set found {}
+  foreach inst $macros {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "$path: [llength $found] macros match"
+    continue
+  }
+  set inst [lindex $found 0]
+  set box [$inst getBBox]
+  set left [um [$box xMin]]
+  set bottom [um [$box yMin]]
+  set right [um [$box xMax]]
+  set top [um [$box yMax]]
+  set macro_area [expr {$macro_area + ($right - $left) * ($top - $bottom)}]
+  lappend boxes [list $path $left $bottom $right $top [$inst getOrient]]
+  if {$left < $core_left || $right > $core_right || $bottom < $core_bottom || $top > $core_top} {
+    fail "$path lies outside the core"
+  }
+  set centre [expr {(($left + $right) / 2.0 - $core_left) / $core_width}]
+  set in_region [expr {$region eq "west" ? $centre < 1.0 / 3 : $region eq "east" ? $centre > 2.0 / 3 : $centre >= 1.0 / 3 && $centre <= 2.0 / 3}]
+  if {!$in_region} {
+    fail "$path centre at [format %.2f $centre] of the core width, not in the $region third"
+  }
+  set tolerance 0.01
+  if {$edge eq "north" && abs($top - $core_top) > $tolerance} {
+    fail "$path not flush with the north core edge"
+  }
+  if {$edge eq "south" && abs($bottom - $core_bottom) > $tolerance} {
+    fail "$path not flush with the south core edge"
+  }
+  set orient [$inst getOrient]
+  set pins_face [expr {$orient in {R0 MX} ? "west" : "east"}]
+  if {$facing ne "any" && $pins_face ne $facing} {
+    fail "$path pins face $pins_face ($orient), expected $facing"
+  }
+  if {$facing ne "any" && $pins_face eq $facing} {
+    pass "$path at [format %.2f $left] [format %.2f $bottom] $orient, pins $pins_face"
+  }
+}
+
+# The translation macros stand against the east core edge.
+set east_most [lindex [lsort -real -index 3 $boxes] end]
+if {abs([lindex $east_most 3] - $core_right) > 0.01 || ![string match u_xlate* [lindex $east_most 0]]} {
+  fail "no translation macro flush with the east core edge"
+}
+
+# KEEP-OUTS
+# Pin edges face a channel of at least 10 um, and no placement row lies under a macro's 2 um halo.
+foreach macro $boxes {
+  lassign $macro path left bottom right top orient
+  set pin_x [expr {$orient in {R0 MX} ? $left : $right}]
+  set toward [expr {$orient in {R0 MX} ? -1 : 1}]
+  set nearest [expr {$toward < 0 ? $pin_x - $core_left : $core_right - $pin_x}]
+  foreach other $boxes {
+    lassign $other other_path other_left other_bottom other_right other_top
+    if {$other_path eq $path || $other_top <= $bottom || $other_bottom >= $top} {
+      continue
+    }
+    if {$toward < 0 && $other_right <= $pin_x} {
+      set nearest [expr {min($nearest, $pin_x - $other_right)}]
+    }
+    if {$toward > 0 && $other_left >= $pin_x} {
+      set nearest [expr {min($nearest, $other_left - $pin_x)}]
+    }
+  }
+  if {$nearest < 10.0} {
+    fail "$path pin channel [format %.2f $nearest] um, under 10 um"
+  }
+}
+set halo 2.0
+set rows_in_halo 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach macro $boxes {
+    lassign $macro path left bottom right top
+    if {[um [$box xMax]] > $left - $halo + 0.001 && [um [$box xMin]] < $right + $halo - 0.001 &&
+        [um [$box yMax]] > $bottom - $halo + 0.001 && [um [$box yMin]] < $top + $halo - 0.001} {
+      incr rows_in_halo
+    }
+  }
+  if {[um [$box dx]] < 14.0} {
+    fail "row [$row getName] is [format %.2f [um [$box dx]]] um long, under 14 um"
+  }
+}
+if {$rows_in_halo} {
+  fail "$rows_in_halo rows reach into a macro halo"
+} else {
+  pass "no row within $halo um of a macro; every row at least 14 um"
+}
+
+# UTILIZATION
+# Standard cells and macros over the core, against the 54% starting utilization.
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set start [expr {[info exists ::env(START_UTILIZATION)] ? $::env(START_UTILIZATION) : 54.0}]
+if {abs($utilization - $start) > 3.0} {
+  fail "utilization [format %.1f $utilization]%, more than 3 points from $start%"
+} else {
+  pass "utilization [format %.1f $utilization]% (cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2)"
+}
+
+# PINS
+# Each interface on its edge and layers.
+set sides {
+  seg_   west  {M4 M6}
+  axi_   east  {M4 M6}
+  post_  north {M5 M7}
+  cpl_   north {M5 M7}
+  ahb_   south {M5 M7}
+  scan_  south {M5 M7}
+  test_mode south {M5 M7}
+  tms    south {M5 M7}
+  tdi    south {M5 M7}
+  tdo    south {M5 M7}
+  tck    south {M5 M7}
+  trst_n south {M5 M7}
+  hclk   south {M5 M7}
+  hresetn south {M5 M7}
+  rst_n  south {M5 M7}
+  clk    south {M5 M7}
+}
+set die_left [um [$die xMin]]
+set die_right [um [$die xMax]]
+set die_bottom [um [$die yMin]]
+set die_top [um [$die yMax]]
+set misplaced 0
+set checked 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set rule {}
+  foreach {prefix edge layers} $sides {
+    if {[string match "$prefix*" $name] && ($prefix eq $name || [string index $prefix end] eq "_")} {
+      set rule [list $edge $layers]
+      break
+    }
+  }
+  if {$rule eq {}} {
+    fail "port $name has no side in the floorplan"
+    continue
+  }
+  lassign $rule edge layers
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set side [expr {abs($x - $die_left) < 0.5 ? "west" : abs($x - $die_right) < 0.5 ? "east" : abs($y - $die_bottom) < 0.5 ? "south" : abs($y - $die_top) < 0.5 ? "north" : "inside"}]
+      incr checked
+      if {$side ne $edge || $layer ni $layers} {
+        incr misplaced
+        if {$misplaced <= 10} {
+          fail "port $name on the $side edge on $layer, expected $edge on $layers"
+        }
+      }
+    }
+  }
+}
+# The core clock enters at the west end of the south edge, west of every staging macro.
+set clock_x {}
+foreach pin [[$block findBTerm clk] getBPins] {
+  foreach box [$pin getBoxes] {
+    set clock_x [um [$box xMin]]
+  }
+}
+set staging_left [lindex [lsort -real -index 1 $boxes] 0 1]
+if {$clock_x eq {} || $clock_x > $staging_left} {
+  fail "clk does not enter west of the staging macros"
+}
+if {!$misplaced} {
+  pass "$checked pin shapes on their edges and layers"
+} else {
+  fail "$misplaced pin shapes misplaced"
+}
+
+# ROUTING LAYERS
+# Signals stay on M1 to M7, M8 and M9 carry power.
+if {[config_value MAX_ROUTING_LAYER] ne "M7"} {
+  fail "MAX_ROUTING_LAYER is [config_value MAX_ROUTING_LAYER], not M7"
+} else {
+  pass "signal routing up to M7"
+}
+set top_supply {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        lappend top_supply [[$wire getTechLayer] getName]
+      }
+    }
+  }
+}
+foreach layer {M8 M9} {
+  if {$layer ni $top_supply} {
+    fail "no supply strap on $layer"
+  }
+}
+
+# SCAN FLOPS
+# Every flop outside the TAP and the reset synchronizers is a scan flop; the others are counted.
+set scan 0
+set plain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan
+  } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
+    set name [$inst getName]
+    if {![string match *u_tap* $name] && ![string match *reset_sync* $name]} {
+      lappend plain $name
+    }
+  }
+}
+if {[llength $plain]} {
+  fail "[llength $plain] flops outside the TAP and reset synchronizers are not scan flops, e.g. [lindex $plain 0]"
+} else {
+  pass "$scan scan flops"
+}
+
+# CHAINS
+# After stitching, 16 chains from scan_in to scan_out whose lengths differ by at most 1%.
+if {[info exists ::env(CHAINS)] && $::env(CHAINS)} {
+  set lengths {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set length 0
+    set visited {}
+    while {$net ne "NULL" && $length < 100000} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          set inst [$iterm getInst]
+          incr length
+          foreach out [$inst getITerms] {
+            if {[[$out getMTerm] getName] eq "QN"} {
+              set next [$out getNet]
+            }
+          }
+        }
+      }
+      set net $next
+    }
+    lappend lengths $length
+  }
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  if {$shortest == 0 || ($longest - $shortest) > 0.01 * $longest} {
+    fail "chain lengths $shortest to $longest"
+  } else {
+    pass "16 chains of $shortest to $longest flops"
+  }
+} else {
+  puts "note chains are not stitched yet, so their lengths are not checked"
+}
+
+if {$failures} {
+  puts "FLOORPLAN FAIL ($failures findings)"
+  exit 1
+}
+puts "FLOORPLAN PASS"
+exit 0

@@ -1,0 +1,81 @@
+# PHYSICAL DESIGN FLOW
+# Each stage runs ORFS only when the content of its inputs has changed since its last good run,
+# because a fresh checkout gives every file a new date. Hashes are kept in $(FLOW_WORK)/stamps.
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CONFIG ?= flow/config.mk
+FLOW_WORK ?= $(BUILD)/flow
+FLOW_CORES ?= 8
+FLOW_RTL ?= rtl/rpe_pkg.sv $(filter-out rtl/rpe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/rpe/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/rpe/base
+FLOW_STAMPS := $(FLOW_WORK)/stamps
+CI_PLACED_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# The platform sets DONT_USE_CELLS itself, so the flop with Q (no scan twin) is barred here.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Synthesis maps to LVT and RVT only, so SLVT enters by timing repair alone.
+FLOW_SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+ORFS_MAKE := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_CONFIG) \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
+ORFS := $(ORFS_MAKE) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_SETTINGS = $(FLOW_HOME) $(FLOW_CORES) $(FLOW_SYNTH_DONT_USE) $(shell yosys -V) $(shell openroad -version)
+
+# Synthesis depends on its own settings only, so they are read back from ORFS for its hash.
+SYNTH_INPUTS = $(FLOW_RTL) constraints/flow.sdc
+SYNTH_VARIABLES = DESIGN_NAME VERILOG_FILES SDC_FILE SYNTH_HDL_FRONTEND SYNTH_ARGS SYNTH_HIERARCHICAL \
+  ADDER_MAP_FILE ABC_AREA ABC_CLOCK_PERIOD_IN_PS LIB_FILES DFF_LIB_FILE ADDITIONAL_LIBS ADDITIONAL_LEFS
+FLOORPLAN_INPUTS = $(FLOW_CONFIG) flow/config.mk flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl \
+  $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl
+PLACE_INPUTS = $(FLOW_CONFIG) flow/config.mk
+
+# $(1) stage, $(2) its inputs, $(3) the stage before it, $(4) its result, $(5) ORFS targets,
+# $(6) cells barred in this stage if not the flow's list, $(7) ORFS variables that it reads
+define flow_stage
+	@mkdir -p $(FLOW_STAMPS)
+	@hash=$$( { cat $(2) && echo '$(FLOW_SETTINGS)' && cat $(if $(3),$(FLOW_STAMPS)/$(3),/dev/null) && \
+	  $(if $(7),$(ORFS) $(addprefix print-,$(7)),true); } | sha256sum | cut -d' ' -f1 ) && \
+	if [ -f $(4) ] && [ "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged, $(4) kept"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1) && \
+	  start=$$(date +%s) && \
+	  $(ORFS_MAKE) DONT_USE_CELLS='$(or $(6),$(FLOW_DONT_USE))' $(5) && \
+	  echo "$(1): $$(( $$(date +%s) - start )) s" && \
+	  echo $$hash > $(FLOW_STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan global-place place ci-flow flow-check
+
+synth:
+	$(call flow_stage,synth,$(SYNTH_INPUTS),,$(FLOW_RESULTS)/1_synth.odb,clean_synth do-yosys-canonicalize do-yosys do-1_synth,$(FLOW_SYNTH_DONT_USE),$(SYNTH_VARIABLES))
+	@awk '$$3 ~ /_ASAP7_|fakeram/ { kind = $$3 ~ /fakeram/ ? "macros" : $$3 ~ /^(DFF|SDF|DHL|DLL)/ ? "flops" : $$3 ~ /^(BUF|HB)/ ? "buffers" : "logic"; \
+	  count[kind] += $$1; area[kind] += $$2 } \
+	  END { for (kind in count) printf "synth: %-8s %7d cells %10.1f um2\n", kind, count[kind], area[kind] }' \
+	  $(FLOW_WORK)/reports/asap7/rpe/base/synth_stat.txt | sort
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOORPLAN_INPUTS),synth,$(FLOW_RESULTS)/2_floorplan.odb,clean_floorplan do-floorplan)
+
+global-place: floorplan
+	$(call flow_stage,global-place,$(PLACE_INPUTS),floorplan,$(CI_PLACED_ODB),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global-place
+	$(call flow_stage,place,$(PLACE_INPUTS),global-place,$(FLOW_RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+# CI CHECK
+# Unconstrained endpoints, names that match nothing, illegal macros and unconnected supplies.
+define flow_check
+	@mkdir -p $(FLOW_LOGS)
+	ODB=$(CI_PLACED_ODB) SDC=constraints/flow.sdc \
+	  LIBS="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -log $(FLOW_LOGS)/check_placed.log -exit flow/check_placed.tcl
+endef
+
+flow-check:
+	$(flow_check)
+
+ci-flow: global-place
+	$(flow_check)
