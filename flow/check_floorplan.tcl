@@ -224,6 +224,9 @@ set misplaced 0
 set checked 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
   set rule {}
   foreach {prefix edge layers} $sides {
     if {[string match "$prefix*" $name] && ($prefix eq $name || [string index $prefix end] eq "_")} {
@@ -305,7 +308,7 @@ foreach inst [$block getInsts] {
     incr scan
   } elseif {[regexp {^(DFF|ASYNC_DFF)} $master]} {
     set name [$inst getName]
-    if {![string match *u_tap* $name] && ![string match *reset_sync* $name]} {
+    if {![string match u_tap.* $name] && ![string match u_core_reset.* $name]} {
       lappend plain $name
     }
   }

@@ -49,7 +49,6 @@ set translation1 [find_macro u_xlate1.u_ram]
 
 # COLUMN WIDTHS
 # A channel in front of a pin edge carries wires into the open area south of the north macros.
-# The compare channel keeps rows of at least 14 um between the 2 um row halos of its macros.
 set channel 10.8
 set halo 2.0
 set intake_width 16.2
@@ -57,11 +56,13 @@ set back_gap 4.32
 set narrow [macro_width $bank0_low]
 set wide [macro_width $translation0]
 
-set fixed [expr {$intake_width + 7 * $narrow + 2 * $wide + 5 * $channel + $back_gap}]
-set spare [expr {$core_right - $core_left - $fixed}]
-set compare_gap [expr {$spare * 0.55}]
-set completion_gap [expr {$spare * 0.45}]
-if {$compare_gap < 14.0 + 2 * $halo || $completion_gap < $channel} {
+# The lookup group is centred on the die, so that every lookup macro stands in the middle third,
+# and its compare channel keeps rows of at least 14 um between the 2 um row halos of its macros.
+set compare_gap 25.0
+set lookup_width [expr {4 * $narrow + 2 * $channel + $compare_gap}]
+set lookup_left [expr {($core_left + $core_right - $lookup_width) / 2.0}]
+set staging_right [expr {$core_left + $intake_width + 2 * $narrow + $channel}]
+if {$lookup_left < $staging_right + $channel || $compare_gap < 14.0 + 2 * $halo} {
   utl::error FLW 902 "core is [expr {$core_right - $core_left}] um wide, too narrow for the macro columns"
 }
 
@@ -78,7 +79,7 @@ place_sram $bank1_high $x [expr {$core_top - [macro_height $bank1_high]}] MY
 # LOOKUP
 # Descriptor pairs on the north edge face the compare channel between them. The state macro
 # hangs under descriptor 1 with its pins on the same channel, next to the receive pointer logic.
-set x [expr {$x + $narrow + $channel}]
+set x $lookup_left
 place_sram $descriptor0 $x [expr {$core_top - [macro_height $descriptor0]}] MY
 set x [expr {$x + $narrow + $channel}]
 place_sram $descriptor1 $x [expr {$core_top - [macro_height $descriptor1]}] MY
