@@ -28,7 +28,7 @@ signoff-function:
 signoff-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(CI_PLACED_ODB)
 
-ci: signoff-function ci-flow signoff-early floorplan-check
+ci: ci-flow signoff-early floorplan-check signoff-function
 
 # FLOORPLAN AND SCAN TARGETS
 FLOORPLAN_ODB ?= $(CI_PLACED_ODB)
