@@ -26,3 +26,23 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - \-
      - 11,057
      - r01_first_placement.rst
+   * - r02
+     - ff3673d
+     - detailed placement, global route
+     - -486.6
+     - -964
+     - -7.6
+     - 0
+     - \-
+     - 12,698 (placed)
+     - r02_four_comparators.rst
+   * - r03
+     - 5b31e62
+     - global placement
+     - -215.7
+     - -352
+     - -7.7
+     - \-
+     - \-
+     - 11,413 (synthesis)
+     - r03_lookup_pipeline.rst
