@@ -50,6 +50,7 @@ EXPECT_RACE = 0x25
 FILL = 0x26
 EXPECT_SWEEP = 0x27
 FRAMING_FLOOD = 0x28
+SEG_REPEAT = 0x29
 
 SEG_BAD_CSUM = 1 << 0
 SEG_TLAST_EARLY = 1 << 1
@@ -230,6 +231,15 @@ class Case:
         if not wait:
             flags |= SEG_ASYNC
         self.op(SEG, conn, seq, length, addr, arg, flags, "segment conn %d seq %08x len %d" % (conn, seq, length))
+
+    def seg_repeat(self, conn, seq, length, count):
+        """The same good segment count times, back to back."""
+        seq &= rm.MASK32
+        for _ in range(count):
+            out, _ = self.model.segment(conn, seq, length)
+            self.expect(out)
+        self.op(SEG_REPEAT, conn, seq, length, 0, count,
+                note="%d segments conn %d seq %08x len %d" % (count, conn, seq, length))
 
     def wait(self, cycles):
         self.op(WAIT, arg=cycles)
@@ -1068,6 +1078,49 @@ def anon():
     c.check_state(conn)
     c.check_counters([rm.SEGMENTS_PLACED, rm.NOPAGE_DROPS])
 
+    c.comment("an out-of-order segment of 9,000 bytes from the last byte of a 16 KB window, so that it crosses three")
+    c.comment("sequence page edges, over a buffer in ring slot 4 that holds the third edge and ends in the fourth window:")
+    c.comment("four pages are needed and exactly four are free")
+    conn = 33
+    rcv = 0x00C00000
+    c.open(conn, rcv)
+    for k in range(4):
+        c.post(conn, rcv + 10 * k, 10)
+    seq = rcv + 0x4FFF
+    c.post(conn, seq + 0x2001 - 100, 200)
+    for _ in range(4):
+        c.page()
+    assert len(c.model.pages) == 4
+    c.quiet()
+    c.seg(conn, seq, 9000)
+    assert c.model.counters[rm.NOPAGE_DROPS] == 0 and len(c.model.pages) == 0
+    c.quiet()
+    c.check_state(conn)
+    c.check_counters([rm.SEGMENTS_PLACED, rm.NOPAGE_DROPS])
+    c.close(conn)
+    c.quiet()
+
+    c.comment("ring slots 6, 7 and 0 adjacent across the wrap, head at slot 6, and an out-of-order segment over the")
+    c.comment("gap before slot 6 that ends in slot 0: the anonymous mark stops at the start of slot 6")
+    conn = 32
+    rcv = 0x00B80000
+    c.open(conn, rcv)
+    for k in range(6):
+        c.post(conn, rcv + 100 * k, 100)
+    c.seg(conn, rcv, 600)
+    c.quiet()
+    for k in range(3):
+        c.post(conn, rcv + 1000 + 100 * k, 100)
+    c.page()
+    c.quiet()
+    c.check_state(conn)
+    c.seg(conn, rcv + 800, 450)
+    assert c.model.conns[conn].anon_off == 400 and c.model.conns[conn].head == 6
+    c.quiet()
+    c.check_state(conn)
+    c.close(conn)
+    c.quiet()
+
     c.comment("a full ring whose slots 6 and 7 are adjacent, and an out-of-order segment over the gap before slot 6")
     c.comment("that ends in slot 7: the anonymous mark stops at the start of slot 6")
     conn = 31
@@ -1379,7 +1432,7 @@ def errors():
 
 def resets():
     c = Case("resets")
-    c.op(WATCHDOG, arg=200000)
+    c.op(WATCHDOG, arg=250000)
     c.reset()
     c.modes(axi=1, cpl=1, gaps=1)
     conn = 1
@@ -1423,6 +1476,31 @@ def resets():
     c.check_state(conn)
     c.op(EXPECT_MBIST, arg=500, flags=2)
 
+    c.comment("write errors past 65,535 in counter 9, then rst_n must clear both of its halves: one-byte buffers in a")
+    c.comment("full ring, all on an IO page that answers SLVERR, and an out-of-order segment over them sent again and again")
+    c.op(AXI_MODE, arg=0)
+    c.op(SEG_MODE, arg=0)
+    conn = 3
+    rcv = 0x00300000
+    c.open(conn, rcv)
+    unit = c.alloc(4096, align=4096)
+    for k in range(8):
+        c.post(conn, rcv + 100 + k, 1, unit + k)
+    c.op(AXI_ERROR, addr=unit >> 4, flags=0x100 | 2, note="SLVERR on IO page %03x" % (unit >> 4))
+    c.model.error_pages.add(unit >> 4)
+    # Posts and segments alternate in the lookup, so the last posts must be looked up before the first segment
+    # arrives. Otherwise it meets a ring short of a buffer and is dropped for lack of pages.
+    c.quiet()
+    c.check_state(conn)
+    c.seg_repeat(conn, rcv + 100, 8, 8200)
+    c.quiet()
+    assert c.model.counters[rm.AXI_ERRORS] == 65600
+    c.check_counters()
+    c.check_counters([rm.PIECES_WRITTEN, rm.AXI_ERRORS, rm.XLATE_MISSES])
+    c.op(AXI_ERROR, addr=unit >> 4, flags=0)
+    c.model.error_pages.discard(unit >> 4)
+    c.modes(axi=1, cpl=1, gaps=1)
+
     c.comment("rst_n alone in mid-traffic; a segment and a post are offered in the first cycle after it")
     rcv = traffic(conn, rcv, 30000)
     c.wait(500)
@@ -1437,6 +1515,7 @@ def resets():
     c.open(2, 0x4000)
     c.quiet()
     c.check_counters()
+    c.check_counters([rm.AXI_ERRORS])
     c.check_state(1)
     c.check_state(2)
     c.comment("traffic after the reset")

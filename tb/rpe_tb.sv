@@ -2346,6 +2346,12 @@ module rpe_tb;
         OP_EXPECT_SWEEP:
           expect_sweep(conn, int'(len), int'(arg));
 
+        OP_SEG_REPEAT: begin
+          for (int k = 0; k < int'(arg); k++)
+            seg_q.push_back(make_segment(conn, seq, int'(len), 16'h0, 0));
+          sync_drivers();
+        end
+
         OP_FRAMING_FLOOD: begin
           for (int k = 0; k < int'(arg); k++)
             seg_q.push_back(make_segment(conn, seq, 0, 16'(1 << SEG_RAW_BEATS), 1));

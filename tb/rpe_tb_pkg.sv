@@ -45,6 +45,7 @@ package rpe_tb_pkg;
   localparam logic [7:0] OP_FILL = 8'h26;
   localparam logic [7:0] OP_EXPECT_SWEEP = 8'h27;
   localparam logic [7:0] OP_FRAMING_FLOOD = 8'h28;
+  localparam logic [7:0] OP_SEG_REPEAT = 8'h29;
 
   // SEG FLAGS
   localparam int SEG_BAD_CSUM = 0;
