@@ -313,6 +313,31 @@ module rpe_complete
     end
   end
 
+  // FLAG READ
+  // C1 reads the flags of its connection for C2, with the values that W is about to write forwarded.
+  // Only a CLOSE can follow a job of its own connection by one cycle, and a CLOSE clears both flags
+  // whatever it reads.
+  logic c2_pending;
+  logic c2_outstanding;
+  logic w_flag_write;
+  logic w_pending;
+  logic w_outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || flag_clear) begin
+      c2_pending <= 1'b0;
+      c2_outstanding <= 1'b0;
+    end else if (c1_valid) begin
+      if (w_flag_write && (w_conn == c1_job.conn)) begin
+        c2_pending <= w_pending;
+        c2_outstanding <= w_outstanding;
+      end else begin
+        c2_pending <= pending[c1_job.conn];
+        c2_outstanding <= outstanding[c1_job.conn];
+      end
+    end
+  end
+
   // Offsets from the edge are taken modulo 2^16. A stored end lies less than 32 KB below the edge or
   // up to 32 KB above it, so an end offset of 8000h means 32 KB above. A stored start is never more
   // than 32 KB below the edge, because the start of the range that holds the edge is moved up to the
@@ -471,7 +496,7 @@ module rpe_complete
         straddle_end = slot_end(new_row, 0);
       end
       RANGE_SCAN: begin
-        straddle = pending[c2_job.conn] && (slot_start(c2_row, 0) != slot_end(c2_row, 0));
+        straddle = c2_pending && (slot_start(c2_row, 0) != slot_end(c2_row, 0));
         straddle_end = slot_end(c2_row, 0);
         new_row = c2_row;
       end
@@ -485,24 +510,55 @@ module rpe_complete
 
   // PENDING AND OUTSTANDING FLAGS
   // An applied update returns as an EDGE record with from_update set, which ends the outstanding
-  // state before the ranges are checked again against the new edge.
+  // state before the ranges are checked again against the new edge. The flags are written from W
+  // through a registered two-level decode of the connection, so that each flag flop sees only flop
+  // outputs.
   logic still_outstanding;
   logic post_wanted;
   logic post;
   logic c2_close;
 
   assign c2_close = c2_valid && (c2_job.kind == RANGE_CLOSE);
-  assign still_outstanding = outstanding[c2_job.conn] && !((c2_job.kind == RANGE_EDGE) && c2_job.from_update);
+  assign still_outstanding = c2_outstanding && !((c2_job.kind == RANGE_EDGE) && c2_job.from_update);
   assign post_wanted = c2_valid && core_ready && straddle && !still_outstanding;
   assign post = post_wanted && !update_full;
+
+  logic [15:0] w_flag_high;               // connection bits 7:4, one-hot
+  logic [15:0] w_flag_low;                // connection bits 3:0, one-hot
+  logic        flag_settle;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      w_flag_write <= 1'b0;
+      w_flag_high <= '0;
+      w_flag_low <= '0;
+      flag_settle <= 1'b0;
+    end else begin
+      w_flag_write <= c2_valid && !flag_clear;
+      w_flag_high <= (c2_valid && !flag_clear) ? 16'd1 << c2_job.conn[7:4] : 16'd0;
+      w_flag_low <= 16'd1 << c2_job.conn[3:0];
+      flag_settle <= w_flag_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (c2_valid) begin
+      w_pending <= post_wanted && update_full;
+      w_outstanding <= !c2_close && (still_outstanding || post);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || flag_clear) begin
       pending <= '0;
       outstanding <= '0;
-    end else if (c2_valid) begin
-      pending[c2_job.conn] <= post_wanted && update_full;
-      outstanding[c2_job.conn] <= !c2_close && (still_outstanding || post);
+    end else begin
+      for (int i = 0; i < CONNECTIONS; i++) begin
+        if (w_flag_high[i / 16] && w_flag_low[i % 16]) begin
+          pending[i] <= w_pending;
+          outstanding[i] <= w_outstanding;
+        end
+      end
     end
   end
 
@@ -622,6 +678,8 @@ module rpe_complete
   logic                   error_update;
   logic                   error_update_set;
   logic [7:0]             error_update_conn;
+  logic [15:0]            error_update_high;   // connection bits 7:4, one-hot
+  logic [15:0]            error_update_low;    // connection bits 3:0, one-hot
   logic                   error_now;
 
   assign buffer_error = accept && in_piece && !done_rec.anon && done_error;
@@ -631,21 +689,28 @@ module rpe_complete
   always_ff @(posedge clk) begin
     if (!core_rst_n || flag_clear) begin
       error_update <= 1'b0;
+      error_update_high <= '0;
     end else begin
       error_update <= buffer_error || close_accept;
+      error_update_high <= (buffer_error || close_accept) ? 16'd1 << done_rec.conn[7:4] : 16'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     error_update_set <= buffer_error;
     error_update_conn <= done_rec.conn;
+    error_update_low <= 16'd1 << done_rec.conn[3:0];
   end
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || flag_clear) begin
       conn_error <= '0;
-    end else if (error_update) begin
-      conn_error[error_update_conn] <= error_update_set;
+    end else begin
+      for (int i = 0; i < CONNECTIONS; i++) begin
+        if (error_update_high[i / 16] && error_update_low[i % 16]) begin
+          conn_error[i] <= error_update_set;
+        end
+      end
     end
   end
 
@@ -855,25 +920,39 @@ module rpe_complete
     end
   end
 
-  assign cpl_valid = cpl_held && port_rst_n;
+  // The pin has its own copy of cpl_held, loaded only by the port gate, so that it can be placed at the
+  // pin. It is written without an enable to keep synthesis from merging it with cpl_held.
+  logic cpl_port_held;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cpl_port_held <= 1'b0;
+    end else begin
+      cpl_port_held <= take_report || take_record || (cpl_port_held && !cpl_ready);
+    end
+  end
+
+  assign cpl_valid = cpl_port_held && port_rst_n;
 
   // IDLE
   assign complete_idle = !a_valid && !r_valid && !c1_valid && !c2_valid && !w_valid &&
                          (record_count == '0) && (report_count == '0) && !cpl_held &&
-                         !any_pending && (update_count == '0) && !close_waiting && !close_ack_valid;
+                         !flag_settle && !any_pending && (update_count == '0) && !close_waiting && !close_ack_valid;
 
   // CHECKS
   // A row whose pending flag is set holds the range that straddles the edge in slot 0, so
   // the scan can never post the end of a range that starts above the edge.
   logic pending_row_check;
 
-  assign pending_row_check = c2_valid && (c2_job.kind != RANGE_CLOSE) && pending[c2_job.conn];
+  assign pending_row_check = c2_valid && (c2_job.kind != RANGE_CLOSE) && c2_pending;
 
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (!(ram_read && w_write));
       assert (!(w_close && close_waiting));
       assert (!(close_accept && cpl_held));
+      assert (cpl_port_held == cpl_held);
+      assert (!(c1_valid && c2_valid && (c1_job.conn == c2_job.conn) && (c1_job.kind != RANGE_CLOSE)));
       if (pending_row_check) begin
         assert (slot_start(c2_row, 0) != slot_end(c2_row, 0));
         assert ((c2_job.kind != RANGE_EDGE) || c2_low[0]);

@@ -58,6 +58,15 @@ module rpe_split
     end
   endfunction
 
+  // a + b - c in carry-save form, so that c passes through one adder only
+  function automatic logic [13:0] sum_less(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    logic [13:0] save;
+    logic [13:0] carry;
+    save = a ^ b ^ ~c;
+    carry = {(a[12:0] & b[12:0]) | (a[12:0] & ~c[12:0]) | (b[12:0] & ~c[12:0]), 1'b1};
+    sum_less = save + carry;
+  endfunction
+
   function automatic logic [12:0] page_distance(input logic [11:0] low);
     page_distance = 13'h1000 - {1'b0, low};
   endfunction
@@ -186,7 +195,7 @@ module rpe_split
     for (int i = 0; i < 8; i++) begin
       new_start_end[i] = job_start_late[i] ? new_total : (job_desc[i].start[13:0] - job_first[13:0]);
       new_buffer_end[i] = job_end_late[i] ? new_total :
-                          (job_desc[i].start[13:0] + job_desc[i].len[13:0] - job_first[13:0]);
+                          sum_less(job_desc[i].start[13:0], job_desc[i].len[13:0], job_first[13:0]);
     end
 
     first_index = lowest_region(new_mask);
