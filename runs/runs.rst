@@ -46,3 +46,13 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - \-
      - 11,413 (synthesis)
      - r03_lookup_pipeline.rst
+   * - r04
+     - d9d695a
+     - global placement
+     - -357.3
+     - -64
+     - -6.0
+     - \-
+     - \-
+     - 11,465 (synthesis)
+     - r04_completion_flags.rst

@@ -7,25 +7,25 @@ buffers, cuts the segment at buffer and 4 KB page edges, translates IO pages to 
 posted buffer go to anonymous pages. It serves 256 connections, places 32 bytes a cycle at 1.0625 GHz (272 Gb/s) in ASAP7,
 and carries scan, March C- memory BIST on its twelve SRAM macros, and an IEEE 1149.1 TAP.
 
-![placement](runs/r03_placement.png)
+![placement](runs/r04_placement.png)
 
-The design is not signed off. The globally placed database of run r03 misses setup by 216 ps at the slow corner before
-timing repair, and no clock tree, routing or GDS exists yet.
+The design is not signed off. The globally placed database of run r04 misses setup by 357 ps at the slow corner before
+timing repair (one path family, the lookup's macro read address), and no clock tree, routing or GDS exists yet.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C | WNS -215.7 ps after global placement, before repair | r03, 5b31e62 |
+| clock | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C | WNS -357.3 ps, TNS -64 ns after global placement, before repair | r04, d9d695a |
 | placement rate | 32,000 bytes per 1,000 cycles | 32,000 (4,096-byte segments) | bench test=workload, 59168b6 |
 | lookup to first AXI address | at most 10 cycles | 10 | bench test=latency, bbe866a |
 | MBIST time | under 25,000 core cycles | 20,631 | bench test=mbist, 59168b6 |
-| size | about 50,000 instances (ceiling 100,000) | 88,549 cells after synthesis (11,413 um2) | r03, 5b31e62 |
+| size | about 50,000 instances (ceiling 100,000) | 89,120 cells after synthesis (11,465 um2) | r04, d9d695a |
 | insertion delay, skew | 350 ps, 80 ps | not measured (no clock tree yet) | |
 | SLVT share | at most 28% | not measured | |
 | static IR drop | 2.4% at the workload (3% at 1.25 times) | not measured | |
 | scan | 16 chains within 1%, lockup latches, wiring under 4% | scan flops swapped, chains not stitched | |
-| hold, FF | no violation in any mode | -7.7 ps (func, before repair) | r03, 5b31e62 |
+| hold, FF | no violation in any mode | -6.0 ps (func, before repair) | r04, d9d695a |
 
 The open items are listed in `signoff/pending`.
 
@@ -36,7 +36,7 @@ The open items are listed in `signoff/pending`.
 | specification | interface, plan, review table; the protocol models' rules are in the plan | outline to be fixed at RTL freeze from the measured area |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
 | RTL and bench | every unit; eleven bench runs pass in about 15 s | an edge update carries only 16 bits of the edge (a known limitation in the plan) |
-| mutants | see `signoff/pending` | |
+| mutants | 28 of 30 general (93%, bar 85%) and 16 of 20 in control logic (80%, bar 70%), commit d9d695a | survivors: write engine `act_prime` and staging `read_bank0` (both argued equivalent at the ports, not proved), lookup capture step, counter high-half reset, MBIST fail clear and drain count |
 | flow | synthesis, floorplan, power grid to M9, scan flop swap, placement; CI checks | timing closure, clock tree, scan stitching, routing, GDS, IR, DRC, LVS |
 | own scripts | floorplan and placed-design checks | scan shift simulation, four-state reset simulation, MBIST netlist fault simulation, clock and IR scripts |
 
