@@ -815,10 +815,15 @@ within 5% of the period (47 ps) of the mean.
   drives no long wire, one in the middle row between the staging banks, and one at the centre. Every clock net above the
   leaves, the trunk among them, is routed on M6 and M7, and the trunk nets keep twice the minimum spacing on M4 to M7. The
   width tables of M6 and M7 allow only 32 nm and 160 nm wires, so the trunk keeps the minimum width.
-- The tree of ``clk`` grows from the end of the trunk with SLVT ``BUFx12`` and ``BUFx8``, in clusters of up to 30
-  registers, so no sink is more than 228.5 um from the root. The trees of ``hclk`` and ``tck`` start at their pins.
+- The tree of ``clk`` grows from the end of the trunk with SLVT ``BUFx16f`` and ``BUFx12``, in clusters of up to 50
+  registers within 60 um and with at least 100 um between buffers along a branch, so that five buffers stand between the
+  trunk and a register. With clusters of 30 and the tree builder's default spacing there were eight, and the insertion
+  delay at SS reached 412 ps at the registers alone (r05, placement estimate). The trees of ``hclk`` and ``tck`` start at
+  their pins.
 - The SRAM clock pins are taken off the clock net before the tree is built, so that the tree builder gives them no macro
-  tree of their own, and each then joins the leaf net whose nearest register lies closest to it, one macro a leaf.
+  tree of their own. Each macro then gets a buffer of its own beside its clock pin, a copy of the nearest leaf buffer fed
+  from the same net, so the macro is clocked at the level of the registers around it. A net that feeds leaves takes one
+  such buffer at most. Hung directly on a leaf net, the far macro pins arrived up to 45 ps after the leaf's registers.
 
 Flops are LVT. The clock buffers are SLVT because, on the placement estimate at the slow corner, an LVT tree of this depth
 with a four-stage trunk reached 556 to 665 ps (1st to 99th percentile of the registers), against 430 ps at most for the SLVT

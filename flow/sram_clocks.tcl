@@ -4,8 +4,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAM CLOCK PINS
-# Each macro clock pin joins the leaf net of the clk tree whose nearest register pin lies closest
-# to it, so that the macro is clocked with the registers around it. A leaf takes one macro at most.
+# Each macro gets a clock buffer of its own beside its clock pin, driven from the net that feeds
+# the leaf buffer closest to the macro, so the macro is clocked at the level of the leaf buffers
+# around it. Hung directly on a leaf net, a pin at the far end of the macro's edge arrived up to
+# 45 ps after the registers of that leaf, behind a slew of 116 ps (r05 tree, SS).
 set leaf_nets {}
 set nets [list [$block findNet clk_trunk_end]]
 while {[llength $nets]} {
@@ -37,15 +39,24 @@ if {![llength $leaf_nets]} {
 set taken {}
 foreach entry $rpe_macro_clock_pins {
   lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
   set pin [$iterm getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set nearest {}
+
+  # A net that feeds leaves takes one macro buffer at most, so that its load stays that of the tree.
+  set leaf_buffer {}
   set best -1
   foreach leaf $leaf_nets {
     lassign $leaf net registers
-    if {[$net getName] in $taken} {
+    set driver {}
+    foreach leaf_iterm [$net getITerms] {
+      if {[$leaf_iterm isOutputSignal]} {
+        set driver [$leaf_iterm getInst]
+      }
+    }
+    if {$driver eq {} || [[[$driver findITerm A] getNet] getName] in $taken} {
       continue
     }
     foreach register $registers {
@@ -53,11 +64,45 @@ foreach entry $rpe_macro_clock_pins {
       set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
       if {$best < 0 || $distance < $best} {
         set best $distance
-        set nearest $net
+        set leaf_buffer $driver
       }
     }
   }
-  $iterm connect $nearest
-  lappend taken [$nearest getName]
-  utl::info FLW 933 "$inst_name/$pin_name on [$nearest getName], [format %.1f [expr {$best / double($dbu)}]] um from its nearest register"
+  if {$leaf_buffer eq {}} {
+    utl::error FLW 934 "no free leaf buffer for $inst_name"
+  }
+  lappend taken [[[$leaf_buffer findITerm A] getNet] getName]
+
+  # The new buffer copies the leaf buffer and shares its input net.
+  set master [$leaf_buffer getMaster]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$inst_name]
+  set net [odb::dbNet_create $block clk_sram_$inst_name]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # The buffer stands just outside the macro edge nearest to the pin; detailed placement
+  # legalizes it.
+  set box [$macro getBBox]
+  set gap [expr {int(1.0 * $dbu)}]
+  set x $pin_x
+  set y $pin_y
+  set edges [list \
+    [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $gap - [$master getWidth]}] $pin_y] \
+    [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $gap}] $pin_y] \
+    [expr {$pin_y - [$box yMin]}] [list $pin_x [expr {[$box yMin] - $gap - [$master getHeight]}]] \
+    [expr {[$box yMax] - $pin_y}] [list $pin_x [expr {[$box yMax] + $gap}]]]
+  set closest -1
+  foreach {distance point} $edges {
+    if {$closest < 0 || $distance < $closest} {
+      set closest $distance
+      lassign $point x y
+    }
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 933 "$inst_name/$pin_name on [$buffer getName], fed beside [$leaf_buffer getName] from [$parent getName]"
 }
+global_connect
