@@ -816,7 +816,7 @@ within 5% of the period (47 ps) of the mean.
   leaves, the trunk among them, is routed on M6 and M7, and the trunk nets keep twice the minimum spacing on M4 to M7. The
   width tables of M6 and M7 allow only 32 nm and 160 nm wires, so the trunk keeps the minimum width.
 - The tree of ``clk`` grows from the end of the trunk with SLVT ``BUFx16f`` and ``BUFx12``, in clusters of up to 50
-  registers within 60 um and with at least 100 um between buffers along a branch, so that five buffers stand between the
+  registers within 60 um and with at least 100 um between buffers along a branch, so that four buffers stand between the
   trunk and a register. With clusters of 30 and the tree builder's default spacing there were eight, and the insertion
   delay at SS reached 412 ps at the registers alone (r05, placement estimate). The trees of ``hclk`` and ``tck`` start at
   their pins.

@@ -115,7 +115,7 @@ foreach net $trunk_nets {
 # clk grows its tree from the end of the trunk, hclk and tck from their pins. The clock buffers
 # are SLVT, because at the slow corner an LVT tree of this depth took 580 ps against 350.
 # Clusters of up to 50 registers within 60 um and buffers no closer than 100 um along a branch
-# leave five levels below the trunk instead of eight (r05 placement, SS estimate: 340 ps
+# leave four buffers below the trunk instead of eight (r05 placement, SS estimate: 340 ps
 # against 430 ps with clusters of 30 and the default spacing).
 set tree_nets [list [$driver_net getName] [[[$block findBTerm hclk] getNet] getName] [[[$block findBTerm tck] getNet] getName]]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
