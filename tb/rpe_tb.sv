@@ -2043,8 +2043,12 @@ module rpe_tb;
       start = start + WALK_CYCLES - 300;
     if (done_cycle - start >= MBIST_LIMIT)
       fail($sformatf("MBIST took %0d cycles", done_cycle - start));
-    if (flags[MBIST_FIGURE])
+    if (flags[MBIST_FIGURE]) begin
       $display("FIGURE mbist_cycles %0d", done_cycle - start);
+      if (done_cycle - start < MBIST_IDLE_CYCLES - MBIST_IDLE_SLACK || done_cycle - start > MBIST_IDLE_CYCLES + MBIST_IDLE_SLACK)
+        fail($sformatf("MBIST of an idle block took %0d cycles, expected %0d within %0d", done_cycle - start,
+                       MBIST_IDLE_CYCLES, MBIST_IDLE_SLACK));
+    end
     if (status[0] || !status[1] || status[2] || status[27:16] != 0)
       fail($sformatf("MBIST_STATUS %08x after a run, expected done with no fail", status));
     if (done_cycle - last_port_activity < MARCH_CYCLES - 200)

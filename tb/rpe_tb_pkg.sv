@@ -129,6 +129,11 @@ package rpe_tb_pkg;
   localparam int MARCH_CYCLES = 20480;
   localparam int MBIST_LIMIT = 25000;
 
+  // An idle block takes a fixed time from the start write to the status read that shows done, so the figure run
+  // is held to it. A change of the drain window or of the march moves it, and the figure must then be recorded again.
+  localparam int MBIST_IDLE_CYCLES = 20631;
+  localparam int MBIST_IDLE_SLACK = 8;       // two status reads
+
   // PAYLOAD AND CHECKSUM
   // A connection set to ones carries bytes of 8'hFF only, which drives every carry of the checksum.
   function automatic logic [7:0] payload(input logic [7:0] conn, input logic [31:0] seq, input logic [7:0] gen,
