@@ -319,6 +319,10 @@ module rpe_tb;
   longint last_port_activity;
   longint ports_quiet_until;
   bit mbist_window;
+  logic [11:0] mbist_fail;              // fail bits of the last run, kept until the next start or rst_n
+  int fault_macro;                      // fail bit of the macro named by +sram_fault, -1 without one
+  longint fault_cycles;                 // rising clk edges that the fault lasts, 0 for the whole run
+  int faulted_runs;
   int rst_low_cycles;
   int rst_high_edges;                   // rising clk edges since rst_n rose, counted up to 8
 
@@ -396,6 +400,8 @@ module rpe_tb;
     last_port_activity = 0;
     ports_quiet_until = 0;
     mbist_window = 0;
+    mbist_fail = 0;
+    faulted_runs = 0;
     rst_low_cycles = 0;
     rst_high_edges = 0;
     lat_armed = 0;
@@ -1783,6 +1789,7 @@ module rpe_tb;
 
   task automatic clear_after_core_reset();
     clear_core_state();
+    mbist_fail = 0;
     aw_q.delete();
     b_q.delete();
     b_commit_q.delete();
@@ -1962,6 +1969,41 @@ module rpe_tb;
 
   // MBIST
 
+  // The SRAM models read +sram_fault themselves. The bench finds the fail bit of the one macro whose
+  // instance path contains it and expects that bit from every run that the fault lasts through.
+  task automatic read_fault();
+    string name;
+    int found;
+    fault_macro = -1;
+    fault_cycles = 0;
+    if (!$value$plusargs("sram_fault=%s", name))
+      return;
+    found = 0;
+    foreach (MACRO_PATHS[i])
+      if (contains(MACRO_PATHS[i], name)) begin
+        fault_macro = i;
+        found++;
+      end
+    if (found != 1)
+      fatal($sformatf("+sram_fault=%s names %0d macros, expected one", name, found));
+    void'($value$plusargs("sram_fault_cycles=%d", fault_cycles));
+    $display("- stuck-at fault in macro %0d (%s) for %0s", fault_macro, MACRO_PATHS[fault_macro],
+             fault_cycles > 0 ? $sformatf("%0d cycles", fault_cycles) : "the whole run");
+  endtask
+
+  // A model holds its fault at the rising edges where cycle is below fault_cycles.
+  function automatic logic [11:0] fault_expected(input longint start, input longint done_cycle);
+    if (fault_macro < 0 || (fault_cycles > 0 && fault_cycles <= start))
+      return 12'h000;
+    if (fault_cycles > 0 && fault_cycles <= done_cycle) begin
+      fail($sformatf("the stuck-at fault ends at cycle %0d, inside the MBIST run of cycles %0d to %0d",
+                     fault_cycles, start, done_cycle));
+      return 12'h000;
+    end
+    faulted_runs++;
+    return 12'(1) << fault_macro;
+  endfunction
+
   task automatic mbist_poll_done(input longint start, output longint done_cycle, output logic [31:0] status,
                                  input bit restart_while_busy);
     bit seen_busy;
@@ -2049,25 +2091,32 @@ module rpe_tb;
         fail($sformatf("MBIST of an idle block took %0d cycles, expected %0d within %0d", done_cycle - start,
                        MBIST_IDLE_CYCLES, MBIST_IDLE_SLACK));
     end
-    if (status[0] || !status[1] || status[2] || status[27:16] != 0)
-      fail($sformatf("MBIST_STATUS %08x after a run, expected done with no fail", status));
+    mbist_fail = fault_expected(start, done_cycle);
+    $display("- MBIST run from cycle %0d to %0d, fail bits %03x", start, done_cycle, status[27:16]);
+    if (status[0] || !status[1] || status[2] != (mbist_fail != 0) || status[27:16] != mbist_fail)
+      fail($sformatf("MBIST_STATUS %08x after a run, expected done with fail bits %03x", status, mbist_fail));
     if (done_cycle - last_port_activity < MARCH_CYCLES - 200)
       fail($sformatf("AXI or completion activity %0d cycles before MBIST done", done_cycle - last_port_activity));
 
     tap_status(tap_value);
-    if (tap_value != 15'b000000000000_0_1_0)
-      fail($sformatf("TAP MBIST_STAT %04x after a run, expected done with no fail", tap_value));
+    if (tap_value != {mbist_fail, mbist_fail != 0, 2'b10})
+      fail($sformatf("TAP MBIST_STAT %04x after a run, expected done with fail bits %03x", tap_value, mbist_fail));
 
     wait_core_ready(20000);
     clear_core_state();
 
-    // a second request in the same run must not start another
+    // a second request in the same run must not start another, and the fail bits stay through the clear walk
     repeat (6) begin
       ahb_read(REG_MBIST_STATUS, status);
       if (status[0] || !status[1])
         fail($sformatf("MBIST_STATUS %08x after done, a second run started", status));
+      if (status[2] != (mbist_fail != 0) || status[27:16] != mbist_fail)
+        fail($sformatf("MBIST_STATUS %08x after the clear walk, expected fail bits %03x", status, mbist_fail));
       repeat (200) @(posedge clk);
     end
+    tap_status(tap_value);
+    if (tap_value != {mbist_fail, mbist_fail != 0, 2'b10})
+      fail($sformatf("TAP MBIST_STAT %04x after the clear walk, expected fail bits %03x", tap_value, mbist_fail));
   endtask
 
   task automatic expect_mbist_idle(input int cycles, input bit done_value, input bit with_tap);
@@ -2081,12 +2130,12 @@ module rpe_tb;
         fail($sformatf("MBIST_STATUS.busy set (%08x) with no start", status));
       repeat (20) @(posedge clk);
     end while (cycle - start < cycles);
-    if (status[1] != done_value || status[2] || status[27:16] != 0)
-      fail($sformatf("MBIST_STATUS %08x, expected done %0b and no fail", status, done_value));
+    if (status[1] != done_value || status[2] != (mbist_fail != 0) || status[27:16] != mbist_fail)
+      fail($sformatf("MBIST_STATUS %08x, expected done %0b and fail bits %03x", status, done_value, mbist_fail));
     if (with_tap) begin
       tap_status(tap_value);
-      if (tap_value[0] || tap_value[1] != done_value || tap_value[14:2] != 0)
-        fail($sformatf("TAP MBIST_STAT %04x, expected done %0b and no fail", tap_value, done_value));
+      if (tap_value[0] || tap_value[1] != done_value || tap_value[14:2] != {mbist_fail, mbist_fail != 0})
+        fail($sformatf("TAP MBIST_STAT %04x, expected done %0b and fail bits %03x", tap_value, done_value, mbist_fail));
     end
   endtask
 
@@ -2523,6 +2572,7 @@ module rpe_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    read_fault();
     // a run takes the case file of its seed where one exists, so the seed also varies the traffic
     path = $sformatf("tests/cases/%s_%0d.hex", test_name, seed);
     probe = $fopen(path, "r");
@@ -2555,6 +2605,8 @@ module rpe_tb;
           fail($sformatf("lookup to axi_awvalid took %0d cycles, limit %0d", shortest - INTAKE_LATENCY, LOOKUP_TO_AW_LIMIT));
       end
     end
+    if (fault_macro >= 0 && faulted_runs == 0)
+      fail($sformatf("no MBIST run met the stuck-at fault in macro %0d", fault_macro));
     $display("FIGURE cycles %0d", cycle);
     $display("checked %0d completions, %0d bytes in host memory, %0d bursts", cpl_checked, bytes_verified, bursts_seen);
     if (fails == 0)

@@ -134,6 +134,29 @@ package rpe_tb_pkg;
   localparam int MBIST_IDLE_CYCLES = 20631;
   localparam int MBIST_IDLE_SLACK = 8;       // two status reads
 
+  // Macro instance of each fail bit, as a model prints its own path in RTL and in the netlists
+  localparam string MACRO_PATHS[12] = '{
+    "rpe_tb.dut.u_staging.u_bank0_low.u_ram",
+    "rpe_tb.dut.u_staging.u_bank0_high.u_ram",
+    "rpe_tb.dut.u_staging.u_bank1_low.u_ram",
+    "rpe_tb.dut.u_staging.u_bank1_high.u_ram",
+    "rpe_tb.dut.u_lookup.u_state.u_ram",
+    "rpe_tb.dut.u_lookup.u_desc0.u_ram",
+    "rpe_tb.dut.u_lookup.u_desc1.u_ram",
+    "rpe_tb.dut.u_lookup.u_desc2.u_ram",
+    "rpe_tb.dut.u_lookup.u_desc3.u_ram",
+    "rpe_tb.dut.u_translate.u_xlate0.u_ram",
+    "rpe_tb.dut.u_translate.u_xlate1.u_ram",
+    "rpe_tb.dut.u_complete.u_ranges.u_ram"
+  };
+
+  function automatic bit contains(input string text, input string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
   // PAYLOAD AND CHECKSUM
   // A connection set to ones carries bytes of 8'hFF only, which drives every carry of the checksum.
   function automatic logic [7:0] payload(input logic [7:0] conn, input logic [31:0] seq, input logic [7:0] gen,
