@@ -40,7 +40,7 @@ The open items are listed in `signoff/pending`.
 | specification | interface, plan, review table, scan and TAP description; the protocol models' rules are in the plan | outline to be fixed at RTL freeze from the measured area |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
 | RTL and bench | every unit; eleven bench runs pass in about 25 s; line coverage 99.5%, branch coverage 99.4% (CI run of 8a8031f) | placed timing (lookup compare operands, completion error flag, split first region); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
-| mutants | 28 of 30 general and 16 of 20 in control logic (bars 85% and 70%), CI run of 8a8031f | survivors: staging bank 0 enable (argued equivalent, not proved), the collar's new compare register losing its reset (no test yet), lookup capture step (argued equivalent), counter 4 high-half reset (needs 65,536 drops), MBIST fail clear (needs a faulty macro, which the bench cannot inject), MBIST drain count |
+| mutants | 28 of 30 general and 18 of 20 in control logic (bars 85% and 70%), mutation run on e0fcddb | survivors: staging bank 0 enable (changes only unstrobed W lanes; every beat of the eleven runs compared, not proved), the collar's compare register losing its reset (the core reset spans two clk edges, after which the register is 0 as before; argued, not proved), lookup capture step (its inputs change only at a command's load, argued for LOOKUP_COMPARATORS = 4 only), counter 4 high-half reset (needs 65,536 drops, about 15 s of bench time over the 40 s budget) |
 | flow | synthesis, floorplan, power grid to M9, scan swap and stitching, placement, clock trunk and tree, global routing; CI checks | detailed routing, GDS, clock insertion at SS, sign-off of the routed database, IR, DRC, LVS |
 | own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff` | the reset, MBIST and scan shift simulations pass on r05's globally routed netlist; nothing has run on a final netlist yet |
 
