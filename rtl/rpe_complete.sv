@@ -108,7 +108,10 @@ module rpe_complete
   input_t skid_rec;
   input_t incoming;
   input_t input_rec;                     // the record judged in this cycle
+  logic [15:0] input_conn_high;          // input_rec.conn bits 7:4, one-hot
+  logic [15:0] input_conn_low;           // input_rec.conn bits 3:0, one-hot
   logic   skid_valid;
+  logic   skid_held;                     // copy of skid_valid for the report compares
   logic   input_valid;
   logic   input_load;
   logic   done_take;
@@ -154,6 +157,12 @@ module rpe_complete
     end
   end
 
+  // The report logic has its own copy of skid_valid, away from the wide record multiplexer. It is written
+  // without an enable to keep synthesis from merging the two.
+  always_ff @(posedge clk) begin
+    skid_held <= core_rst_n && !input_load && (skid_held || done_take);
+  end
+
   // The skid copy is taken whenever it is empty and used only if the judged record stays.
   always_ff @(posedge clk) begin
     if (!skid_valid) begin
@@ -161,6 +170,8 @@ module rpe_complete
     end
     if (input_load) begin
       input_rec <= incoming;
+      input_conn_high <= 16'd1 << incoming.conn[7:4];
+      input_conn_low <= 16'd1 << incoming.conn[3:0];
     end
   end
 
@@ -776,9 +787,9 @@ module rpe_complete
   logic [7:0]             error_update_conn;
   logic [15:0]            error_update_high;   // connection bits 7:4, one-hot
   logic [15:0]            error_update_low;    // connection bits 3:0, one-hot
+  logic [15:0]            error_group;
+  logic                   error_stored;
   logic                   error_now;
-  logic                   error_next;          // flag of the next judged record after this cycle's update
-  logic                   error_fresh;
 
   assign buffer_error = accept && input_rec.piece && !input_rec.anon && input_rec.error;
 
@@ -812,31 +823,17 @@ module rpe_complete
     end
   end
 
-  // The judged record's flag is looked up as the record is loaded and registered with it, to keep the 256-way
-  // select off the record queue's input. A record that stays follows the flag's updates and clears.
+  // The judged record's flag is selected by the one-hot halves of its connection, registered with the
+  // record, so the 256-way select is two shallow AND-OR levels from flops. An update still in its
+  // register is forwarded.
   always_comb begin
-    if (error_update && (error_update_conn == incoming.conn)) begin
-      error_fresh = error_update_set;
-    end else begin
-      error_fresh = conn_error[incoming.conn];
+    for (int h = 0; h < 16; h++) begin
+      error_group[h] = |(conn_error[16*h +: 16] & input_conn_low);
     end
-
-    if (!core_rst_n || flag_clear) begin
-      error_next = 1'b0;
-    end else if (input_load) begin
-      error_next = error_fresh;
-    end else begin
-      error_next = error_now;
-    end
+    error_stored = |(error_group & input_conn_high);
   end
 
-  always_ff @(posedge clk) begin
-    if (input_load && (buffer_error || close_accept) && incoming_same && core_rst_n && !flag_clear) begin
-      error_now <= buffer_error;
-    end else begin
-      error_now <= error_next;
-    end
-  end
+  assign error_now = (error_update && (error_update_conn == input_rec.conn)) ? error_update_set : error_stored;
 
   // FIRST ERROR AND EVENTS
   always_ff @(posedge clk) begin
@@ -899,8 +896,9 @@ module rpe_complete
   // EDGE REPORT BUFFER
   // Reports are kept in arrival order, at most one per connection, and a newer edge replaces the
   // older one. Entry 0 is not updated in a cycle in which it leaves, so that no edge is lost.
-  // input_match tells which entries hold the judged record's connection. It is formed for the next
-  // judged record from the entries as they are now, and moves with the entries as they are written.
+  // input_match tells which entries hold the judged record's connection, and skid_match the same for
+  // the skid record. Each is formed as its record is taken, from the entries as they are now, and
+  // moves with the entries as they are written, so no entry is compared with the incoming multiplexer.
   localparam int REPORT_COUNT_BITS = $clog2(REPORT_DEPTH + 1);
 
   typedef struct packed {
@@ -966,8 +964,11 @@ module rpe_complete
   logic [REPORT_DEPTH-1:0][31:0] report_edge;
   logic [REPORT_COUNT_BITS-1:0]  report_count;
   logic [REPORT_DEPTH-1:0]       input_match;
+  logic [REPORT_DEPTH-1:0]       skid_match;
+  logic [REPORT_DEPTH-1:0]       offered_match;
   logic [REPORT_DEPTH-1:0]       report_match;
   logic [REPORT_DEPTH-1:0]       incoming_match;
+  logic [REPORT_DEPTH-1:0]       skid_match_now;
   logic                          report_push;
   logic                          report_pop;
   logic                          report_drop;   // CLOSE removes its connection's report
@@ -975,17 +976,31 @@ module rpe_complete
   report_t                       report_kept;
   report_t                       report_popped;
   report_t                       report_next;
+  report_t                       skid_now;
+  report_t                       skid_kept;
+  report_t                       skid_popped;
 
   always_comb begin
     for (int i = 0; i < REPORT_DEPTH; i++) begin
       report_match[i] = (int'(report_count) > i) && input_match[i];
-      incoming_match[i] = input_load ? (report_conn[i] == incoming.conn) : input_match[i];
+      offered_match[i] = report_conn[i] == offered.conn;
+      if (!input_load) begin
+        incoming_match[i] = input_match[i];
+      end else if (skid_held) begin
+        incoming_match[i] = skid_match[i];
+      end else begin
+        incoming_match[i] = offered_match[i];
+      end
     end
   end
 
+  assign skid_match_now = skid_held ? skid_match : offered_match;
+
   assign report_can_take = (report_count != REPORT_COUNT_BITS'(REPORT_DEPTH)) || (|report_match);
-  assign report_push = accept && to_report;
-  assign report_drop = close_accept && (|report_match);
+  // A report is pushed or dropped by the conditions of its own record kind, which leaves the full input
+  // handshake off the report buffer's write path.
+  assign report_push = input_valid && to_report && !read_blocked && !input_same_a && report_can_take;
+  assign report_drop = input_valid && input_rec.close && port_empty && (|report_match);
 
   // Both outcomes of report_pop are formed and one is taken last, because report_pop follows
   // cpl_ready, which arrives late in the cycle.
@@ -995,6 +1010,12 @@ module rpe_complete
   assign report_popped = report_step(report_now, 1'b1, report_push, report_drop, report_match, input_rec.conn,
                                      input_rec.seq, incoming_same);
   assign report_next = report_pop ? report_popped : report_kept;
+
+  assign skid_now = '{conn: report_conn, edge_value: report_edge, match: skid_match_now, count: report_count};
+  assign skid_kept = report_step(skid_now, 1'b0, report_push, report_drop, report_match, input_rec.conn,
+                                 input_rec.seq, input_rec.conn == (skid_held ? skid_rec.conn : offered.conn));
+  assign skid_popped = report_step(skid_now, 1'b1, report_push, report_drop, report_match, input_rec.conn,
+                                   input_rec.seq, input_rec.conn == (skid_held ? skid_rec.conn : offered.conn));
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -1008,6 +1029,7 @@ module rpe_complete
     report_conn <= report_next.conn;
     report_edge <= report_next.edge_value;
     input_match <= report_next.match;
+    skid_match <= report_pop ? skid_popped.match : skid_kept.match;
   end
 
   // COMPLETION PORT REGISTER
@@ -1093,7 +1115,8 @@ module rpe_complete
 
   assign pending_row_check = c2_valid && (c2_job.kind != RANGE_CLOSE) && c2_pending;
 
-  // The compares and the error flag registered for the judged record must agree with the ones made now.
+  // The compares and the connection halves registered for the judged record, and the flag they select,
+  // must agree with the ones made now.
   logic error_lookup;
 
   assign error_lookup = (error_update && (error_update_conn == input_rec.conn)) ? error_update_set
@@ -1101,6 +1124,8 @@ module rpe_complete
 
   always_ff @(posedge clk) begin
     if (core_rst_n && input_valid) begin
+      assert (input_conn_high == 16'd1 << input_rec.conn[7:4]);
+      assert (input_conn_low == 16'd1 << input_rec.conn[3:0]);
       assert (error_now == error_lookup);
       assert (input_same_a == (a_valid && (a_job.conn == input_rec.conn)));
       for (int i = 0; i < REPORT_DEPTH; i++) begin
@@ -1111,6 +1136,14 @@ module rpe_complete
 
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
+      assert (skid_held == skid_valid);
+      assert (report_push == (accept && to_report));
+      assert (report_drop == (close_accept && (|report_match)));
+      if (skid_valid) begin
+        for (int i = 0; i < REPORT_DEPTH; i++) begin
+          assert ((int'(report_count) <= i) || (skid_match[i] == (report_conn[i] == skid_rec.conn)));
+        end
+      end
       assert (!(ram_read && w_write));
       assert (!(w_close && close_waiting));
       assert (!(close_accept && cpl_held));

@@ -50,6 +50,15 @@ module rpe_split
     sum_less = save + carry;
   endfunction
 
+  // One carry-save step: a + b + c equals the save bits plus the carry bits
+  function automatic logic [13:0] save_bits(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    save_bits = a ^ b ^ c;
+  endfunction
+
+  function automatic logic [13:0] carry_bits(input logic [13:0] a, input logic [13:0] b, input logic [13:0] c);
+    carry_bits = {(a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]), 1'b0};
+  endfunction
+
   // At least two of the bits set, from four groups that are judged on their own first
   function automatic logic two_or_more(input logic [16:0] bits);
     logic [3:0] group_any;
@@ -72,6 +81,26 @@ module rpe_split
     page_distance = PAGE_BYTES - {1'b0, low};
   endfunction
 
+  // First slot of the mask in ring order from the one-hot start. A slot behind s is ahead of it in ring order
+  // unless the start lies between them.
+  function automatic logic [7:0] ring_first(input logic [7:0] mask, input logic [7:0] start);
+    logic started;
+    logic blocked;
+    for (int s = 0; s < 8; s++) begin
+      started = start[s];
+      blocked = 1'b0;
+      for (int d = 1; d < 8; d++) begin
+        blocked = blocked | (mask[(s + 8 - d) % 8] & !started);
+        started = started | start[(s + 8 - d) % 8];
+      end
+      ring_first[s] = mask[s] & !blocked;
+    end
+  endfunction
+
+  function automatic logic at_most_one(input logic [7:0] bits);
+    at_most_one = (bits & (bits - 8'd1)) == '0;
+  endfunction
+
   // WALKER STATE
   // Positions and ends are the low 14 bits of sequence numbers, so a region's end is the sum of two of its
   // fields. The load only registers and selects job fields, and the first region is summed in the first cycle of
@@ -81,15 +110,22 @@ module rpe_split
   logic [16:0]       region_rest;        // regions not yet looked up, the current one included after a load
   logic [16:0]       following;          // regions from the one looked up next
   logic [4:0]        after_index;        // region looked up next
-  logic [7:0]        pops_left;          // ring order from head
+  logic [7:0]        pops_left;          // ring slots still to pop
+  logic [7:0]        pop_pick;           // slot of the next pop, one-hot
+  logic              pops_none;          // the job pops nothing, read in the edge phase only
+  logic              pops_last;          // pops_left holds at most one pop
   logic [13:0]       first_base;         // first region ends at first_base + first_span
   logic [13:0]       first_span;
-  logic [13:0]       first_edge;         // where the first piece meets its page edge
+  logic [13:0]       left_save;          // first region's end minus first byte, carry-save
+  logic [13:0]       left_carry;
+  logic [13:0]       over_save;          // first region's end minus page edge minus one, carry-save
+  logic [13:0]       over_carry;
 
   logic              cur_buffer;
   logic [13:0]       cur_left;           // bytes left in the region
   logic [13:0]       cur_end;
   logic [12:0]       step_left;          // bytes to the page edge that cuts the current region
+  logic [1:0]        over_top;           // bits 13:12 of cur_left - step_left - 1
   logic [23:0]       io_next;
   logic [13:0]       position;           // first byte of the next piece
 
@@ -146,7 +182,6 @@ module rpe_split
   logic [7:0]  late_gap;
   logic [7:0]  late_buffer;
   logic [16:0] new_mask;
-  logic [7:0]  new_pops;
   logic [7:0]  ring_slot;                 // slot holds a posted buffer
   logic [16:0] region_bits;               // the regions of new_mask in slot order
   logic        more_regions;
@@ -155,7 +190,6 @@ module rpe_split
     for (int k = 0; k < 8; k++) begin
       late_gap[k] = job.gap[3'(k) + job.head];
       late_buffer[k] = job.overlap[3'(k) + job.head];
-      new_pops[k] = job.pop[3'(k) + job.head];
     end
 
     new_mask = '0;
@@ -189,8 +223,6 @@ module rpe_split
   logic        first_is_buffer;
   logic [13:0] new_first_base;
   logic [13:0] new_first_span;
-  logic [13:0] buffer_edge;
-  logic [13:0] anon_edge;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -217,31 +249,43 @@ module rpe_split
     end
   end
 
-  // The first piece ends at the next IO page edge in a buffer, or at the next sequence page edge.
-  assign buffer_edge = {job.first[13:12] + 2'd1, job.first[11:0]} - {2'd0, job.first_io[11:0]};
-  assign anon_edge = {job.first[13:12] + 2'd1, 12'h000};
+  // The first piece ends at the next IO page edge in a buffer, or at the next sequence page edge, so the edge is
+  // first + 1000h - low, with low the first byte's offset in its page. The first region's sums are left as
+  // carry-save pairs at the load, so the first cycle of the walk has one carry chain: end - first is
+  // ~first + base + span + 1, and end - edge - 1 adds {2'b11, low} to it in place of the one.
+  logic [13:0] edge_term;
+  logic [13:0] new_left_save;
+  logic [13:0] end_carry;
+  logic [13:0] new_over_save;
+  logic [13:0] new_over_carry;
+
+  assign edge_term = {2'b11, first_is_buffer ? job.first_io[11:0] : job.first[11:0]};
+  assign new_left_save = save_bits(~job.first[13:0], new_first_base, new_first_span);
+  assign end_carry = carry_bits(~job.first[13:0], new_first_base, new_first_span);
+  assign new_over_save = save_bits(new_left_save, end_carry, edge_term);
+  assign new_over_carry = carry_bits(new_left_save, end_carry, edge_term);
 
   // FIRST CYCLE OF A WALK
   // The first region's end, its length, what is left of it after one page piece, and whether it ends within the
-  // step. The region is 1 to 9000 bytes long and the step 1 to 4096, so the end minus the edge minus one, which is
-  // ~edge + end, has its two top bits set exactly when the region ends within the step.
+  // step. The region is 1 to 9000 bytes long and the step 1 to 4096, so the end minus the edge minus one has its
+  // two top bits set exactly when the region ends within the step.
   logic        fresh;
   logic [13:0] first_low;
   logic [13:0] step_bytes;
   logic [13:0] first_end;
   logic [13:0] first_left;
   logic [13:0] first_rest;
-  logic [13:0] end_beyond_edge;
+  logic [13:0] first_over;
   logic        first_done;
 
   assign fresh = !nxt_ready;
   assign first_low = work.first[13:0];
   assign step_bytes = {1'b0, step_left};
   assign first_end = first_base + first_span;
-  assign first_left = sum_less(first_base, first_span, first_low);
-  assign first_rest = sum_less(first_base, first_span, first_edge);
-  assign end_beyond_edge = ~first_edge + first_base + first_span;
-  assign first_done = end_beyond_edge[13:12] == 2'b11;
+  assign first_left = left_save + left_carry;
+  assign first_over = over_save + over_carry;
+  assign first_rest = over_save + {over_carry[13:1], 1'b1};
+  assign first_done = first_over[13:12] == 2'b11;
 
   // PIECE STEP
   logic        region_done;
@@ -265,14 +309,25 @@ module rpe_split
   logic [13:0] nxt_end;
   logic [13:0] nxt_left;
   logic [12:0] nxt_step;
-  logic [2:0]  pop_index;
-  logic [2:0]  pop_slot;
   logic [7:0]  pops_rest;
+  descriptor_t pop_desc;
   logic [17:0] seq_high;
   logic [31:0] piece_seq;
   logic [9:0]  beats;
 
-  assign cur_done = cur_left <= step_bytes;
+  // over_top follows cur_left - step_left - 1, which lies between -4096 and 8998, so its top bits give the
+  // compare of cur_left with the step from a flop. A page piece takes 1000h from it, and a region switch
+  // forms it from the next region's end and start, the start's page offset standing in for the step.
+  logic [13:0] next_low;
+  logic [13:0] next_save;
+  logic [13:0] next_carry;
+  logic [13:0] next_over;
+
+  assign cur_done = over_top == 2'b11;
+  assign next_low = {2'b11, nxt_buffer ? {nxt_addr[3:0], 8'h00} : cur_end[11:0]};
+  assign next_save = save_bits(nxt_base, nxt_span, ~cur_end);
+  assign next_carry = carry_bits(nxt_base, nxt_span, ~cur_end);
+  assign next_over = save_bits(next_save, next_carry, next_low) + carry_bits(next_save, next_carry, next_low);
   assign region_done = fresh ? first_done : cur_done;
   assign region_left = fresh ? first_left : cur_left;
   assign piece_len = region_done ? region_left : step_bytes;
@@ -325,22 +380,22 @@ module rpe_split
   assign nxt_left = sum_less(nxt_base, nxt_span, cur_end);
   assign nxt_step = nxt_buffer ? page_distance({nxt_addr[3:0], 8'h00}) : page_distance(cur_end[11:0]);
 
+  // The next pop is picked a cycle ahead, so its descriptor is selected by a one-hot flop.
   always_comb begin
-    pop_index = '0;
-    for (int k = 7; k >= 0; k--) begin
-      if (pops_left[k]) begin
-        pop_index = 3'(k);
+    pops_rest = pops_left & ~pop_pick;
+    pop_desc = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (pop_pick[i]) begin
+        pop_desc = pop_desc | work.desc[i];
       end
     end
-    pop_slot = work.head + pop_index;
-    pops_rest = pops_left & ~(8'd1 << pop_index);
   end
 
   // RECORD
   always_comb begin
     case (phase)
-      PHASE_EDGE:   last_offer = pops_left == '0;
-      PHASE_POPS:   last_offer = (pops_rest == '0) && (work.kind != JOB_CLOSE);
+      PHASE_EDGE:   last_offer = pops_none;
+      PHASE_POPS:   last_offer = pops_last && (work.kind != JOB_CLOSE);
       PHASE_CLOSE:  last_offer = 1'b1;
       PHASE_SINGLE: last_offer = 1'b1;
       default:      last_offer = 1'b0;
@@ -381,9 +436,9 @@ module rpe_split
       PHASE_POPS: begin
         emit = emit_ready;
         emit_rec.kind = REC_POP;
-        emit_rec.seq = work.desc[pop_slot].start;
-        emit_rec.len = work.desc[pop_slot].len;
-        emit_rec.io_addr = {work.desc[pop_slot].addr, 8'h00};
+        emit_rec.seq = pop_desc.start;
+        emit_rec.len = pop_desc.len;
+        emit_rec.io_addr = {pop_desc.addr, 8'h00};
         emit_rec.status = (work.kind == JOB_CLOSE) ? STATUS_ABORTED : STATUS_DONE;
       end
       PHASE_CLOSE: begin
@@ -453,7 +508,7 @@ module rpe_split
         end
         PHASE_EDGE: phase <= PHASE_POPS;
         PHASE_POPS: begin
-          if (pops_rest == '0) begin
+          if (pops_last) begin
             phase <= PHASE_CLOSE;
           end
         end
@@ -468,10 +523,16 @@ module rpe_split
       region_rest <= new_mask;
       following <= new_following;
       after_index <= new_after_index;
-      pops_left <= new_pops;
+      pops_left <= job.pop;
+      pop_pick <= ring_first(job.pop, head_slot);
+      pops_none <= job.pop == '0;
+      pops_last <= at_most_one(job.pop);
       first_base <= new_first_base;
       first_span <= new_first_span;
-      first_edge <= first_is_buffer ? buffer_edge : anon_edge;
+      left_save <= new_left_save;
+      left_carry <= end_carry | 14'd1;
+      over_save <= new_over_save;
+      over_carry <= new_over_carry;
 
       cur_buffer <= first_is_buffer;
       step_left <= first_is_buffer ? page_distance(job.first_io[11:0]) : page_distance(job.first[11:0]);
@@ -504,20 +565,25 @@ module rpe_split
         position <= page_position;
         cur_left <= page_left;
         step_left <= PAGE_BYTES;
+        over_top <= (fresh ? first_over[13:12] : over_top) - 2'd1;
         io_next <= {io_next[23:12] + 12'd1, 12'h000};
       end else if (fresh) begin
         cur_left <= first_left;
+        over_top <= first_over[13:12];
       end else if (emit_ready && nxt_valid) begin
         position <= cur_end;
         cur_buffer <= nxt_buffer;
         cur_left <= nxt_left;
         cur_end <= nxt_end;
         step_left <= nxt_step;
+        over_top <= next_over[13:12];
         io_next <= {nxt_addr, 8'h00};
         nxt_valid <= after_index != NO_REGION;
       end
     end else if (emit && (phase == PHASE_POPS)) begin
       pops_left <= pops_rest;
+      pop_pick <= ring_first(pops_rest, {pop_pick[6:0], pop_pick[7]});
+      pops_last <= at_most_one(pops_rest);
     end
   end
 
@@ -549,10 +615,30 @@ module rpe_split
   // The load derives the first region's kind and the presence of a second region from the job's flags, and the
   // region mask must agree with both. The staging address is formed from the segment start, so the staging offset
   // must be the first byte's distance from it. The region looked up next, registered when the mask changed, must be
-  // the lowest of the mask as it stands, without its lowest region in the first cycle.
+  // the lowest of the mask as it stands, without its lowest region in the first cycle. The pop flags and pick,
+  // over_top and the first region's sums, all prepared a cycle ahead, must match the plain expressions.
   logic [4:0]  mask_first;
   logic [16:0] following_now;
   logic [4:0]  after_now;
+  logic [13:0] first_edge;
+  logic [13:0] end_beyond_edge;
+  logic [7:0]  pops_ring;
+  logic [2:0]  pop_index;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      pops_ring[k] = pops_left[3'(k) + work.head];
+    end
+    pop_index = '0;
+    for (int k = 7; k >= 0; k--) begin
+      if (pops_ring[k]) begin
+        pop_index = 3'(k);
+      end
+    end
+  end
+
+  assign first_edge = work.first[13:0] + step_bytes;
+  assign end_beyond_edge = ~first_edge + first_base + first_span;
 
   assign mask_first = lowest_region(region_rest);
   assign following_now = fresh ? (region_rest & (region_rest - 17'd1)) : region_rest;
@@ -567,7 +653,20 @@ module rpe_split
         assert (following == following_now);
         assert (after_index == after_now);
       end
+      if (phase == PHASE_EDGE) begin
+        assert (pops_none == (pops_left == '0));
+      end
+      if ((phase == PHASE_EDGE) || (phase == PHASE_POPS)) begin
+        assert (pops_last == ((pops_ring & ~(8'd1 << pop_index)) == '0));
+        assert ((pops_left == '0) || (pop_pick == 8'd1 << (work.head + pop_index)));
+      end
+      if ((phase == PHASE_PIECES) && !fresh) begin
+        assert (cur_done == (cur_left <= step_bytes));
+      end
       if ((phase == PHASE_PIECES) && fresh) begin
+        assert (first_left == (first_end - first_low));
+        assert (first_rest == (first_end - first_edge));
+        assert (first_done == (end_beyond_edge[13:12] == 2'b11));
         assert (cur_buffer == mask_first[0]);
         assert (nxt_valid == ((region_rest & (region_rest - 17'd1)) != '0));
         assert (work.offset == (work.first[13:0] - work.seq[13:0]));
