@@ -112,3 +112,28 @@ foreach inst [$block getInsts] {
 # ROWS
 # Rows within the halo of a macro and row pieces under 14 um get no taps, so they are removed.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+# CHANNEL KEEP-OUTS
+# The global placer does not see the removed rows, and once left a register in the 10.8 um
+# channel between two descriptor macros, where detailed placement could not legalize it
+# (DPL-0036). Every gap between side-by-side macros that is too narrow for rows is blocked.
+set row_gap [expr {int((14.0 + 2 * $halo) * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach west $macros {
+  set west_box [$west getBBox]
+  foreach east $macros {
+    set east_box [$east getBBox]
+    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
+    set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
+    set top [expr {min([$west_box yMax], [$east_box yMax])}]
+    if {$gap > 0 && $gap < $row_gap && $top > $bottom} {
+      odb::dbBlockage_create $block [$west_box xMax] $bottom [$east_box xMin] $top
+      utl::info FLW 905 "channel of [format %.2f [expr {$gap / double($dbu)}]] um between [$west getName] and [$east getName] blocked"
+    }
+  }
+}
