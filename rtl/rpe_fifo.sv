@@ -67,15 +67,18 @@ module rpe_fifo #(
   if (HEAD_REGISTER) begin : g_head_register
     logic [WIDTH-1:0]        head;
     logic [POINTER_BITS-1:0] next_pointer;
+    logic [WIDTH-1:0]        head_taken;      // next head if the reader takes this one
+    logic [WIDTH-1:0]        head_kept;       // next head if it does not
 
     assign next_pointer = (read_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
 
+    // Both outcomes are formed without out_ready, which arrives late from the reader, so that it drives only the
+    // last select in front of each head bit. An empty FIFO gives the same word either way.
+    assign head_taken = (count > 1) ? entries[next_pointer] : (push ? in_data : head);
+    assign head_kept = (push && !out_valid) ? in_data : head;
+
     always_ff @(posedge clk) begin
-      if (pop && (count > 1)) begin
-        head <= entries[next_pointer];
-      end else if (push && (!out_valid || pop)) begin
-        head <= in_data;
-      end
+      head <= out_ready ? head_taken : head_kept;
     end
 
     assign out_data = head;

@@ -155,12 +155,12 @@ module rpe_lookup
   logic [15:0] x_post_addr;
   logic [15:0] x_edge_low;
   logic [31:0] x_arg;
-  logic        x_final;
+  logic        x_final;                 // registered from the step and last values of the cycle before
+  logic        edge_deciding;           // x_final of an edge update, in a flop of its own
   logic        x_capture;
   logic        x_load;
   logic        p_valid;
 
-  assign x_final = x_valid && (x_step == x_last);
   assign x_capture = x_valid && (x_step == STEP_CAPTURE);
 
   // WRITE STAGE
@@ -235,23 +235,18 @@ module rpe_lookup
   assign pick_cmd = cmd_valid && (!cmd_close || close_clear);
   assign pick_post = post_head_valid && (post_turn || !seg_rec_valid);
 
-  // The segment's connection comes from the intake queue's read multiplexer, so it enters the last select only.
-  logic [7:0]  other_conn;
+  // The segment's connection comes from the intake queue's read multiplexer and the edge update's valid from the
+  // completion unit. Both arrive late, so the connection is an AND-OR of decoded selects, not a multiplexer chain.
+  logic        pick_edge;
+  logic        pick_post_only;
   logic        pick_seg;
 
+  assign pick_edge = !pick_cmd && edge_update_valid;
+  assign pick_post_only = !pick_cmd && !edge_update_valid && pick_post;
   assign pick_seg = !pick_cmd && !edge_update_valid && !pick_post;
 
-  always_comb begin
-    if (pick_cmd) begin
-      other_conn = cmd.conn;
-    end else if (edge_update_valid) begin
-      other_conn = edge_update.conn;
-    end else begin
-      other_conn = post_head.conn;
-    end
-  end
-
-  assign sel_conn = pick_seg ? seg_rec.conn : other_conn;
+  assign sel_conn = ({8{pick_cmd}} & cmd.conn) | ({8{pick_edge}} & edge_update.conn) |
+                    ({8{pick_post_only}} & post_head.conn) | ({8{pick_seg}} & seg_rec.conn);
 
   // SELECTED COMMAND
   always_comb begin
@@ -341,7 +336,8 @@ module rpe_lookup
 
   // The context waits one cycle in the front stage while the macro words are registered.
   if (STAGED) begin : g_front_staged
-    context_t p_context;
+    context_t    p_context;
+    logic [16:0] end_low;
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
@@ -357,9 +353,12 @@ module rpe_lookup
       p_context <= sel_context;
     end
 
+    // The upper half of the end is selected by the carry of the lower half.
+    assign end_low = {1'b0, p_context.seq[15:0]} + {3'd0, p_context.len};
+
     always_comb begin
       load_context = p_context;
-      load_context.seq_end = p_context.seq + {18'd0, p_context.len};
+      load_context.seq_end = {end_low[16] ? (p_context.seq[31:16] + 16'd1) : p_context.seq[31:16], end_low[15:0]};
     end
 
     assign x_load = p_valid;
@@ -415,7 +414,7 @@ module rpe_lookup
   logic [127:0] desc_rdata [4];
 
   // Reads fall in even cycles and writes in odd ones, so the write side of each pin is chosen by the phase flop.
-  assign ram_addr = (even && pick_seg) ? seg_rec.conn : (even ? other_conn : w_conn);
+  assign ram_addr = even ? sel_conn : w_conn;
   assign state_ce = even ? select : w_state_we;
   assign state_we = !even && w_state_we;
 
@@ -484,6 +483,55 @@ module rpe_lookup
     .fail       (fail[4])
   );
 
+  // SPLIT SUMS
+  // The sign of a 32-bit sum with the upper half selected by the carry of the lower one. The upper half plus one
+  // changes sign only when its lower fifteen bits are all ones, so the second upper sum needs no adder.
+  function automatic logic split_sign(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
+    logic [16:0] low_sum;
+    logic [15:0] high_sum;
+    low_sum = {1'b0, a[15:0]} + {1'b0, b[15:0]} + {16'd0, carry_in};
+    high_sum = a[31:16] + b[31:16];
+    split_sign = high_sum[15] ^ (low_sum[16] && (high_sum[14:0] == '1));
+  endfunction
+
+  // BUFFER END
+  // The upper half of a buffer end is selected by the carry of the lower half, so no carry runs through 32 bits.
+  function automatic logic [31:0] buffer_end(input descriptor_t desc);
+    logic [16:0] low_sum;
+    low_sum = {1'b0, desc.start[15:0]} + {1'b0, desc.len};
+    buffer_end = {low_sum[16] ? (desc.start[31:16] + 16'd1) : desc.start[31:16], low_sum[15:0]};
+  endfunction
+
+  // A buffer end is kept in parts: the low byte sum with its carry, the high byte sum without and with that carry,
+  // and the upper half of the start plus one. Each byte sum selects its upper nibble by the carry of the lower one,
+  // so a macro output is followed by a 4-bit carry chain and a select, or a 16-bit increment, and the pass only
+  // selects.
+  function automatic logic [8:0] byte_sum(input logic [7:0] a, input logic [7:0] b, input logic carry_in);
+    logic [4:0] low;
+    logic [4:0] high;
+    logic [4:0] high_carry;
+    low = {1'b0, a[3:0]} + {1'b0, b[3:0]} + {4'd0, carry_in};
+    high = {1'b0, a[7:4]} + {1'b0, b[7:4]};
+    high_carry = {1'b0, a[7:4]} + {1'b0, b[7:4]} + 5'd1;
+    return {low[4] ? high_carry : high, low[3:0]};
+  endfunction
+
+  typedef struct packed {
+    logic [8:0]  low;                   // start[7:0] + len[7:0]
+    logic [8:0]  high;                  // start[15:8] + len[15:8]
+    logic [8:0]  high_carry;            // start[15:8] + len[15:8] + 1
+    logic [15:0] upper_carry;           // start[31:16] + 1
+  } end_part_t;
+
+  function automatic end_part_t end_part(input descriptor_t desc);
+    end_part_t part;
+    part.low = byte_sum(desc.start[7:0], desc.len[7:0], 1'b0);
+    part.high = byte_sum(desc.start[15:8], desc.len[15:8], 1'b0);
+    part.high_carry = byte_sum(desc.start[15:8], desc.len[15:8], 1'b1);
+    part.upper_carry = desc.start[31:16] + 16'd1;
+    return part;
+  endfunction
+
   // BYPASS
   // The command ahead writes in this cycle, after this command's read, so its words are taken from the write stage.
   state_t      state_now;
@@ -491,18 +539,27 @@ module rpe_lookup
   logic        bypass_state;
   logic [3:0]  bypass_desc;
   logic [3:0]  bypass_desc_early;       // applied as the macro words are registered
+  logic        match_next;              // the selected command's connection is the one ahead
 
   // MACRO WORDS
   logic [63:0]  state_word;
   logic [127:0] desc_word [4];
   descriptor_t [7:0] desc_arriving;
+  end_part_t    part_arriving [8];      // end parts of desc_arriving
 
   if (STAGED) begin : g_capture_staged
+    end_part_t written_part [2];
+
     always_ff @(posedge clk) begin
       if (p_valid) begin
         state_word <= state_rdata;
       end
     end
+
+    // The end parts are summed on the macro word and on the written word alike and selected afterwards, because
+    // the bypass select fans out to every bit and would otherwise stand in front of the carry chains.
+    assign written_part[0] = end_part(w_desc_word[63:0]);
+    assign written_part[1] = end_part(w_desc_word[127:64]);
 
     for (genvar m = 0; m < 4; m++) begin : g_desc_capture
       logic [127:0] arriving;
@@ -510,6 +567,9 @@ module rpe_lookup
       assign arriving = bypass_desc_early[m] ? w_desc_word : desc_rdata[m];
       assign desc_arriving[2 * m] = descriptor_t'(arriving[63:0]);
       assign desc_arriving[2 * m + 1] = descriptor_t'(arriving[127:64]);
+
+      assign part_arriving[2 * m] = bypass_desc_early[m] ? written_part[0] : end_part(desc_rdata[m][63:0]);
+      assign part_arriving[2 * m + 1] = bypass_desc_early[m] ? written_part[1] : end_part(desc_rdata[m][127:64]);
 
       always_ff @(posedge clk) begin
         if (p_valid) begin
@@ -521,6 +581,7 @@ module rpe_lookup
     assign state_word = state_rdata;
     assign desc_word = desc_rdata;
     assign desc_arriving = '0;
+    assign part_arriving = '{default: '0};
   end
 
   assign state_now = bypass_state ? w_state : state_t'(state_word);
@@ -595,6 +656,30 @@ module rpe_lookup
   logic [7:0]  c_valid;
   logic [7:0]  c_head;
   logic [7:0]  c_last;
+  logic [7:0]  last_now;
+  descriptor_t last_now_desc;
+  descriptor_t last_desc;
+  logic [2:0]  c_new_slot;              // slot a post takes, head + count
+  logic [7:0]  c_pair;                  // the other slot of its descriptor word
+
+  always_comb begin
+    last_now_desc = '0;
+    for (int i = 0; i < 8; i++) begin
+      last_now[i] = (state_now.count != '0) && ({1'b0, 3'(i) - state_now.head} == state_now.count - 4'd1);
+      if (last_now[i]) begin
+        last_now_desc = last_now_desc | desc_now[i];
+      end
+    end
+  end
+
+  always_comb begin
+    last_desc = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (c_last[i]) begin
+        last_desc = last_desc | c_desc[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (x_capture) begin
@@ -614,10 +699,13 @@ module rpe_lookup
       c_start_window <= start_window_now;
       c_start_aligned <= start_aligned_now;
 
+      c_new_slot <= state_now.head + state_now.count[2:0];
+
       for (int i = 0; i < 8; i++) begin
+        c_pair[i] <= 3'(i) == ((state_now.head + state_now.count[2:0]) ^ 3'd1);
         c_valid[i] <= {1'b0, 3'(i) - state_now.head} < state_now.count;
         c_head[i] <= 3'(i) == state_now.head;
-        c_last[i] <= (state_now.count != '0) && ({1'b0, 3'(i) - state_now.head} == state_now.count - 4'd1);
+        c_last[i] <= last_now[i];
       end
     end
   end
@@ -625,6 +713,8 @@ module rpe_lookup
   // ORDER FLAGS
   logic [31:0] head_start;              // words of the head buffer, from the step after capture
   logic [15:0] head_addr;
+  logic [31:0] last_start;              // words of the last buffer, from the step after capture
+  logic [15:0] last_len;
 
   if (STAGED) begin : g_order_staged
     // The flags follow one step later, off the bypass path. The upper halves of the differences are registered for
@@ -638,7 +728,6 @@ module rpe_lookup
     logic [15:0] behind_high_borrow;
     logic [31:0] ahead_held;
     logic [31:0] behind_held;
-    logic [31:0] head_gap;
 
     always_ff @(posedge clk) begin
       if (x_capture) begin
@@ -650,20 +739,20 @@ module rpe_lookup
         behind_high_borrow <= x_seq[31:16] - rcv[31:16] - 16'd1;
         head_start <= desc_now[state_now.head].start;
         head_addr <= desc_now[state_now.head].addr;
+        last_start <= last_now_desc.start;
+        last_len <= last_now_desc.len;
       end
     end
 
     assign ahead_held = {ahead_borrow ? ahead_high_borrow : ahead_high, c_advance};
     assign behind_held = {behind_borrow ? behind_high_borrow : behind_high, c_lead};
 
-    assign head_gap = head_start - c_state.rcv_nxt;
-
     always_ff @(posedge clk) begin
       if (x_valid && (x_step == STEP_CAPTURE + 3'd1)) begin
         c_dup <= ahead_held[31] || (ahead_held == '0);
         c_window <= !ahead_held[31] && (ahead_held > 32'd32768);
         c_inorder <= behind_held[31] || (behind_held == '0);
-        c_head_le_rcv <= head_gap[31] || (head_gap == '0);
+        c_head_le_rcv <= split_sign(head_start, ~c_state.rcv_nxt, 1'b1) || (head_start == c_state.rcv_nxt);
       end
     end
   end else begin : g_order_pair
@@ -671,6 +760,8 @@ module rpe_lookup
 
     assign head_start = c_desc[c_state.head].start;
     assign head_addr = c_desc[c_state.head].addr;
+    assign last_start = last_desc.start;
+    assign last_len = last_desc.len;
     assign head_gap = desc_now[state_now.head].start - rcv;
 
     always_ff @(posedge clk) begin
@@ -683,32 +774,6 @@ module rpe_lookup
     end
   end
 
-  // The upper half of a buffer end is selected by the carry of the lower half, so no carry runs through 32 bits.
-  function automatic logic [31:0] buffer_end(input descriptor_t desc);
-    logic [16:0] low_sum;
-    low_sum = {1'b0, desc.start[15:0]} + {1'b0, desc.len};
-    buffer_end = {low_sum[16] ? (desc.start[31:16] + 16'd1) : desc.start[31:16], low_sum[15:0]};
-  endfunction
-
-  // A buffer end is kept in parts: the low byte sum with its carry, the high byte sum without and with that carry,
-  // and the upper half of the start plus one. A macro output is then followed by an 8-bit carry chain or a 16-bit
-  // increment at most, and the pass only selects.
-  typedef struct packed {
-    logic [8:0]  low;                   // start[7:0] + len[7:0]
-    logic [8:0]  high;                  // start[15:8] + len[15:8]
-    logic [8:0]  high_carry;            // start[15:8] + len[15:8] + 1
-    logic [15:0] upper_carry;           // start[31:16] + 1
-  } end_part_t;
-
-  function automatic end_part_t end_part(input descriptor_t desc);
-    end_part_t part;
-    part.low = {1'b0, desc.start[7:0]} + {1'b0, desc.len[7:0]};
-    part.high = {1'b0, desc.start[15:8]} + {1'b0, desc.len[15:8]};
-    part.high_carry = {1'b0, desc.start[15:8]} + {1'b0, desc.len[15:8]} + 9'd1;
-    part.upper_carry = desc.start[31:16] + 16'd1;
-    return part;
-  endfunction
-
   // COMPARE PASSES
   // A pass compares up to LOOKUP_COMPARATORS slots; edge updates compare against the new edge, one step later.
   logic        pass_active;
@@ -720,13 +785,17 @@ module rpe_lookup
   // Pass controls and bounds are decided a cycle ahead, so the comparators start from flops.
   logic        next_valid;
   logic [2:0]  next_step;
+  logic [2:0]  next_last;
   logic [2:0]  next_kind;
   logic [2:0]  next_index;
+  logic        next_final;
 
   always_comb begin
     next_valid = x_load || (x_valid && !x_final);
     next_step = x_load ? STEP_CAPTURE : (x_step + 3'd1);
+    next_last = x_load ? load_context.last : x_last;
     next_kind = x_load ? load_context.kind : x_kind;
+    next_final = next_valid && (next_step == next_last);
     next_index = (next_kind == KIND_EDGE) ? (next_step - STEP_CAPTURE - 3'd1) : (next_step - STEP_CAPTURE);
   end
 
@@ -743,6 +812,19 @@ module rpe_lookup
                        (next_step <= STEP_CAPTURE + 3'(PASSES))));
       pass_live <= x_load;
       pass_index <= next_index;
+    end
+  end
+
+  // DECISION STEP
+  // The decision flag drives the write stage, the job queue and the descriptor bypass, so it is registered
+  // rather than decoded from the step counter.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      x_final <= 1'b0;
+      edge_deciding <= 1'b0;
+    end else begin
+      x_final <= next_final;
+      edge_deciding <= next_final && (next_kind == KIND_EDGE);
     end
   end
 
@@ -764,11 +846,9 @@ module rpe_lookup
     assign next_open = !next_valid || (next_step >= 3'd4);
   end else begin : g_window_pair
     // An edge update decides on an odd cycle, so the even cycle after its selection is skipped.
-    logic [2:0] last_ahead;
     logic       hold;
 
-    assign last_ahead = x_load ? load_context.last : x_last;
-    assign next_open = !hold && (!next_valid || (next_step == last_ahead));
+    assign next_open = !hold && (!next_valid || (next_step == next_last));
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
@@ -838,7 +918,7 @@ module rpe_lookup
       always_ff @(posedge clk) begin
         if (p_valid) begin
           operand <= desc_arriving[j];
-          operand_part <= end_part(desc_arriving[j]);
+          operand_part <= part_arriving[j];
           operand_next <= desc_arriving[(j + 1) % 8].start[13:0];
         end else if (pass_active && (pass_index == 3'd0) && (j + LOOKUP_COMPARATORS < 8)) begin
           operand <= second;
@@ -915,6 +995,7 @@ module rpe_lookup
   logic [7:0]  clamped;
   logic [2:0]  boundary;
   logic [3:0]  pages;
+  logic [6:0]  page_margin;             // pages - pages_free - 1
   logic        nopage;
   logic        place;
   logic        anon_any;
@@ -988,7 +1069,19 @@ module rpe_lookup
     end
   end
 
-  assign nopage = placeable && ({2'd0, pages} > pages_free);
+  // The free count enters the same sum as one more operand, so the shortage is the sign of a single sum and no
+  // comparator follows the count.
+  always_comb begin
+    page_margin = {1'b1, ~pages_free} + {6'd0, tail};
+    for (int i = 0; i < 8; i++) begin
+      page_margin = page_margin + {6'd0, gap[i]};
+    end
+    for (int b = 0; b < 3; b++) begin
+      page_margin = page_margin + {6'd0, boundary[b]};
+    end
+  end
+
+  assign nopage = placeable && !page_margin[6];
   assign place = placeable && !nopage;
 
   assign anon_any = tail || (gap != '0);
@@ -999,7 +1092,8 @@ module rpe_lookup
   // formed from the captured words, and with two passes compared with anon_off a step ahead, so the decision only
   // selects and the state word is written from flops. Such a buffer starts inside the segment, which is 1 to 9,000
   // bytes long, so its start - rcv_nxt equals seq - rcv_nxt plus its offset from seq.
-  logic [15:0] lead_gap_end [8];        // buffer start - rcv_nxt
+  logic [15:0] lead_gap_now [8];        // buffer start - rcv_nxt
+  logic [15:0] lead_gap_end [8];        // the same, as the decision sees it
   logic [7:0]  lead_gap_above;
   logic        lead_len_above;          // e - rcv_nxt above anon_off
   logic        lead_seq_above;          // seq - rcv_nxt above anon_off
@@ -1009,8 +1103,26 @@ module rpe_lookup
   logic        lead_above;
 
   for (genvar i = 0; i < 8; i++) begin : g_lead_gap
-    assign lead_gap_end[i] = c_desc[i].start[15:0] - c_state.rcv_nxt[15:0];
+    assign lead_gap_now[i] = c_desc[i].start[15:0] - c_state.rcv_nxt[15:0];
   end
+
+  // (start - rcv) mod 2^16 > anon in one carry chain: u = start - rcv - anon - 1 over 18 bits must be at least zero,
+  // or at least -65,536 when start - rcv borrows.
+  function automatic logic gap_above(input logic [15:0] start, input logic [15:0] rcv, input logic [15:0] anon);
+    logic [17:0] first;
+    logic [17:0] second;
+    logic [17:0] third;
+    logic [17:0] row_sum;
+    logic [17:0] row_carry;
+    logic [17:0] u;
+    first = {2'b00, start};
+    second = {2'b11, ~rcv};
+    third = {2'b11, ~anon};
+    row_sum = first ^ second ^ third;
+    row_carry = {((first[16:0] & second[16:0]) | (first[16:0] & third[16:0]) | (second[16:0] & third[16:0])), 1'b1};
+    u = row_sum + row_carry;
+    gap_above = (start < rcv) ? (u[17:16] != 2'b10) : !u[17];
+  endfunction
 
   if (STAGED) begin : g_lead_staged
     always_ff @(posedge clk) begin
@@ -1018,15 +1130,22 @@ module rpe_lookup
         lead_len_above <= c_advance > c_state.anon_off;
         lead_seq_above <= c_lead > c_state.anon_off;
         for (int i = 0; i < 8; i++) begin
-          lead_gap_above[i] <= lead_gap_end[i] > c_state.anon_off;
+          lead_gap_above[i] <= gap_above(c_desc[i].start[15:0], c_state.rcv_nxt[15:0], c_state.anon_off);
         end
       end
+    end
+
+    // The differences are taken every cycle. The captured words stay put from the step after capture to the
+    // decision, so the decision reads them from flops.
+    always_ff @(posedge clk) begin
+      lead_gap_end <= lead_gap_now;
     end
   end else begin : g_lead_pair
     assign lead_len_above = c_advance > c_state.anon_off;
     assign lead_seq_above = c_lead > c_state.anon_off;
+    assign lead_gap_end = lead_gap_now;
     for (genvar i = 0; i < 8; i++) begin : g_above
-      assign lead_gap_above[i] = lead_gap_end[i] > c_state.anon_off;
+      assign lead_gap_above[i] = lead_gap_now[i] > c_state.anon_off;
     end
   end
 
@@ -1073,22 +1192,15 @@ module rpe_lookup
   end
 
   // POST ACCEPTANCE
-  descriptor_t last_desc;
+  logic        accept_base;             // open, room in the ring, nonzero length
+  logic        make_always;             // the command makes a job whatever the floor says
+  logic        make_refused;            // the command makes a job if the post is refused
   logic        floor_ok;
   logic        post_accept;
   logic        page_accept;
   logic [2:0]  new_slot;
   descriptor_t new_desc;
   descriptor_t pair_desc;
-
-  always_comb begin
-    last_desc = '0;
-    for (int i = 0; i < 8; i++) begin
-      if (c_last[i]) begin
-        last_desc = last_desc | c_desc[i];
-      end
-    end
-  end
 
   // The three orders are signs of four-operand sums (x - y - z is x + ~y + ~z + 2), reduced by two carry-save
   // rows whose free low carry bits supply the 2.
@@ -1098,14 +1210,12 @@ module rpe_lookup
     logic [31:0] row_carry;
     logic [31:0] final_sum;
     logic [31:0] final_carry;
-    logic [31:0] total;
     row_sum = a ^ b ^ c;
     row_carry = {((a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0])), 1'b1};
     final_sum = row_sum ^ row_carry ^ d;
     final_carry = {((row_sum[30:0] & row_carry[30:0]) | (row_sum[30:0] & d[30:0]) |
                     (row_carry[30:0] & d[30:0])), 1'b1};
-    total = final_sum + final_carry;
-    sum_sign = total[31];
+    sum_sign = split_sign(final_sum, final_carry, 1'b0);
   endfunction
 
   logic        below_last;              // seq before the last end
@@ -1116,27 +1226,49 @@ module rpe_lookup
     // Decided one step ahead, so the decision only selects.
     always_ff @(posedge clk) begin
       if (x_valid && (x_step == STEP_CAPTURE + 3'd1)) begin
-        below_last <= sum_sign(x_seq, ~last_desc.start, ~{16'd0, last_desc.len}, 32'd0);
+        below_last <= sum_sign(x_seq, ~last_start, ~{16'd0, last_len}, 32'd0);
         below_floor <= sum_sign(x_seq, ~c_state.rcv_nxt, ~{16'd0, c_state.anon_off}, 32'd0);
-        last_below_floor <= sum_sign(last_desc.start, {16'd0, last_desc.len}, ~c_state.rcv_nxt,
-                                     ~{16'd0, c_state.anon_off});
+        last_below_floor <= sum_sign(last_start, {16'd0, last_len}, ~c_state.rcv_nxt, ~{16'd0, c_state.anon_off});
       end
     end
   end else begin : g_floor_pair
-    assign below_last = sum_sign(x_seq, ~last_desc.start, ~{16'd0, last_desc.len}, 32'd0);
+    assign below_last = sum_sign(x_seq, ~last_start, ~{16'd0, last_len}, 32'd0);
     assign below_floor = sum_sign(x_seq, ~c_state.rcv_nxt, ~{16'd0, c_state.anon_off}, 32'd0);
-    assign last_below_floor = sum_sign(last_desc.start, {16'd0, last_desc.len}, ~c_state.rcv_nxt,
-                                       ~{16'd0, c_state.anon_off});
+    assign last_below_floor = sum_sign(last_start, {16'd0, last_len}, ~c_state.rcv_nxt, ~{16'd0, c_state.anon_off});
   end
 
   // The post is compared with the later of the two ends alone. Two separate tests would differ from that once the
   // ends lie more than 2^31 apart, where serial order is not transitive.
   assign floor_ok = (!count_zero && !last_below_floor) ? !below_last : !below_floor;
-  assign post_accept = open && !c_state.count[3] && (x_post_len != '0) && floor_ok;
+  assign post_accept = accept_base && floor_ok;
   assign page_accept = pages_free != 6'd32;
 
-  assign new_slot = c_state.head + c_state.count[2:0];
-  assign pair_desc = c_desc[new_slot ^ 3'd1];
+  // Everything but the floor is known from the step after capture, so with two passes it is taken into flops every
+  // cycle, and the job queue's write enable follows the floor flags by a few gates.
+  if (STAGED) begin : g_make_staged
+    always_ff @(posedge clk) begin
+      accept_base <= open && !c_state.count[3] && (x_post_len != '0);
+      make_always <= (x_kind == KIND_SEGMENT) || (x_kind == KIND_CLOSE) || ((x_kind == KIND_EDGE) && open) ||
+                     ((x_kind == KIND_POST) && x_post_anon);
+      make_refused <= (x_kind == KIND_POST) && !x_post_anon;
+    end
+  end else begin : g_make_pair
+    assign accept_base = open && !c_state.count[3] && (x_post_len != '0);
+    assign make_always = (x_kind == KIND_SEGMENT) || (x_kind == KIND_CLOSE) || ((x_kind == KIND_EDGE) && open) ||
+                         ((x_kind == KIND_POST) && x_post_anon);
+    assign make_refused = (x_kind == KIND_POST) && !x_post_anon;
+  end
+
+  assign new_slot = c_new_slot;
+
+  always_comb begin
+    pair_desc = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (c_pair[i]) begin
+        pair_desc = pair_desc | c_desc[i];
+      end
+    end
+  end
 
   always_comb begin
     new_desc.start = x_seq;
@@ -1149,10 +1281,13 @@ module rpe_lookup
   // below seq and ends above it. It is found from flags alone, ahead of the classify result, and is used only when
   // the first region is a buffer. The head's address needs no flag, so with two passes it is formed a step ahead.
   // With two passes the address of seq inside every slot is summed a step ahead as well, and the flags of the
-  // second pass only select one of the eight sums.
+  // second pass only select one of the eight sums. A slot that holds seq starts less than 65,536 bytes below it, so
+  // those sums start from the low half of seq - start, taken at capture, and only add the slot's IO page address.
+  // The sums of the other slots are never selected.
   logic [7:0]  inside_slot;
   logic [31:0] first_byte;
   logic [23:0] slot_io [8];             // IO address of seq inside each slot
+  logic [15:0] slot_offset [8];         // seq - start, low half
   logic [23:0] head_io;
   logic [23:0] inside_io;
   logic [23:0] first_io;
@@ -1171,16 +1306,41 @@ module rpe_lookup
     return row_sum + row_carry;
   endfunction
 
+  // the same sum with its upper half selected by the carry of the lower one
+  function automatic logic [23:0] io_address_split(input logic [15:0] addr, input logic [23:0] seq,
+                                                   input logic [23:0] start);
+    logic [23:0] row_sum;
+    logic [23:0] row_carry;
+    logic [12:0] low_sum;
+    logic [11:0] high_sum;
+    logic [11:0] high_sum_carry;
+    row_sum = {addr, 8'h00} ^ seq ^ ~start;
+    row_carry = {(({addr[14:0], 8'h00} & seq[22:0]) | ({addr[14:0], 8'h00} & ~start[22:0]) |
+                  (seq[22:0] & ~start[22:0])), 1'b1};
+    low_sum = {1'b0, row_sum[11:0]} + {1'b0, row_carry[11:0]};
+    high_sum = row_sum[23:12] + row_carry[23:12];
+    high_sum_carry = row_sum[23:12] + row_carry[23:12] + 12'd1;
+    return {low_sum[12] ? high_sum_carry : high_sum, low_sum[11:0]};
+  endfunction
+
   if (STAGED) begin : g_first_io_staged
+    // The offsets are taken every cycle and used only in the step after capture.
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 8; i++) begin
+        slot_offset[i] <= x_seq[15:0] - desc_now[i].start[15:0];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (x_valid && (x_step == STEP_CAPTURE + 3'd1)) begin
-        head_io <= io_address(head_addr, c_state.rcv_nxt[23:0], head_start[23:0]);
+        head_io <= io_address_split(head_addr, c_state.rcv_nxt[23:0], head_start[23:0]);
         for (int i = 0; i < 8; i++) begin
-          slot_io[i] <= io_address(c_desc[i].addr, x_seq[23:0], c_desc[i].start[23:0]);
+          slot_io[i] <= {c_desc[i].addr + {8'h00, slot_offset[i][15:8]}, slot_offset[i][7:0]};
         end
       end
     end
   end else begin : g_first_io_pair
+    assign slot_offset = '{default: '0};
     assign head_io = io_address(head_addr, c_state.rcv_nxt[23:0], head_start[23:0]);
     for (genvar i = 0; i < 8; i++) begin : g_slot_io
       assign slot_io[i] = io_address(c_desc[i].addr, x_seq[23:0], c_desc[i].start[23:0]);
@@ -1283,11 +1443,9 @@ module rpe_lookup
     job_out.post_len = x_post_len;
     job_out.post_addr = x_post_addr;
     job_out.desc = c_desc;
-    job_make = 1'b0;
 
     case (x_kind)
       KIND_SEGMENT: begin
-        job_make = 1'b1;
         if (!place) begin
           job_out.kind = JOB_RELEASE;
         end
@@ -1295,34 +1453,28 @@ module rpe_lookup
         job_out.range_valid = !advanced;
       end
       KIND_EDGE: begin
-        job_make = open;
         job_out.kind = JOB_EDGE;
         job_out.advanced = edge_advanced;
         job_out.from_update = 1'b1;
       end
       KIND_POST: begin
-        if (x_post_anon) begin
-          job_make = 1'b1;
-          job_out.kind = JOB_REFUSE;
-          if (page_accept) begin
-            job_out.kind = JOB_PAGE;
-          end
-        end else begin
-          job_make = !post_accept;
-          job_out.kind = JOB_REFUSE;
+        job_out.kind = JOB_REFUSE;
+        if (x_post_anon && page_accept) begin
+          job_out.kind = JOB_PAGE;
         end
       end
       KIND_CLOSE: begin
-        job_make = 1'b1;
         job_out.kind = JOB_CLOSE;
       end
-      default: job_make = 1'b0;
+      default: job_out.kind = JOB_CLEAR;
     endcase
 
     if (!(x_final && job_make)) begin
       job_out.kind = JOB_CLEAR;
     end
   end
+
+  assign job_make = make_always || (make_refused && !post_accept);
 
   // The clear job waits for a cycle with no other push; the idle wait before it keeps the queue free.
   assign job_push = (x_final && job_make) || (clear_pending && job_queue_ready);
@@ -1370,9 +1522,17 @@ module rpe_lookup
     logic       bypass_match;
     logic       w_state_held;
     logic [3:0] w_desc_held;
-    logic       edge_deciding;
+    logic       ahead_live;
+    logic [7:0] ahead_conn;
 
-    assign edge_deciding = x_final && (x_kind == KIND_EDGE);
+    // Each source connection is compared on its own and the late selects pick the result.
+    assign ahead_live = x_valid || w_pending;
+    assign ahead_conn = x_valid ? x_conn : w_conn;
+    assign match_next = ahead_live && ((pick_cmd && (cmd.conn == ahead_conn)) ||
+                                       (pick_edge && (edge_update.conn == ahead_conn)) ||
+                                       (pick_post_only && (post_head.conn == ahead_conn)) ||
+                                       (pick_seg && (seg_rec.conn == ahead_conn)));
+
     assign bypass_desc_early = w_desc_held & {4{bypass_match && !edge_deciding}};
     assign bypass_desc = '0;
 
@@ -1384,7 +1544,7 @@ module rpe_lookup
         w_desc_held <= '0;
       end else begin
         if (select) begin
-          bypass_match <= (x_valid && (x_conn == sel_conn)) || (!x_valid && w_pending && (w_conn == sel_conn));
+          bypass_match <= match_next;
         end
         if (x_load) begin
           bypass_state <= bypass_match && (edge_deciding ? edge_advanced : w_state_held);
@@ -1397,6 +1557,7 @@ module rpe_lookup
     end
   end else begin : g_bypass_pair
     assign bypass_desc_early = '0;
+    assign match_next = 1'b0;
 
     // The selects are decided at selection, from the command at its decision or waiting to write, so that the
     // capture cycle starts with them in flops.
@@ -1482,14 +1643,23 @@ module rpe_lookup
   // CHECKS
   // Admission keeps room for every job, and a decision never falls in the cycle of the previous write. The window
   // and room registered a cycle early must equal those of the pipeline and queue as they stand, and a segment's
-  // anonymous bytes end at one place at most. The first IO address selected from the sums of the step before must
-  // equal the sum over the selected slot's words. Checks start once a reset has loaded the mark. The mark is a byte,
-  // so that a simulation started from random flop values takes it for a completed reset only once in 256 starts.
+  // anonymous bytes end at one place at most. The first IO address of a segment selected from the sums of the step
+  // before must equal the sum over the selected slot's words. Every other value registered ahead of its use, and every sum
+  // split into halves, must equal its plain expression where it is used. Checks start once a reset has loaded the
+  // mark. The mark is a byte, so that a simulation started from random flop values takes it for a completed reset
+  // only once in 256 starts.
   logic [7:0]  reset_mark;
   logic        ahead_job;
   logic        window_now;
   descriptor_t inside_desc;
   logic [23:0] inside_io_now;
+  logic        captured;                // the step after capture or later
+  logic [31:0] head_gap_now;
+  logic [23:0] head_io_now;
+  logic [31:0] below_last_now;
+  logic [31:0] below_floor_now;
+  logic [31:0] last_below_floor_now;
+  logic        job_make_now;
 
   always_comb begin
     inside_desc = '0;
@@ -1501,6 +1671,23 @@ module rpe_lookup
   end
 
   assign inside_io_now = {inside_desc.addr, 8'h00} + x_seq[23:0] - inside_desc.start[23:0];
+
+  assign captured = x_valid && (x_step > STEP_CAPTURE);
+  assign head_gap_now = head_start - c_state.rcv_nxt;
+  assign head_io_now = {head_addr, 8'h00} + c_state.rcv_nxt[23:0] - head_start[23:0];
+  assign below_last_now = x_seq - last_desc.start - {16'd0, last_desc.len};
+  assign below_floor_now = x_seq - c_state.rcv_nxt - {16'd0, c_state.anon_off};
+  assign last_below_floor_now = last_desc.start + {16'd0, last_desc.len} - c_state.rcv_nxt - {16'd0, c_state.anon_off};
+
+  always_comb begin
+    case (x_kind)
+      KIND_SEGMENT: job_make_now = 1'b1;
+      KIND_EDGE: job_make_now = open;
+      KIND_POST: job_make_now = x_post_anon || !(open && !c_state.count[3] && (x_post_len != '0) && floor_ok);
+      KIND_CLOSE: job_make_now = 1'b1;
+      default: job_make_now = 1'b0;
+    endcase
+  end
 
   assign ahead_job = x_valid && (x_kind != KIND_OPEN) && (x_kind != KIND_READ);
   assign window_now = STAGED ? (!p_valid && (!x_valid || (x_step >= 3'd4))) : (!x_valid || x_final);
@@ -1522,7 +1709,37 @@ module rpe_lookup
       assert (!even || !select_open || window_now);
       assert (!(STAGED && even) || select_open || !window_now);
       assert (!(x_final && (x_kind == KIND_SEGMENT) && placeable) || $onehot0({tail, gap & reach}));
-      assert (!(x_final && $onehot0(inside_slot)) || (inside_io == inside_io_now));
+      assert (!(x_final && (x_kind == KIND_SEGMENT) && $onehot0(inside_slot)) || (inside_io == inside_io_now));
+      assert (!(STAGED && select) ||
+              (match_next == ((x_valid && (x_conn == sel_conn)) || (!x_valid && w_pending && (w_conn == sel_conn)))));
+      assert (x_final == (x_valid && (x_step == x_last)));
+      assert (edge_deciding == (x_valid && (x_step == x_last) && (x_kind == KIND_EDGE)));
+      for (int i = 0; i < 8; i++) begin
+        assert (!p_valid || (part_arriving[i] == end_part(desc_arriving[i])));
+      end
+      assert (!captured || ((last_start == last_desc.start) && (last_len == last_desc.len)));
+      assert (!captured || (c_new_slot == (c_state.head + c_state.count[2:0])));
+      assert (!captured || (c_pair == (8'd1 << (c_new_slot ^ 3'd1))));
+      assert (!page_margin[6] == ({2'd0, pages} > pages_free));
+      assert (!x_final || (job_make == job_make_now));
+      if (x_final && (x_kind == KIND_SEGMENT)) begin
+        for (int i = 0; i < 8; i++) begin
+          assert (lead_gap_end[i] == lead_gap_now[i]);
+          assert (lead_gap_above[i] == (lead_gap_now[i] > c_state.anon_off));
+        end
+      end
+      if (STAGED && x_final) begin
+        assert (c_head_le_rcv == (head_gap_now[31] || (head_gap_now == '0)));
+        assert (head_io == head_io_now);
+        assert (below_last == below_last_now[31]);
+        assert (below_floor == below_floor_now[31]);
+        assert (last_below_floor == last_below_floor_now[31]);
+      end
+      if (STAGED && x_valid && (x_step == STEP_CAPTURE + 3'd1)) begin
+        for (int i = 0; i < 8; i++) begin
+          assert (slot_offset[i] == (x_seq[15:0] - c_desc[i].start[15:0]));
+        end
+      end
     end
   end
 
