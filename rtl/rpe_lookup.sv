@@ -483,17 +483,6 @@ module rpe_lookup
     .fail       (fail[4])
   );
 
-  // SPLIT SUMS
-  // The sign of a 32-bit sum with the upper half selected by the carry of the lower one. The upper half plus one
-  // changes sign only when its lower fifteen bits are all ones, so the second upper sum needs no adder.
-  function automatic logic split_sign(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
-    logic [16:0] low_sum;
-    logic [15:0] high_sum;
-    low_sum = {1'b0, a[15:0]} + {1'b0, b[15:0]} + {16'd0, carry_in};
-    high_sum = a[31:16] + b[31:16];
-    split_sign = high_sum[15] ^ (low_sum[16] && (high_sum[14:0] == '1));
-  endfunction
-
   // BUFFER END
   // The upper half of a buffer end is selected by the carry of the lower half, so no carry runs through 32 bits.
   function automatic logic [31:0] buffer_end(input descriptor_t desc);

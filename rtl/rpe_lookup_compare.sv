@@ -20,16 +20,6 @@ module rpe_lookup_compare
 
   logic [13:0] end_bits;
 
-  // The sign of a + b + carry_in, with the upper half selected by the carry of the lower one. The upper half plus
-  // one changes sign only when its lower fifteen bits are all ones, so no second upper adder is needed.
-  function automatic logic split_sign(input logic [31:0] a, input logic [31:0] b, input logic carry_in);
-    logic [16:0] low_sum;
-    logic [15:0] high_sum;
-    low_sum = {1'b0, a[15:0]} + {1'b0, b[15:0]} + {16'd0, carry_in};
-    high_sum = a[31:16] + b[31:16];
-    split_sign = high_sum[15] ^ (low_sum[16] && (high_sum[14:0] == '1));
-  endfunction
-
   // ORDER
   // Each order is the sign of one difference; a - b - 1 is a + ~b, so no zero detect follows the carry.
   assign start_le_low = split_sign(desc.start, ~low, 1'b0);
