@@ -79,11 +79,14 @@ place_sram $bank1_high $x [expr {$core_top - [macro_height $bank1_high]}] MY
 # LOOKUP
 # Descriptor pairs on the north edge face the compare channel between them. The state macro
 # hangs under descriptor 1 with its pins on the same channel, next to the receive pointer logic.
+# It stays one M4 track period below, because a wire to the lowest pin of descriptor 1 broke M4
+# spacing to the state macro's obstruction when the two abutted (r05, the one router marker).
+set state_gap 2.16
 set x $lookup_left
 place_sram $descriptor0 $x [expr {$core_top - [macro_height $descriptor0]}] MY
 set x [expr {$x + $narrow + $channel}]
 place_sram $descriptor1 $x [expr {$core_top - [macro_height $descriptor1]}] MY
-place_sram $state $x [expr {$core_top - [macro_height $descriptor1] - [macro_height $state]}] MY
+place_sram $state $x [expr {$core_top - [macro_height $descriptor1] - $state_gap - [macro_height $state]}] MY
 set x [expr {$x + $narrow + $compare_gap}]
 place_sram $descriptor2 $x [expr {$core_top - [macro_height $descriptor2]}] R0
 set x [expr {$x + $narrow + $channel}]
@@ -116,7 +119,7 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
 # CHANNEL KEEP-OUTS
 # The global placer does not see the removed rows, and once left a register in the 10.8 um
 # channel between two descriptor macros, where detailed placement could not legalize it
-# (DPL-0036). Every gap between side-by-side macros that is too narrow for rows is blocked.
+# (DPL-0036). Every gap between neighbouring macros that is too narrow for rows is blocked.
 set row_gap [expr {int((14.0 + 2 * $halo) * $dbu)}]
 set macros {}
 foreach inst [$block getInsts] {
@@ -124,16 +127,21 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-foreach west $macros {
-  set west_box [$west getBBox]
-  foreach east $macros {
-    set east_box [$east getBBox]
-    set gap [expr {[$east_box xMin] - [$west_box xMax]}]
-    set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
-    set top [expr {min([$west_box yMax], [$east_box yMax])}]
-    if {$gap > 0 && $gap < $row_gap && $top > $bottom} {
-      odb::dbBlockage_create $block [$west_box xMax] $bottom [$east_box xMin] $top
-      utl::info FLW 905 "channel of [format %.2f [expr {$gap / double($dbu)}]] um between [$west getName] and [$east getName] blocked"
+foreach first $macros {
+  set a [$first getBBox]
+  foreach second $macros {
+    set b [$second getBBox]
+    set across [expr {[$b xMin] - [$a xMax]}]
+    set up [expr {[$b yMin] - [$a yMax]}]
+    set overlap_x [expr {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin])}]
+    set overlap_y [expr {min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])}]
+    if {$across > 0 && $across < $row_gap && $overlap_y} {
+      odb::dbBlockage_create $block [$a xMax] [expr {max([$a yMin], [$b yMin])}] [$b xMin] [expr {min([$a yMax], [$b yMax])}]
+    } elseif {$up > 0 && $up < $row_gap && $overlap_x} {
+      odb::dbBlockage_create $block [expr {max([$a xMin], [$b xMin])}] [$a yMax] [expr {min([$a xMax], [$b xMax])}] [$b yMin]
+    } else {
+      continue
     }
+    utl::info FLW 905 "gap of [format %.2f [expr {max($across, $up) / double($dbu)}]] um between [$first getName] and [$second getName] blocked"
   }
 }
