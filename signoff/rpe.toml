@@ -45,6 +45,16 @@ stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after placement; the RTL ties scan_out low"
 
 [[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register slave has no wait states and always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "axi_bresp[0]"]
+reason = "registers are words at haddr[15:2]; NONSEQ and SEQ act alike, so htrans[1] alone decides; bresp[1] alone marks SLVERR and DECERR"
+
+[[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from hclk to clk, added when the chains are stitched"
@@ -70,8 +80,8 @@ reason = "request and acknowledge levels of the four-phase handshakes, and MBIST
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset.stable_n"]
-reason = "the core's synchronized reset, read in hclk as core ready through a two-flop synchronizer"
+from = ["u_core_reset.g_copy[11].held_n"]
+reason = "the MBIST controller's copy of the core's synchronized reset, read in hclk as core ready through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
