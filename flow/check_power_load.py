@@ -32,7 +32,9 @@ report_path = signoff_out / "report.json"
 try:
     report = json.loads(report_path.read_text())
     power = report["checks"]["power"]
-    workload = float(power["figures"]["power_mw"])
+    # A figure is an object with its value; a bare number is read as well.
+    figure = power["figures"]["power_mw"]
+    workload = float(figure["value"] if isinstance(figure, dict) else figure)
     total = next(item["text"] for item in power["items"] if item["name"] == "total")
 except (OSError, ValueError, KeyError, TypeError, StopIteration) as error:
     fail(f"no workload power in {report_path} ({error!r})")
@@ -65,16 +67,23 @@ if found[0][2] != corner:
 print(f"note MBIST load {mbist:.3f} mW at {found[0][2]}, from {mbist_log}")
 
 # COMPARISON
-# Static drop scales with current, so the ratio carries sign-off's drop over to the MBIST load.
+# The limit is a 3% static drop at 1.25 times the larger of the two loads. Static drop scales with
+# current, so sign-off's drop at the workload is carried over by the ratio of the loads.
 if workload <= 0:
     fail(f"workload power {workload} mW is not positive")
     verdict()
-ratio = mbist / workload
 drop = report.get("figures", {}).get("ir_drop_pct")
-scaled = f", which puts sign-off's {drop:.3g}% drop at {drop * ratio:.3g}% for MBIST" if isinstance(drop, (int, float)) else ""
-text = f"MBIST load {mbist:.3f} mW is {ratio:.3f} of the workload's {workload:.3f} mW{scaled}"
-if mbist > workload:
-    fail(f"{text}: MBIST is the larger load")
+if isinstance(drop, dict):
+    drop = drop.get("value")
+if not isinstance(drop, (int, float)):
+    fail(f"no ir_drop_pct figure in {report_path}")
+    verdict()
+larger = max(mbist, workload)
+scaled = drop * 1.25 * larger / workload
+text = (f"MBIST load {mbist:.3f} mW against the workload's {workload:.3f} mW; sign-off's {drop:.3g}% drop at the "
+        f"workload is {scaled:.3g}% at 1.25 times the larger load, limit 3%")
+if scaled > 3.0:
+    fail(text)
 else:
     print(f"pass {text}")
 verdict()
