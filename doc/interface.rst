@@ -623,9 +623,10 @@ connection's retransmitted data between lookup and completion, and it is not han
 
 Each time the in-order edge of a connection advances, an EDGE completion reports it. Every byte from the edge given at OPEN
 up to the reported edge has had its write response, or belongs to a piece that failed and was counted. Reports of one
-connection that wait for the port are merged and the newest edge wins, so while the connection stays open a report can skip
-values but never goes backwards. A report waits while a DONE, REFUSED or ABORTED completion waits, unless the merge buffer,
-which holds the reports of 4 connections, is full.
+connection that wait in the merge buffer are merged and the newest edge wins, so while the connection stays open a report can
+skip values but never goes backwards. A report that has already entered the two-entry port stage is sent as it is, so a
+connection can have one report in the stage and a newer one in the merge buffer. A report waits while a DONE, REFUSED or
+ABORTED completion waits, unless the merge buffer, which holds the reports of 4 connections, is full.
 
 
 AXI4 writes

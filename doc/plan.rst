@@ -246,6 +246,11 @@ are registered before the record is judged. This costs one cycle between a write
 allows. The idle-time scan reads one connection's pending flag a cycle into a register and issues the update from that
 register in a later cycle.
 
+The completion port is driven from a two-entry stage of registers with a read pointer, so ``cpl_ready`` only moves the
+pointer and the stage's fill state, and the report buffer and the queue pop on a registered ready. A report enters a busy
+stage only if ``cpl_ready`` was high in the cycle before, which keeps a held port from collecting more than two reports.
+No cycle is added between a completion's selection and ``cpl_valid``.
+
 
 Ownership and order
 -------------------

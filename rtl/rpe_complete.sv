@@ -237,7 +237,9 @@ module rpe_complete
   end
 
   assign accept = input_valid && input_ready;
-  assign close_accept = accept && input_rec.close;
+  // A CLOSE is taken exactly when the port is empty. Forming its acceptance from that condition keeps the
+  // rest of the input handshake off the report pop.
+  assign close_accept = input_valid && input_rec.close && port_empty;
 
   // FLAG CLEAR
   // The per-connection flags clear one cycle after core_ready falls and stop clearing one cycle after it
@@ -791,7 +793,8 @@ module rpe_complete
   logic                   error_stored;
   logic                   error_now;
 
-  assign buffer_error = accept && input_rec.piece && !input_rec.anon && input_rec.error;
+  // A buffer piece is always taken, so its error needs no part of the input handshake.
+  assign buffer_error = input_valid && input_rec.piece && !input_rec.anon && input_rec.error;
 
   // The flag is written one cycle after the record is taken, which keeps the 256-way decode off the
   // input handshake. A record in that cycle sees the waiting update through the compare below.
@@ -969,6 +972,7 @@ module rpe_complete
   logic [REPORT_DEPTH-1:0]       report_match;
   logic [REPORT_DEPTH-1:0]       incoming_match;
   logic [REPORT_DEPTH-1:0]       skid_match_now;
+  logic                          push_same;     // the pushed report's connection against the next judged record
   logic                          report_push;
   logic                          report_pop;
   logic                          report_drop;   // CLOSE removes its connection's report
@@ -1002,20 +1006,25 @@ module rpe_complete
   assign report_push = input_valid && to_report && !read_blocked && !input_same_a && report_can_take;
   assign report_drop = input_valid && input_rec.close && port_empty && (|report_match);
 
-  // Both outcomes of report_pop are formed and one is taken last, because report_pop follows
-  // cpl_ready, which arrives late in the cycle.
+  // A report is pushed only in a cycle that loads the next record, and that record is the skid record
+  // exactly when skid_held is set. The pushed entry's match therefore uses the skid compare, not the
+  // incoming multiplexer, whose select is the heavily loaded skid_valid.
+  assign push_same = input_rec.conn == (skid_held ? skid_rec.conn : offered.conn);
+
+  // Both outcomes of report_pop are formed and one is taken last, so that the pop drives only the final
+  // multiplexer.
   assign report_now = '{conn: report_conn, edge_value: report_edge, match: incoming_match, count: report_count};
   assign report_kept = report_step(report_now, 1'b0, report_push, report_drop, report_match, input_rec.conn,
-                                   input_rec.seq, incoming_same);
+                                   input_rec.seq, push_same);
   assign report_popped = report_step(report_now, 1'b1, report_push, report_drop, report_match, input_rec.conn,
-                                     input_rec.seq, incoming_same);
+                                     input_rec.seq, push_same);
   assign report_next = report_pop ? report_popped : report_kept;
 
   assign skid_now = '{conn: report_conn, edge_value: report_edge, match: skid_match_now, count: report_count};
   assign skid_kept = report_step(skid_now, 1'b0, report_push, report_drop, report_match, input_rec.conn,
-                                 input_rec.seq, input_rec.conn == (skid_held ? skid_rec.conn : offered.conn));
+                                 input_rec.seq, push_same);
   assign skid_popped = report_step(skid_now, 1'b1, report_push, report_drop, report_match, input_rec.conn,
-                                   input_rec.seq, input_rec.conn == (skid_held ? skid_rec.conn : offered.conn));
+                                   input_rec.seq, push_same);
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -1032,22 +1041,16 @@ module rpe_complete
     skid_match <= report_pop ? skid_popped.match : skid_kept.match;
   end
 
-  // COMPLETION PORT REGISTER
+  // COMPLETION SELECT
   // Record completions go first. Edge reports leave when no record completion waits, or ahead of
   // it when the report buffer is full.
-  logic        cpl_held;
-  logic        out_free;
   logic        take_report;
   logic        take_record;
   completion_t cpl_next;
 
-  assign out_free = !cpl_held || cpl_ready;
-  assign port_empty = !cpl_held && !record_valid;
   assign take_report = (report_count != '0) && !close_accept &&
                        ((report_count == REPORT_COUNT_BITS'(REPORT_DEPTH)) || !record_valid);
   assign take_record = record_valid && !take_report;
-  assign record_pop = out_free && take_record;
-  assign report_pop = out_free && take_report;
 
   always_comb begin
     if (take_report) begin
@@ -1062,42 +1065,88 @@ module rpe_complete
     end
   end
 
+  // COMPLETION PORT STAGE
+  // Two entries hold the completions on their way out, and the port shows the older one. The record
+  // queue and the report buffer see only the stage's flops, so cpl_ready moves the read pointer and the
+  // fill flags and nothing wider.
+  completion_t stage_entry [2];
+  logic        stage_read;               // entry on the port
+  logic        stage_write;              // entry loaded next
+  logic        stage_valid;
+  logic        stage_full;
+  logic        report_open;              // a report may enter the stage
+  logic        stage_empty;              // copy of !stage_valid for the input handshake
+  logic        stage_push;
+  logic        stage_pop;
+
+  assign port_empty = stage_empty && !record_valid;
+
+  // A report enters a busy stage only if cpl_ready was high in the last cycle. While the port stalls,
+  // a report stays in the report buffer, where later edges of its connection merge into it.
+  assign record_pop = take_record && !stage_full;
+  assign report_pop = take_report && report_open;
+  assign stage_push = record_pop || report_pop;
+  assign stage_pop = stage_valid && cpl_ready;
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      cpl_held <= 1'b0;
-    end else if (out_free) begin
-      cpl_held <= take_report || take_record;
+      stage_read <= 1'b0;
+      stage_write <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_full <= 1'b0;
+      report_open <= 1'b1;
+    end else begin
+      if (stage_pop) begin
+        stage_read <= !stage_read;
+      end
+      if (stage_push) begin
+        stage_write <= !stage_write;
+      end
+      if (stage_push || stage_pop) begin
+        stage_valid <= stage_push || stage_full;
+        stage_full <= stage_push && !stage_pop && stage_valid;
+      end
+      report_open <= cpl_ready || (!stage_valid && !stage_full && !stage_push);
     end
   end
 
-  // The port fields are reset too, so that no output pin is unknown after reset.
+  // The input handshake has its own copy of the fill state, placed with the input stage rather than at
+  // the port. It is inverted and written without an enable to keep synthesis from merging it.
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
-      cpl_conn <= '0;
-      cpl_seq <= '0;
-      cpl_len <= '0;
-      cpl_addr <= '0;
-      cpl_anon <= 1'b0;
-      cpl_status <= '0;
-    end else if (out_free && (take_report || take_record)) begin
-      cpl_conn <= cpl_next.conn;
-      cpl_seq <= cpl_next.seq;
-      cpl_len <= cpl_next.len;
-      cpl_addr <= cpl_next.addr;
-      cpl_anon <= cpl_next.anon;
-      cpl_status <= cpl_next.status;
+      stage_empty <= 1'b1;
+    end else begin
+      stage_empty <= !stage_full && !stage_push && !(stage_valid && !cpl_ready);
     end
   end
 
-  // The pin has its own copy of cpl_held, loaded only by the port gate, so that it can be placed at the
-  // pin. It is written without an enable to keep synthesis from merging it with cpl_held.
+  // The entries are reset too, so that no output pin is unknown after reset.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (!core_rst_n) begin
+        stage_entry[i] <= '0;
+      end else if (stage_push && (stage_write == 1'(i))) begin
+        stage_entry[i] <= cpl_next;
+      end
+    end
+  end
+
+  assign cpl_conn = stage_entry[stage_read].conn;
+  assign cpl_seq = stage_entry[stage_read].seq;
+  assign cpl_len = stage_entry[stage_read].len;
+  assign cpl_addr = stage_entry[stage_read].addr;
+  assign cpl_anon = stage_entry[stage_read].anon;
+  assign cpl_status = stage_entry[stage_read].status;
+
+  // The pin has its own copy of stage_valid, so that it can be placed at the pin. It is written without
+  // an enable to keep synthesis from merging it with stage_valid.
   logic cpl_port_held;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       cpl_port_held <= 1'b0;
     end else begin
-      cpl_port_held <= take_report || take_record || (cpl_port_held && !cpl_ready);
+      cpl_port_held <= stage_full || stage_push || (cpl_port_held && !cpl_ready);
     end
   end
 
@@ -1105,7 +1154,7 @@ module rpe_complete
 
   // IDLE
   assign complete_idle = !input_valid && !skid_valid && !a_valid && !r_valid && !c1_valid && !c2_valid && !w_valid &&
-                         (record_count == '0) && (report_count == '0) && !cpl_held &&
+                         (record_count == '0) && (report_count == '0) && !stage_valid &&
                          !flag_settle && !any_pending && (update_count == '0) && !close_waiting && !close_ack_valid;
 
   // CHECKS
@@ -1134,6 +1183,13 @@ module rpe_complete
     end
   end
 
+  // cpl_ready of the last cycle, for the report_open check
+  logic cpl_ready_seen;
+
+  always_ff @(posedge clk) begin
+    cpl_ready_seen <= cpl_ready;
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       assert (skid_held == skid_valid);
@@ -1146,8 +1202,14 @@ module rpe_complete
       end
       assert (!(ram_read && w_write));
       assert (!(w_close && close_waiting));
-      assert (!(close_accept && cpl_held));
-      assert (cpl_port_held == cpl_held);
+      assert (!(close_accept && stage_valid));
+      assert (cpl_port_held == stage_valid);
+      assert (stage_empty == !stage_valid);
+      assert (close_accept == (accept && input_rec.close));
+      assert (buffer_error == (accept && input_rec.piece && !input_rec.anon && input_rec.error));
+      assert (!stage_full || stage_valid);
+      assert (report_open == (!stage_full && (!stage_valid || cpl_ready_seen)));
+      assert (!report_push || (push_same == incoming_same));
       assert (!(c1_valid && c2_valid && (c1_job.conn == c2_job.conn) && (c1_job.kind != RANGE_CLOSE)));
       if (pending_row_check) begin
         assert (slot_start(c2_row, 0) != slot_end(c2_row, 0));
