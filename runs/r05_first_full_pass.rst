@@ -5,11 +5,15 @@ The RTL of commit 9117114 (the lookup's arbitration a cycle ahead, and the split
 registered earlier) was taken through the flow of commit 462b3e4: synthesis, scan flop swap, floorplan, global placement
 with the chains stitched, detailed placement, the clock trunk and tree with timing repair, and global routing with its
 repair. Global routing first overflowed; it was run again from the same clock tree database with the layer derate of
-commit 8a8031f. Detailed routing was still running when these records were written, so fill, GDS and the sign-off run
-were not reached in this pass. Timing below is at the slow corner in the func constraints unless stated, from the flow's
-own estimates, and is not the sign-off figure. The picture is the globally routed database.
+commit 8a8031f. Detailed routing was then restarted from the global route database, and fill, GDS and the sign-off run
+followed. Timing up to global routing is at the slow corner in the func constraints, from the flow's own estimates; the
+sign-off figures are in their own section. The first picture is the globally routed database, the second the GDS with M2
+to M6 shown (M1 and the power straps above M6 hidden).
 
 .. image:: r05_global_route.png
+   :width: 600
+
+.. image:: r05_routed.png
    :width: 600
 
 Synthesis and scan
@@ -122,8 +126,120 @@ Hold repair at global route added 570 buffers, and check_antennas found no viola
 Detailed routing
 ----------------
 
-Its first iteration had 5,650 violations at 40% of the die after 18 minutes, at 27.6 GB. The run did not finish before
-the records were written.
+Detailed routing ran from the global route database with 8 threads and took 2 h 58 min at a peak of 38.9 GB::
+
+    iteration     0       1      2     3    4    5 to 64
+    violations    30,359  3,662  2,483  56   8    1
+
+The 0th iteration left most of its markers on M2 (eolKeepOut 807, EOL 175) and M3 (metal spacing 388) after the 2nd
+iteration, and they cleared by the 4th. One marker stayed from the 5th iteration to the 64th, which took about 40 minutes::
+
+    violation type: Metal Spacing
+        srcs: inst:u_lookup.u_state.u_ram net:u_lookup.u_desc1.ram_rdata\[0\]
+        bbox = (141.3760, 119.0400) - (141.4000, 119.0880) on Layer M4
+
+The state macro abuts descriptor 1 from below, and the wire to descriptor 1's lowest pin cannot keep M4 spacing to the
+state macro's obstruction. Commit 2d4bec9 leaves a gap of 2.16 um between the two, with a placement blockage over it.
+Fill, the final report and the GDS followed without error; the routed wire is 774,729 um with 1,036,215 vias.
+
+Sign-off
+--------
+
+``signoff run`` ran on the final database in four groups side by side, each with its own output folder: timing, layout
+and decks from the checkout of 2a445eb (constraints and configuration unchanged since fd4ac46), and logic with gatesim
+from a checkout of the RTL 9117114 that r05 was built from (with the same constraints and configuration), so that
+equivalence and the bench compare like with like. The function group (lock, design, bench, coverage, mutants) runs in CI and was not repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result on r05
+   * - equiv, rtl, gatesim, size
+     - pass
+   * - structure
+     - open: ``ahb_hreadyout`` and ``ahb_hresp`` constant, four input bits unread, all as the interface specifies; now
+       listed with reasons (e13c63a)
+   * - crossings
+     - open: the core-ready crossing starts at the MBIST controller's reset copy, not at the synchronizer's output as
+       listed; renamed (e13c63a)
+   * - placement, macros, grid, antenna, lvs, corners, parasitics, sdc, constrained, exceptions
+     - pass
+   * - routing
+     - one M4 spacing marker, as in the router's own report
+   * - drc
+     - pass on the 131 windows that the deck drew of 651; 114,712 markers in 19 rules that stock blocks also break are
+       not judged
+   * - power, ir
+     - pass: 102.8 mW on the workload run at SS, 71.1 mW of it in the macros' Liberty views; static drop 0.99% (6.2 mV)
+   * - clocks
+     - open: clock slew 99.6 ps at TT against 60 ps at 36 register pins; mean ``clk`` arrival 350.7 ps at SS, skew
+       43.0 ps, port skew 30.9 ps
+   * - electrical
+     - open: 161 pins over the 0.32 ns slew limit at SS; 14 ``scan_in`` ports reach an SI pin with no buffer
+   * - slack
+     - open, below
+
+Worst slack by mode and corner (ps), with the number of failing endpoints where it is negative:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT / FF
+     - hold SS
+     - hold TT / FF
+   * - func
+     - -56.3 (176)
+     - +127.7 / +163.0
+     - -23.2 (2)
+     - -15.8 / -13.7
+   * - shift
+     - -121.4 (346); outputs -2,713.5
+     - +218.2 / +380.4; outputs -2,511.8 / -2,402.0
+     - -212.8 (77)
+     - -183.2 / -169.5
+   * - capture
+     - -121.4 (522); outputs -102.6
+     - +127.7 / +163.0
+     - -23.2 (2)
+     - -15.8 / -13.7
+   * - mbist
+     - -56.3 (176)
+     - +127.7 / +163.0
+     - -23.2 (2)
+     - -15.8 / -13.7
+
+The func setup misses are in the lookup (``bypass_state`` to ``head_addr``), the family that b4450b9 restructures. The
+other misses come from the constraints and the scan ports rather than the logic:
+
+- The hold miss in func, capture and mbist runs from ``scan_in[13]`` straight to an SI pin. The chain's first flop has no
+  buffer in front of it, which the electrical check reports too.
+- In shift and capture, ``rst_n`` reaches the register resets and ``seg_tready`` and ``post_ready`` directly, because
+  ``test_mode`` bypasses the reset synchronizer, and the constraints still give it the functional input budget.
+- In shift, the constraints leave the hclk-to-clk crossings timed, so that the lockup latches are checked. That also
+  times the synchronizers' D pins, which the scan enable keeps from capturing, and the hclk tree arrives about 250 ps
+  before the clk tree.
+
+Own scripts on the final netlist and database, with the sign-off parasitics::
+
+    RESETSIM PASS        reset 290 s, reset_ports_open_cycles 2055
+    MBISTSIM PASS
+    SCANSIM PASS
+    FAIL SS clk insertion 428.0 ps at u_lookup.u_desc3.u_ram/clk, skew 64.2 ps ... limits 350 ps and 80 ps
+    pass TT clk insertion 346.4 ps ..., skew 58.6 ps
+    pass FF clk insertion 303.4 ps ..., skew 56.6 ps
+    pass utilization 32.6% of the 40413 um2 left by the macros, cells and macros 55.0% of the core
+    pass SLVT 2026 of 93676 standard cells, 2.16%, limit 28%
+    pass scan wiring 17897 um of 751486 um routed signal wire, 2.38% (763 scan nets whole, 15134 functional nets pruned), limit 4%
+    pass 16 chains of 946 to 947 flops, every scan flop on one, at most one clock change each
+    pass MBIST load 105.203 mW against the workload's 102.791 mW; sign-off's 0.989% drop at the workload is 1.27% at 1.25 times the larger load, limit 3%
+
+The SS insertion of the routed tree (428.0 ps) agrees with the placement estimate (429.7 ps), so the tree of 8ce6f22 was
+judged on placement (run r07). The IR load script first failed on this run, once on the format of sign-off's figures and
+once on its old rule that MBIST must not be the larger load; 7f7a236 holds the drop at 1.25 times the larger load to
+3%, as the specification asks.
 
 Netlist simulations
 -------------------

@@ -58,13 +58,13 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - r04_completion_flags.rst
    * - r05
      - 9117114
-     - global route; detailed routing not finished (flow of 8a8031f from global route on)
-     - -204.4 placed; -2.2 after repair at global route
-     - -20.0 placed
-     - repaired (1,944 buffers)
+     - GDS and sign-off (flow of 8a8031f from global route on)
+     - -204.4 placed; -56.3 sign-off
+     - -20.0 placed; -1.30 sign-off
+     - -23.2 sign-off (func, SS)
      - 667, then 0
-     - \-
-     - 11,412 (synthesis)
+     - 1 router marker; KLayout deck clean on 131 of 651 windows
+     - 13,156 (final)
      - r05_first_full_pass.rst
    * - r06
      - b283e89
@@ -76,3 +76,13 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - \-
      - 12,237 (synthesis)
      - r06_placement.rst
+   * - r07
+     - b4450b9
+     - global route (clock tree of 8ce6f22)
+     - -71.5 placed; -0.1 after repair at global route
+     - -5.2 placed
+     - repaired after the tree (1,748 buffers)
+     - 0
+     - \-
+     - 13,737 (global placement)
+     - r07_placement.rst

@@ -7,29 +7,32 @@ buffers, cuts the segment at buffer and 4 KB page edges, translates IO pages to 
 posted buffer go to anonymous pages. It serves 256 connections, places 32 bytes a cycle at 1.0625 GHz (272 Gb/s) in ASAP7,
 and carries scan, March C- memory BIST on its twelve SRAM macros, and an IEEE 1149.1 TAP.
 
-![layout](runs/r05_global_route.png)
+![layout](runs/r05_routed.png)
 
-The design is not signed off. Run r05 took the RTL of commit 9117114 through scan stitching, the clock tree and global
-routing with no overflow, and its setup is within 2.2 ps after repair on the flow's own estimates; its detailed routing,
-the GDS and the sign-off run are still to come, and the clock insertion delay misses 350 ps at the slow corner before
-routing. The RTL is not frozen: the placed design still misses the bar of -47 ps before repair (run r06, -245 ps). The
-picture is r05's globally routed database.
+The design is not signed off. Run r05 took the RTL of commit 9117114 to GDS: scan stitching, the clock trunk and tree,
+routing with one router marker left, and a sign-off run of every group but the function group, which CI runs. Equivalence,
+the netlist bench, LVS, DRC, IR drop and power pass there; setup misses by 56.3 ps at SS, several hold and shift-mode
+misses come from the constraints and the scan ports, and the clock insertion delay misses 350 ps at SS. Run r07 places the
+RTL of b4450b9 at -71.5 ps before repair, with one family left beyond the -47 ps bar, and a shorter clock tree estimated at
+353.6 ps. The RTL is not frozen. The picture is r05's GDS, M2 to M6.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C | placed, before repair: WNS -245.0 ps, TNS -22.9 ns | r06, b283e89 |
-| | | after repair at global route (flow estimate): WNS -2.2 ps on one endpoint | r05, 9117114 |
-| placement rate | 32,000 bytes per 1,000 cycles | 32,000 (4,096-byte segments) | bench test=workload, b283e89 |
-| lookup to first AXI address | at most 10 cycles | 10 | bench test=latency, b283e89 |
-| MBIST time | under 25,000 core cycles | 20,631 | bench test=mbist, b283e89 |
-| size | about 50,000 instances (ceiling 100,000) | 88,628 cells after synthesis (11,412 um2); 94,566 at b283e89 | r05, r06 |
-| insertion delay, skew | 350 ps, 80 ps at every corner | SS 429.7 / 60.9 ps, TT 344.6 / 53.8, FF 299.3 / 51.0 (tree before repair, placement estimate) | r05, 9117114 |
-| SLVT share | at most 28% | 0.18% before routing (the clock buffers) | r05 |
-| static IR drop | 2.4% at the workload (3% at 1.25 times) | not measured | |
-| scan | 16 chains within 1%, lockup latches, wiring under 4% | 16 chains of 946 and 947 flops, 6 lockup latches; scan connections 3.9% of the signal nets' half-perimeter (routed share not measured) | r05 |
-| hold, FF | no violation in any mode | repaired in the flow with 1,374 buffers after the tree and 570 after global route; sign-off not run | r05 |
+| clock | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C | sign-off, func: setup -56.3 ps (176 endpoints); TT +127.7 ps, FF +163.0 ps | r05, 9117114 |
+| | | placed, before repair: WNS -71.5 ps, TNS -5.2 ns (the `cpl_ready` family alone beyond -47 ps) | r07, b4450b9 |
+| placement rate | 32,000 bytes per 1,000 cycles | 32,000 (4,096-byte segments) | bench test=workload, 07e5ff4 |
+| lookup to first AXI address | at most 10 cycles | 10 | bench test=latency, 07e5ff4 |
+| MBIST time | under 25,000 core cycles | 20,631 | bench test=mbist, 07e5ff4 |
+| size | about 50,000 instances (ceiling 100,000) | 88,616 cells after synthesis (sign-off size check); 86,459 in r07's floorplan netlist, synthesis buffers removed | r05, r07 |
+| insertion delay, skew | 350 ps, 80 ps at every corner | routed, extracted: SS 428.0 / 64.2 ps, TT 346.4 / 58.6, FF 303.4 / 56.6; new tree, placement estimate: SS 353.6 / 61.4, TT 290.8 / 57.0, FF 262.4 / 58.9 | r05 routed; r07 |
+| clock slew | 60 ps | 99.6 ps at TT at 36 register pins | r05 sign-off |
+| SLVT share | at most 28% | 2.16% of standard cells | r05 final |
+| static IR drop | 3% at 1.25 times the larger of workload and MBIST | 0.99% at the workload (102.8 mW, SS); 1.27% at 1.25 times the MBIST load (105.2 mW) | r05 sign-off, `make targets` |
+| scan | 16 chains within 1%, lockup latches, wiring under 4% | 16 chains of 946 and 947 flops, 6 lockup latches; scan wiring 2.38% of routed signal wire | r05 final |
+| hold | no violation in any mode | func -23.2 ps at SS from `scan_in[13]` (2 endpoints); shift -212.8 ps on the synchronizers' D pins (77 endpoints) | r05 sign-off |
+| DRC, LVS | clean | LVS clean; DRC clean on the 131 windows drawn; one router marker (M4 spacing at the state macro) | r05 sign-off |
 
 The open items are listed in `signoff/pending`.
 
@@ -39,10 +42,10 @@ The open items are listed in `signoff/pending`.
 |---|---|---|
 | specification | interface, plan, review table, scan and TAP description; the protocol models' rules are in the plan | outline to be fixed at RTL freeze from the measured area |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
-| RTL and bench | every unit; eleven bench runs pass in about 25 s; line coverage 99.5%, branch coverage 99.4% (CI run of 8a8031f) | placed timing (lookup compare operands, completion error flag, split first region); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
+| RTL and bench | every unit; eleven bench runs pass in about 35 s; line coverage 99.5%, branch coverage 99.4% (CI run of 8a8031f) | placed timing of 07e5ff4 (run r08); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
 | mutants | 28 of 30 general and 18 of 20 in control logic (bars 85% and 70%), mutation run on e0fcddb | survivors: staging bank 0 enable (changes only unstrobed W lanes; every beat of the eleven runs compared, not proved), the collar's compare register losing its reset (the core reset spans two clk edges, after which the register is 0 as before; argued, not proved), lookup capture step (its inputs change only at a command's load, argued for LOOKUP_COMPARATORS = 4 only), counter 4 high-half reset (needs 65,536 drops, about 15 s of bench time over the 40 s budget) |
-| flow | synthesis, floorplan, power grid to M9, scan swap and stitching, placement, clock trunk and tree, global routing; CI checks | detailed routing, GDS, clock insertion at SS, sign-off of the routed database, IR, DRC, LVS |
-| own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff` | the reset, MBIST and scan shift simulations pass on r05's globally routed netlist; nothing has run on a final netlist yet |
+| flow | every stage to GDS (r05); channel keep-outs; SRAM clock buffers; CI checks | clock insertion at SS and clock slew; input buffers on `scan_in`; shift and capture constraints for `rst_n` and the crossings; setup at SS |
+| own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff`; the reset, MBIST and scan shift simulations and every target script but the SS insertion pass on r05's final database | `make handoff` and the full `make signoff` have not run end to end |
 
 ## Layout of the repository
 
