@@ -112,4 +112,6 @@ Global routing
     Total          7758628       1379944           17.79%             0 /  0 /  0
 
 No overflow. Repair at global route ended at -0.108 ps on one endpoint (``u_complete.report_edge[74]``), after
-starting at -31.6 ps on 1,447 endpoints. Detailed routing was not started in this pass.
+starting at -31.6 ps on 1,447 endpoints. Hold repair stayed at -11.4 ps on one SI pin for about 400 iterations and then
+met the 10 ps margin with 907 buffers; check_antennas found no violation. The stage took 48 minutes. Detailed routing
+was not started in this pass.

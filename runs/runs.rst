@@ -81,7 +81,7 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - global route (clock tree of 8ce6f22)
      - -71.5 placed; -0.1 after repair at global route
      - -5.2 placed
-     - repaired after the tree (1,748 buffers)
+     - repaired (1,748 buffers after the tree, 907 at global route)
      - 0
      - \-
      - 13,737 (global placement)
