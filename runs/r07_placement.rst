@@ -104,6 +104,10 @@ placement estimate and the routed figure agreed within 2 ps (429.7 and 428.0 ps)
 
 Repair after the tree met setup on the estimate (+0.18 ps) and added 1,748 hold buffers.
 
+Sign-off limits the clock slew to 60 ps at TT. With the global routes' parasitics, 266 register clock pins of r07 are
+over it, the worst at 107.7 ps (``u_lookup.desc_word[0][37]``); r05's tree, with clusters of 30, had 36 pins over at
+sign-off. Clusters of 50 save levels but load each leaf with about 37 fF, so the next tree has to meet both limits.
+
 Global routing
 --------------
 
