@@ -27,7 +27,7 @@ RTL of b4450b9 at -71.5 ps before repair, with one family left beyond the -47 ps
 | MBIST time | under 25,000 core cycles | 20,631 | bench test=mbist, 07e5ff4 |
 | size | about 50,000 instances (ceiling 100,000) | 88,616 cells after synthesis (sign-off size check); 86,459 in r07's floorplan netlist, synthesis buffers removed | r05, r07 |
 | insertion delay, skew | 350 ps, 80 ps at every corner | routed, extracted: SS 428.0 / 64.2 ps, TT 346.4 / 58.6, FF 303.4 / 56.6; new tree, placement estimate: SS 353.6 / 61.4, TT 290.8 / 57.0, FF 262.4 / 58.9 | r05 routed; r07 |
-| clock slew | 60 ps | 99.6 ps at TT at 36 register pins | r05 sign-off |
+| clock slew | 60 ps at TT | 99.6 ps at 36 register pins (sign-off); new tree on global routes: 107.7 ps, 266 pins over | r05 sign-off; r07 |
 | SLVT share | at most 28% | 2.16% of standard cells | r05 final |
 | static IR drop | 3% at 1.25 times the larger of workload and MBIST | 0.99% at the workload (102.8 mW, SS); 1.27% at 1.25 times the MBIST load (105.2 mW) | r05 sign-off, `make targets` |
 | scan | 16 chains within 1%, lockup latches, wiring under 4% | 16 chains of 946 and 947 flops, 6 lockup latches; scan wiring 2.38% of routed signal wire | r05 final |
