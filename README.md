@@ -42,8 +42,8 @@ The open items are listed in `signoff/pending`.
 |---|---|---|
 | specification | interface, plan, review table, scan and TAP description; the protocol models' rules are in the plan | outline to be fixed at RTL freeze from the measured area |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
-| RTL and bench | every unit; eleven bench runs pass in about 35 s; line coverage 99.5%, branch coverage 99.4% (CI run of 8a8031f) | placed timing of 07e5ff4 (run r08); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
-| mutants | 28 of 30 general and 18 of 20 in control logic (bars 85% and 70%), mutation run on e0fcddb | survivors: staging bank 0 enable (changes only unstrobed W lanes; every beat of the eleven runs compared, not proved), the collar's compare register losing its reset (the core reset spans two clk edges, after which the register is 0 as before; argued, not proved), lookup capture step (its inputs change only at a command's load, argued for LOOKUP_COMPARATORS = 4 only), counter 4 high-half reset (needs 65,536 drops, about 15 s of bench time over the 40 s budget) |
+| RTL and bench | every unit; eleven bench runs pass in about 35 s; line coverage 99.6%, branch coverage 99.5% (CI run of 07e5ff4) | placed timing of 07e5ff4 (run r08); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
+| mutants | 28 of 30 general and 18 of 20 in control logic (bars 85% and 70%), CI run on a clean clone of 07e5ff4 | survivors: 10, staging bank 0 read enable stuck at 1 (changes only unstrobed W lanes; every beat of the eleven runs compared on e0fcddb, not proved); 12, one bit of the split-sign equality in the lookup's head-against-rcv_nxt compare (needs a head buffer whose start differs from rcv_nxt by about 128 KB in the upper half, no test yet); 90, lookup capture step (its inputs change only at a command's load, argued for LOOKUP_COMPARATORS = 4 only); 95, counter high-half reset (needs 65,536 drops, about 15 s of bench time over the 40 s budget) |
 | flow | every stage to GDS (r05); channel keep-outs; SRAM clock buffers; CI checks | clock insertion at SS and clock slew; input buffers on `scan_in`; shift and capture constraints for `rst_n` and the crossings; setup at SS |
 | own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff`; the reset, MBIST and scan shift simulations and every target script but the SS insertion pass on r05's final database | `make handoff` and the full `make signoff` have not run end to end |
 
