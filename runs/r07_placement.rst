@@ -106,7 +106,35 @@ Repair after the tree met setup on the estimate (+0.18 ps) and added 1,748 hold 
 
 Sign-off limits the clock slew to 60 ps at TT. With the global routes' parasitics, 266 register clock pins of r07 are
 over it, the worst at 107.7 ps (``u_lookup.desc_word[0][37]``); r05's tree, with clusters of 30, had 36 pins over at
-sign-off. Clusters of 50 save levels but load each leaf with about 37 fF, so the next tree has to meet both limits.
+sign-off. Clusters of 50 save levels but load each leaf with about 37 fF, so the next tree has to meet both limits. Two trials
+on r07's placement, each the tree alone with the SRAM buffers and legalization and no repair, read with the placement
+estimate (on which r07's own tree has 81 pins over 60 ps at TT, worst 71.2 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clusters
+     - buffers
+     - SS insertion (ps)
+     - SS registers alone (ps)
+     - TT worst clock slew (ps)
+   * - 50 within 60 um (r07)
+     - BUFx16f, BUFx12
+     - 353.6
+     - 353.6
+     - 71.2
+   * - 30 within 40 um
+     - BUFx16f, BUFx12
+     - 379.7
+     - 360.6
+     - 53.8
+   * - 40 within 40 um
+     - BUFx24, BUFx16f
+     - 361.7
+     - 346.8
+     - 57.5
+
+Neither meets 350 ps at SS, and the global routes add to the slew, so the trunk's 115 ps has to come down as well.
 
 Global routing
 --------------

@@ -86,3 +86,13 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - \-
      - 13,737 (global placement)
      - r07_placement.rst
+   * - r08
+     - 07e5ff4
+     - detailed placement
+     - +4.3
+     - 0
+     - \-
+     - \-
+     - \-
+     - 13,805 (global placement)
+     - r08_placement.rst

@@ -12,20 +12,20 @@ and carries scan, March C- memory BIST on its twelve SRAM macros, and an IEEE 11
 The design is not signed off. Run r05 took the RTL of commit 9117114 to GDS: scan stitching, the clock trunk and tree,
 routing with one router marker left, and a sign-off run of every group but the function group, which CI runs. Equivalence,
 the netlist bench, LVS, DRC, IR drop and power pass there; setup misses by 56.3 ps at SS, several hold and shift-mode
-misses come from the constraints and the scan ports, and the clock insertion delay misses 350 ps at SS. Run r07 places the
-RTL of b4450b9 at -71.5 ps before repair, with one family left beyond the -47 ps bar, and a shorter clock tree estimated at
-353.6 ps. The RTL is not frozen. The picture is r05's GDS, M2 to M6.
+misses come from the constraints and the scan ports, and the clock insertion delay misses 350 ps at SS. Run r08 places the
+RTL of 07e5ff4 with every endpoint met before repair (+4.3 ps), and run r07 tried a shorter clock tree, estimated at
+353.6 ps at SS but with clock slews over 60 ps at TT. The RTL is not frozen. The picture is r05's GDS, M2 to M6.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C | sign-off, func: setup -56.3 ps (176 endpoints); TT +127.7 ps, FF +163.0 ps | r05, 9117114 |
-| | | placed, before repair: WNS -71.5 ps, TNS -5.2 ns (the `cpl_ready` family alone beyond -47 ps) | r07, b4450b9 |
+| | | placed, before repair: WNS +4.3 ps, no failing endpoint (bar -47 ps) | r08, 07e5ff4 |
 | placement rate | 32,000 bytes per 1,000 cycles | 32,000 (4,096-byte segments) | bench test=workload, 07e5ff4 |
 | lookup to first AXI address | at most 10 cycles | 10 | bench test=latency, 07e5ff4 |
 | MBIST time | under 25,000 core cycles | 20,631 | bench test=mbist, 07e5ff4 |
-| size | about 50,000 instances (ceiling 100,000) | 88,616 cells after synthesis (sign-off size check); 86,459 in r07's floorplan netlist, synthesis buffers removed | r05, r07 |
+| size | about 50,000 instances (ceiling 100,000) | 96,139 cells after synthesis, 87,256 once the synthesis buffers are removed; 94,145 placed | r08, 07e5ff4 |
 | insertion delay, skew | 350 ps, 80 ps at every corner | routed, extracted: SS 428.0 / 64.2 ps, TT 346.4 / 58.6, FF 303.4 / 56.6; new tree, placement estimate: SS 353.6 / 61.4, TT 290.8 / 57.0, FF 262.4 / 58.9 | r05 routed; r07 |
 | clock slew | 60 ps at TT | 99.6 ps at 36 register pins (sign-off); new tree on global routes: 107.7 ps, 266 pins over | r05 sign-off; r07 |
 | SLVT share | at most 28% | 2.16% of standard cells | r05 final |
@@ -42,7 +42,7 @@ The open items are listed in `signoff/pending`.
 |---|---|---|
 | specification | interface, plan, review table, scan and TAP description; the protocol models' rules are in the plan | outline to be fixed at RTL freeze from the measured area |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
-| RTL and bench | every unit; eleven bench runs pass in about 35 s; line coverage 99.6%, branch coverage 99.5% (CI run of 07e5ff4) | placed timing of 07e5ff4 (run r08); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
+| RTL and bench | every unit, placed with no failing endpoint (r08); eleven bench runs pass in about 35 s; line coverage 99.6%, branch coverage 99.5% (CI run of 07e5ff4) | a test for mutant 12; an edge update carries only 16 bits of the edge (a known limitation in the plan) |
 | mutants | 28 of 30 general and 18 of 20 in control logic (bars 85% and 70%), CI run on a clean clone of 07e5ff4 | survivors: 10, staging bank 0 read enable stuck at 1 (changes only unstrobed W lanes; every beat of the eleven runs compared on e0fcddb, not proved); 12, one bit of the split-sign equality in the lookup's head-against-rcv_nxt compare (needs a head buffer whose start differs from rcv_nxt by about 128 KB in the upper half, no test yet); 90, lookup capture step (its inputs change only at a command's load, argued for LOOKUP_COMPARATORS = 4 only); 95, counter high-half reset (needs 65,536 drops, about 15 s of bench time over the 40 s budget) |
 | flow | every stage to GDS (r05); channel keep-outs; SRAM clock buffers; CI checks | clock insertion at SS and clock slew; input buffers on `scan_in`; shift and capture constraints for `rst_n` and the crossings; setup at SS |
 | own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff`; the reset, MBIST and scan shift simulations and every target script but the SS insertion pass on r05's final database | `make handoff` and the full `make signoff` have not run end to end |
