@@ -861,12 +861,13 @@ the limit is not divided further inside the block.
    * - workload load
      - 35 mW of macros and the logic power of the workload run, to be measured
 
-Sign-off judges the drop at the workload's power, so the workload must be the larger of the two loads. The specification's
-figures charge each macro the same fixed power in both, so the comparison comes down to the logic. Both loads run the full clock tree at
-1.0625 GHz. In MBIST only the controller and the collars switch beyond it, while the workload also moves 32 bytes a cycle
-through staging, alignment and the AXI4 write port. Our own script reads both runs' power at SS and fails if the MBIST load
-is the larger. The figure that sign-off reads for the workload must stay under 2.4%, and it is judged at SS like every other
-target.
+Sign-off judges the drop at the workload's power. Static drop scales with current, so our own script carries sign-off's
+drop over to 1.25 times the larger of the two loads by the ratio of their powers, and fails above 3%. Both loads run the
+full clock tree at 1.0625 GHz. In MBIST only the controller and the collars switch beyond it, while the workload also moves
+32 bytes a cycle through staging, alignment and the AXI4 write port. The MBIST load is the logic power of an MBIST run
+with its macro views, plus the fixed macro powers above; the workload's power is sign-off's, whose macros come from their
+Liberty views. On r05 the MBIST load came out slightly larger (105.2 mW against 102.8 mW at SS), and the drop of 0.99% at
+the workload became 1.27% at 1.25 times the MBIST load.
 
 
 Verification
