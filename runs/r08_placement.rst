@@ -63,4 +63,30 @@ The closest endpoints of ``clk`` are AXI4 write data outputs and two register pa
 
 The placed design meets the bar of -47 ps with no failing endpoint. The margin is thin: r05's sign-off read -56.3 ps where the flow's
 estimate after repair at global route was -2.2 ps, so the flow's repair has to leave margin.
-The clock tree, routing and sign-off were not run on this RTL in this pass.
+Clock tree
+----------
+
+The tree was built with the flow's scripts outside make, since a different thread count would have made make synthesize
+again. Repair after the tree met setup on the estimate (+0.79 ps) and added 2,153 hold buffers. ``make targets-clock``
+on the placement estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion (ps)
+     - skew (ps)
+   * - SS
+     - 365.8
+     - 75.9
+   * - TT
+     - 304.0
+     - 72.0
+   * - FF
+     - 273.7
+     - 71.6
+
+The latest sink at each corner is ``u_lookup.g_compare[3].g_source_staged.operand_part[42]``, whose leaf also has the
+worst clock slew at TT, 100.1 ps (133 register pins over 60 ps). The same settings gave 353.6 ps and 71.2 ps on r07's
+placement, so the tree is as sensitive to the placement as the trials in r07's record suggest. Routing and sign-off were
+not run on this RTL in this pass.

@@ -88,10 +88,10 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - r07_placement.rst
    * - r08
      - 07e5ff4
-     - detailed placement
-     - +4.3
+     - clock tree (global route running at the time of writing)
+     - +4.3 placed; +0.8 after repair on the tree
      - 0
-     - \-
+     - repaired after the tree (2,153 buffers)
      - \-
      - \-
      - 13,805 (global placement)

@@ -26,7 +26,7 @@ RTL of 07e5ff4 with every endpoint met before repair (+4.3 ps), and run r07 trie
 | lookup to first AXI address | at most 10 cycles | 10 | bench test=latency, 07e5ff4 |
 | MBIST time | under 25,000 core cycles | 20,631 | bench test=mbist, 07e5ff4 |
 | size | about 50,000 instances (ceiling 100,000) | 96,139 cells after synthesis, 87,256 once the synthesis buffers are removed; 94,145 placed | r08, 07e5ff4 |
-| insertion delay, skew | 350 ps, 80 ps at every corner | routed, extracted: SS 428.0 / 64.2 ps, TT 346.4 / 58.6, FF 303.4 / 56.6; new tree, placement estimate: SS 353.6 / 61.4, TT 290.8 / 57.0, FF 262.4 / 58.9 | r05 routed; r07 |
+| insertion delay, skew | 350 ps, 80 ps at every corner | routed, extracted: SS 428.0 / 64.2 ps, TT 346.4 / 58.6, FF 303.4 / 56.6; new tree, placement estimate: SS 353.6 / 61.4 ps on r07 and 365.8 / 75.9 ps on r08 | r05 routed; r07; r08 |
 | clock slew | 60 ps at TT | 99.6 ps at 36 register pins (sign-off); new tree on global routes: 107.7 ps, 266 pins over | r05 sign-off; r07 |
 | SLVT share | at most 28% | 2.16% of standard cells | r05 final |
 | static IR drop | 3% at 1.25 times the larger of workload and MBIST | 0.99% at the workload (102.8 mW, SS); 1.27% at 1.25 times the MBIST load (105.2 mW) | r05 sign-off, `make targets` |
