@@ -88,5 +88,14 @@ on the placement estimate:
 
 The latest sink at each corner is ``u_lookup.g_compare[3].g_source_staged.operand_part[42]``, whose leaf also has the
 worst clock slew at TT, 100.1 ps (133 register pins over 60 ps). The same settings gave 353.6 ps and 71.2 ps on r07's
-placement, so the tree is as sensitive to the placement as the trials in r07's record suggest. Routing and sign-off were
-not run on this RTL in this pass.
+placement, so the tree is as sensitive to the placement as the trials in r07's record suggest. Global routing
+--------------
+
+::
+
+    Total          7757395       1378947           17.78%             0 /  0 /  0
+
+No overflow. With the global routes' parasitics setup read -109.9 ps on 1,653 endpoints (TNS -48.3 ns) before repair,
+the worst at ``u_lookup.last_len[13]``, and repair ended at +0.6 ps with no failing endpoint. Hold repair at global route
+was still running when this record was written, and detailed routing and sign-off were not run on this RTL in this
+pass.

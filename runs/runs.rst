@@ -88,11 +88,11 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - r07_placement.rst
    * - r08
      - 07e5ff4
-     - clock tree (global route running at the time of writing)
-     - +4.3 placed; +0.8 after repair on the tree
+     - global route (hold repair not finished)
+     - +4.3 placed; +0.6 after repair at global route
      - 0
      - repaired after the tree (2,153 buffers)
-     - \-
+     - 0
      - \-
      - 13,805 (global placement)
      - r08_placement.rst
