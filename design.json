@@ -85,6 +85,7 @@
       "+test=errors",
       "+test=resets",
       "+test=mbist_traffic +sram_fault=u_desc3.u_ram +sram_fault_address=200 +sram_fault_bit=100 +sram_fault_value=0 +sram_fault_cycles=28000",
+      "+test=sequence",
       "+test=stress +seed=1",
       "+test=stress +seed=2"
     ]

@@ -1352,6 +1352,75 @@ def anon():
     return c
 
 
+# SEQUENCE SPACE DISTANCES
+
+def sequence():
+    c = Case("sequence")
+    c.op(WATCHDOG, arg=40000)
+    c.reset()
+    c.modes(axi=1, cpl=1, gaps=1)
+
+    c.comment("a 65,535-byte buffer filled in order up to its last byte, which leaves its start 65,534 below rcv_nxt, the")
+    c.comment("furthest that a buffer still in the ring can lie, then the last byte and the next buffer")
+    conn = 50
+    rcv = 0x20008000
+    c.open(conn, rcv)
+    c.post(conn, rcv, 65535, c.alloc(65535, align=4096, offset=0x300))
+    c.post(conn, rcv + 65535, 3000)
+    stream(c, conn, rcv, 65534, 9000)
+    c.quiet()
+    assert c.model.conns[conn].rcv_nxt == rcv + 65534 and len(c.model.conns[conn].ring) == 2
+    c.check_state(conn)
+    c.seg(conn, rcv + 65534, 1)
+    c.seg(conn, rcv + 65535, 1500)
+    c.quiet()
+    c.check_state(conn)
+    c.check_edge(conn)
+
+    c.comment("a post 96 KB below rcv_nxt is refused, so the head can never lie that far below")
+    rcv = c.model.conns[conn].rcv_nxt
+    c.post(conn, rcv - 0x18000, 1000)
+    c.seg(conn, rcv, 1500)
+    c.quiet()
+    c.check_state(conn)
+
+    # The post floor is a serial compare, so a buffer up to 2^31 - 1 above rcv_nxt is accepted. A head between 2^31 - 128 KB
+    # and 2^31 - 64 KB above rcv_nxt brings the upper halves of the head compare to a difference of 0x7FFE. The in-order
+    # bytes in front of it are anonymous, and a segment one page short must still be dropped.
+    c.comment("heads 2^31 - 128 KB to 2^31 - 64 KB above rcv_nxt: in-order segments in front of the head, each sent first")
+    c.comment("one page short and dropped, then placed on anonymous pages once the page is posted")
+    for conn, rcv, gap in ((51, 0x30001234, 0x7FFE0000), (52, 0x40000000, 0x7FFEFFFF), (53, 0xFFFF1000, 0x7FFE8000)):
+        c.open(conn, rcv)
+        c.post(conn, (rcv + gap) & rm.MASK32, 4096)
+        c.quiet()
+        for seq, length in ((rcv, 1000), (rcv + 1000, 4000)):
+            assert len(c.model.pages) == 0
+            if length > 1000:
+                c.page()
+                c.quiet()
+            drops = c.model.counters[rm.NOPAGE_DROPS] + 1
+            c.seg(conn, seq, length)
+            c.quiet()
+            assert c.model.counters[rm.NOPAGE_DROPS] == drops
+            c.check_state(conn)
+            c.check_counters([rm.NOPAGE_DROPS])
+            c.page()
+            c.quiet()
+            c.seg(conn, seq, length)
+            c.quiet()
+            assert c.model.counters[rm.NOPAGE_DROPS] == drops
+            c.check_state(conn)
+        assert len(c.model.conns[conn].ring) == 1
+        c.check_edge(conn)
+        c.close(conn)
+        c.quiet()
+
+    c.check_counters()
+    c.check_counters([rm.BYTES_PLACED, rm.PIECES_WRITTEN])
+    c.finish()
+    return c
+
+
 # ERRORS
 
 def errors():
@@ -1805,7 +1874,7 @@ def stress(seed, conns, rounds, max_buffer, max_segment, stall):
 def main():
     os.makedirs(OUT, exist_ok=True)
     cases = [workload(), latency(), mbist(), pipeline(), reorder(), anon(), errors(), resets(), mbist_traffic(),
-             stress(1, [1, 2, 3, 4], 3, 9000, 9000, True),
+             sequence(), stress(1, [1, 2, 3, 4], 3, 9000, 9000, True),
              stress(2, list(range(16, 28)), 2, 3000, 1500, False)]
     for case in cases:
         case.write()
