@@ -92,9 +92,11 @@ foreach iterm $sinks {
 }
 global_connect
 
-# The trunk keeps twice the spacing on the layers it uses. Its width stays at the minimum,
-# because the width tables of M6 and M7 allow only 32 nm and 160 nm wires.
-create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# The trunk is drawn 160 nm wide on M6 and M7, the narrowest width above the minimum that their
+# width tables allow, with the spacing that such a wire needs. On r08's placement this took the
+# end of the trunk from 139.5 to 106.6 ps at SS (global-route estimate), against 32 nm wires
+# at twice the spacing.
+create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M4 0.048 M5 0.048 M6 0.072 M7 0.072}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -1,5 +1,44 @@
 source flow/sram_clocks.tcl
 
+# CLOCK LEAVES
+# On r08's tree a cut at 65 ps at the slow corner, placement estimate, still left 28 clock pins
+# over the typical corner's 60 ps on global routes (worst 62.0 ps), so leaves are cut at 50 ps.
+set ::rpe_leaf_slew_ps 50
+source flow/clock_leaves.tcl
+
+# SCAN INPUT BUFFERS
+# The stock port buffering runs before global placement, when scan_in still drives nothing, so
+# each chain's input gets its buffer here, beside its pin. Detailed placement legalizes them.
+set block [ord::get_db_block]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach port [$block getBTerms] {
+  if {![string match {scan_in\[*\]} [$port getName]] || [$port getNet] eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [[$port getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  set name [string map {[ _ ] {}} [$port getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  set net [odb::dbNet_create $block ${name}_buffered]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$port_buffer getWidth]) / 2}] [expr {[$box yMax]}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
 # TIMING REPAIR
 # Port budgets count from the mean arrival of the built tree, so the constraints are read again
 # and timing is repaired here instead of in the stock step.

@@ -4,3 +4,11 @@
 # It is set here, after placement, so that the placer still sees the stock derate.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.10
+
+# Routed slews at the slow corner came out up to a fifth above this stage's estimate (r05: 161
+# pins over the library's 0.32 ns after 13 were repaired here), so design repair keeps a margin.
+set ::env(SLEW_MARGIN) 20
+
+# Sign-off on r05's routed database read setup 54 ps worse than this stage's estimate after repair,
+# so setup is repaired to a margin here.
+set ::env(SETUP_SLACK_MARGIN) 30
