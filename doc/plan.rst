@@ -721,9 +721,38 @@ height 183.0 um, so we take 274 × 183 um (50,142 um², 54.1%). Macros cover 40%
 of cells, a cell density of 23% before halos and blocked rows. Each further 1,000 um² of cells adds 1,852 um² of core. All of
 these figures rest on the macro abstracts and are estimates.
 
-The first synthesis gave 11,057 um² of standard cells, against the 7,000 um² above. The outline is therefore set at RTL
-freeze from the measured area, scan flops included. The derivations below keep the planned outline of 274 × 183 um and are
-redone with the frozen one.
+The first synthesis gave 11,057 um² of standard cells, against the 7,000 um² above, so the outline is set at RTL freeze
+from the measured area, scan flops included.
+
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen at commit 07e5ff4. Later RTL changes need a reason from a report, a review or a failing test.
+
+Synthesis of the frozen RTL (run r08) gives 96,139 cells. The floorplan netlist, with the synthesis buffers removed and
+every flop swapped for its scan twin, holds 87,348 cells and 13,192.1 um² of standard cells, tap cells aside. With the
+macros' 20,116.5 um², 54% starting utilization needs a core of 33,308.6 / 0.54 = 61,683 um², which at 3:2 is
+304.2 × 202.8 um. We round the height up to 94 rows of 2.16 um, so that rows and M4 tracks line up with the macros on both
+core edges.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - size (um)
+     - area (um²)
+   * - core
+     - 304.56 × 203.04
+     - 61,837.9 (53.9% utilization)
+   * - die, with 3.24 um east and west and 2.16 um north and south
+     - 311.04 × 207.36
+     - 64,497.3
+
+Runs up to r09 use the earlier core of 301.32 × 200.88 um, sized from the synthesized area with the flops counted as scan
+flops (12,338 um²). On the measured area that core is 55.0% utilized. The tables below still use the planned outline of
+274 × 183 um. On the frozen outline every edge is about 11% longer, so every track count grows and every use of tracks falls
+by that much.
 
 Placement
 ~~~~~~~~~
@@ -818,13 +847,19 @@ within 5% of the period (47 ps) of the mean.
 
 - A trunk of three SLVT ``BUFx24`` runs from the entry to the centre of the core: one buffer at the pin, so that the port
   drives no long wire, one in the middle row between the staging banks, and one at the centre. Every clock net above the
-  leaves, the trunk among them, is routed on M6 and M7, and the trunk nets keep twice the minimum spacing on M4 to M7. The
-  width tables of M6 and M7 allow only 32 nm and 160 nm wires, so the trunk keeps the minimum width.
+  leaves, the trunk among them, is routed on M6 and M7. The width tables of M6 and M7 allow 32 nm and then 160 nm, so the
+  trunk is drawn 160 nm wide there, with the 72 nm spacing that such a wire needs, and at twice the minimum spacing on M4
+  and M5. On r08's placement the wide trunk reaches the centre at 106.6 ps at SS instead of 139.5 ps with minimum-width
+  wires (global-route estimate).
 - The tree of ``clk`` grows from the end of the trunk with SLVT ``BUFx16f`` and ``BUFx12``, in clusters of up to 50
   registers within 60 um and with at least 100 um between buffers along a branch, so that four buffers stand between the
   trunk and a register. With clusters of 30 and the tree builder's default spacing there were eight, and the insertion
   delay at SS reached 412 ps at the registers alone (r05, placement estimate). The trees of ``hclk`` and ``tck`` start at
   their pins.
+- A leaf whose registers are strung out along a channel ends in a long wire. On r08's tree the last register of such a
+  leaf arrived 25 ps after its buffer with a slew of 89 ps at SS. After the tree is built, each leaf whose worst clock-pin
+  slew at SS is over 50 ps (placement estimate) is cut in two along the longer side of its registers' box, and a copy of
+  its buffer, on the same input net, drives the second half. On r08's tree that cut 13 of 347 leaves.
 - The SRAM clock pins are taken off the clock net before the tree is built, so that the tree builder gives them no macro
   tree of their own. Each macro then gets a buffer of its own beside its clock pin, a copy of the nearest leaf buffer fed
   from the same net, so the macro is clocked at the level of the registers around it. A net that feeds leaves takes one

@@ -26,11 +26,11 @@ export SYNTH_ARGS = -noabc
 export ABC_CLOCK_PERIOD_IN_PS = 941
 
 # FLOORPLAN
-# Core of 301.32 x 200.88 um (3:2) at 54% utilization: 20,117 um2 of macros and 12,338 um2 of
-# cells, as synthesized with the flops counted as scan flops. The height is a multiple of 2.16 um,
-# so rows and M4 tracks line up with macros on both core edges.
-export DIE_AREA = 0 0 307.80 205.20
-export CORE_AREA = 3.24 2.16 304.56 203.04
+# The outline is set at RTL freeze (07e5ff4) from 54% starting utilization at 3:2: 20,117 um2 of
+# macros and 13,192 um2 of standard cells after scan give a core of 304.56 x 203.04 um (53.9%).
+# The height is a multiple of 2.16 um, so rows and M4 tracks line up with macros on both core edges.
+export DIE_AREA = 0 0 311.04 207.36
+export CORE_AREA = 3.24 2.16 307.80 205.20
 # Synthesis buffers are dropped here in place of a wire-load timing repair, which at this size
 # takes longer than it gains; setup is repaired once the tree is built.
 export REMOVE_ABC_BUFFERS = 1
