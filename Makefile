@@ -24,6 +24,7 @@ help:
 include tb/bench.mk
 include model/model.mk
 include flow/flow.mk
+include flow/eco.mk
 include netsim/netsim.mk
 include flow/targets.mk
 

@@ -1,0 +1,30 @@
+# TIMING ECO
+# The routed database is repaired against extracted parasitics and its changes are routed again
+# in a flow variant of their own, so that the base results stay as routed.
+
+ECO_VARIANT ?= eco
+ECO_RESULTS := $(FLOW_WORK)/results/asap7/rpe/$(ECO_VARIANT)
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/rpe/$(ECO_VARIANT)
+# A SPEF for each corner, with % for SS or FF (sign-off writes $(SIGNOFF_OUT)/parasitics/%.spef).
+# Left empty, the routed database is extracted in the ECO itself.
+ECO_SPEF ?=
+ECO_SPEF_FILES = $(if $(ECO_SPEF),$(subst %,SS,$(ECO_SPEF)) $(subst %,FF,$(ECO_SPEF)))
+ECO_RUN = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(ECO_SPEF) \
+  RUN_SCRIPT=flow/eco.tcl
+ECO_ROUTE = $(ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=eco_route run
+
+.PHONY: eco-repair eco-route eco
+
+eco-repair: finish
+	$(call flow_stage,eco-repair,flow/eco.tcl $(wildcard constraints/*.sdc) $(ECO_SPEF_FILES),finish,$(ECO_RESULTS)/5_1_grt.odb,$(ECO_RUN) ECO_STEP=repair RUN_LOG_NAME_STEM=eco_repair run,,,END)
+
+# When the router stops on DRT-1231, the pins that it names are added to eco_access_pins.txt
+# and one more attempt routes their nets again.
+ECO_ACCESS_PINS = sed -n 's/.*DRT-1231.* Pin \([^ ]*\) does not have access point.*/\1/p' \
+  $(ECO_LOGS)/eco_route.log >> $(ECO_RESULTS)/eco_access_pins.txt
+
+eco-route: eco-repair
+	$(call flow_stage,eco-route,flow/eco.tcl,eco-repair,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_ROUTE) || { $(ECO_ACCESS_PINS) && grep -q DRT-1231 $(ECO_LOGS)/eco_route.log && $(ORFS) $(ECO_ROUTE); },,,END)
+
+eco: eco-route
+	$(call flow_stage,eco,$(FINISH_INPUTS),eco-route,$(ECO_RESULTS)/6_final.gds,FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds,,,END)
