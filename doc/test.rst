@@ -33,7 +33,8 @@ Synthesis maps every flop without an asynchronous reset to ``DFFHQN``. After the
      - 1 selects SI in every scan flop (shift), 0 selects D (capture and functional use)
    * - ``test_mode``
      - 1
-     - 1 makes every core reset copy follow ``rst_n``, so that the tester controls the ``clk`` reset in capture
+     - 1 makes every core reset copy follow ``rst_n``, so that the tester and not the off-chain synchronizer controls
+       the ``clk`` reset
 
 ``hclk`` flops reset synchronously from ``hresetn`` in every mode. A synchronous reset acts only through D, so neither
 reset disturbs a shift.
@@ -64,6 +65,23 @@ transparent while its clock is low and takes its clock from the launching flop's
 flop. The bit launched on the rising edge of ``hclk`` thus passes only after the falling edge, so the ``clk`` flop captures
 it on its next rising edge with half a shift period of margin against skew between the two trees. A lockup latch adds no
 shift cycle and no inversion, so it is not counted in a chain's length.
+
+Tester conditions and timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shift and capture constraints rest on three conditions that every pattern must keep:
+
+- ``rst_n`` is held high through every shift and every at-speed capture, as is usual for at-speed patterns. Under
+  ``test_mode`` the pin reaches every ``clk`` flop and the ready and valid outputs through the synchronizer's bypass, so
+  both modes hold it at 1 by case analysis. A pattern that pulls ``rst_n`` low is not timed in any mode, and must change
+  it only while the clocks are stopped.
+- ``clk`` and ``hclk`` are pulsed at one period (10 ns) and phase in shift. Every SI path is timed for setup and hold,
+  including the paths through the lockup latches from ``hclk`` to ``clk``.
+- ``scan_en`` deselects D throughout a shift. The functional crossings between ``clk`` and ``hclk`` end only on D pins, so
+  in shift they keep the one-period bound of the functional modes and get no hold check. The ``clk`` tree reaches its
+  flops later than the ``hclk`` tree, and those D pins would otherwise fail hold although they capture nothing.
+
+In capture the crossings between ``clk`` and ``hclk`` are constrained as in functional use.
 
 Results
 ~~~~~~~

@@ -67,12 +67,6 @@ modes = ["func", "mbist"]
 reason = "asynchronous reset pin of clk, released through its two-flop reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "with test_mode set the core reset follows its pin through the synchronizer's bypass, driven by the tester in step with clk"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.cmd_req", "u_regs.mbist_req", "u_tap.tap_mbist_req", "u_command.cmd_ack", "u_mbist.ahb_mbist_ack",
         "u_mbist.tap_mbist_ack", "u_mbist.busy", "u_mbist.done", "u_mbist.ready"]
