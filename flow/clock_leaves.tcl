@@ -3,10 +3,12 @@
 # strung out along a channel ends with a long wire: on r08's tree the last register of such a leaf
 # arrived 25 ps after its buffer with a slew of 89 ps at SS, against the typical corner's limit of
 # 60 ps on every clock pin. A leaf whose worst clock-pin slew at the slow corner is over
-# rpe_leaf_slew_ps is cut in two along the longer side of its registers' box: the buffer keeps the
-# first half and moves to its centre, and a copy on the same input net takes the other half at its
-# centre. Rounds repeat until no leaf is over the limit or nothing is left to cut. Detailed
-# placement later legalizes the buffers.
+# rpe_leaf_slew_ps first gets the largest clock buffer. If it is still over, it is cut in two
+# along the longer side of its registers' box: the buffer keeps the first half and moves to its
+# centre, and a copy on the same input net takes the other half at its centre. A branch net feeds
+# one such copy at most, because four copies on one branch of r09's tree slowed it by 36 ps.
+# Rounds repeat until no leaf is over the limit or nothing is left to do. Detailed placement later
+# legalizes the buffers.
 #
 # Sourced after the tree is built and before timing repair, with parasitics estimated from
 # placement (clock wires as set before the tree).
@@ -86,7 +88,10 @@ if {![info exists ::rpe_leaf_slew_ps]} {
 }
 set split_count 0
 set split_index 0
-for {set round 1} {$round <= 4} {incr round} {
+set sized_count 0
+set largest [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+set cut_parents {}
+for {set round 1} {$round <= 5} {incr round} {
   estimate_parasitics -placement
   set over {}
   set leaves [rpe_clock_leaves $block]
@@ -99,15 +104,26 @@ for {set round 1} {$round <= 4} {incr round} {
     set slew [rpe_worst_sink_slew $sinks]
     set worst_all [expr {max($worst_all, $slew)}]
     if {$slew > $::rpe_leaf_slew_ps && [llength $sinks] >= 4} {
-      lappend over $leaf
+      lappend over [list $slew {*}$leaf]
     }
   }
+  set over [lsort -real -decreasing -index 0 $over]
   utl::info FLW 952 "round $round: [llength $leaves] leaves, worst clock-pin slew [format %.1f $worst_all] ps at the slow corner, [llength $over] over $::rpe_leaf_slew_ps ps"
-  if {![llength $over]} {
-    break
-  }
+  set changed 0
   foreach leaf $over {
-    lassign $leaf inst net sinks
+    lassign $leaf slew inst net sinks
+    if {[$inst getMaster] ne $largest} {
+      $inst swapMaster $largest
+      incr sized_count
+      incr changed
+      continue
+    }
+    set parent [[$inst findITerm A] getNet]
+    if {[$parent getName] in $cut_parents} {
+      continue
+    }
+    lappend cut_parents [$parent getName]
+    incr changed
     set xs {}
     set ys {}
     foreach iterm $sinks {
@@ -148,6 +164,9 @@ for {set round 1} {$round <= 4} {incr round} {
     rpe_place_at $copy [rpe_centre $second]
     incr split_count
   }
+  if {!$changed} {
+    break
+  }
 }
-utl::info FLW 953 "$split_count clock leaves cut in two"
+utl::info FLW 953 "$sized_count clock leaf buffers upsized, $split_count clock leaves cut in two"
 global_connect

@@ -116,11 +116,14 @@ foreach net $trunk_nets {
 # TREE
 # clk grows its tree from the end of the trunk, hclk and tck from their pins. The clock buffers
 # are SLVT, because at the slow corner an LVT tree of this depth took 580 ps against 350.
-# Clusters of up to 50 registers within 60 um and buffers no closer than 100 um along a branch
-# leave four buffers below the trunk instead of eight (r05 placement, SS estimate: 340 ps
-# against 430 ps with clusters of 30 and the default spacing).
+# Clusters of up to 50 registers within 50 um and buffers no closer than 100 um along a branch
+# leave four buffers below the trunk. Clusters of 30 and the default spacing gave eight (r05
+# placement, SS estimate: 430 ps against 340 ps). A diameter of 60 um left stretched leaves that
+# had to be cut after the tree was built, which unbalanced their branches. On the frozen outline's
+# global routes at SS that gave 352.7 ps with 78.1 ps of skew, against 346.1 ps and 61.2 ps at
+# 50 um.
 set tree_nets [list [$driver_net getName] [[[$block findBTerm hclk] getNet] getName] [[[$block findBTerm tck] getNet] getName]]
 set ::env(CTS_ARGS) [list -clk_nets $tree_nets -buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 50 -sink_clustering_max_diameter 60 \
+  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -sink_clustering_size 50 -sink_clustering_max_diameter 50 \
   -distance_between_buffers 100 \
   -repair_clock_nets]

@@ -1,9 +1,9 @@
 source flow/sram_clocks.tcl
 
 # CLOCK LEAVES
-# On r08's tree a cut at 65 ps at the slow corner, placement estimate, still left 28 clock pins
-# over the typical corner's 60 ps on global routes (worst 62.0 ps), so leaves are cut at 50 ps.
-set ::rpe_leaf_slew_ps 50
+# At 50 ps at the slow corner (placement estimate), 5 clock pins of the tree stayed over the
+# typical corner's 60 ps on global routes (worst 67.7 ps), so leaves are treated from 45 ps.
+set ::rpe_leaf_slew_ps 45
 source flow/clock_leaves.tcl
 
 # SCAN INPUT BUFFERS
