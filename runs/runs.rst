@@ -96,3 +96,23 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - \-
      - 13,805 (global placement)
      - r08_placement.rst
+   * - r09
+     - 07e5ff4
+     - global route (r08's placement, flow of 9db90e4); detailed route not finished
+     - +0.79 after the tree; +17.5 after repair at global route
+     - 0
+     - met at global route (812 buffers)
+     - 0
+     - \-
+     - \-
+     - r09_clock_tree.rst
+   * - r10
+     - 07e5ff4
+     - global route, three tree trials without repair (frozen outline, 4 threads)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - r10_tree_trials.rst
