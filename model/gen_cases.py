@@ -1425,7 +1425,7 @@ def sequence():
 
 def errors():
     c = Case("errors")
-    c.op(WATCHDOG, arg=250000)
+    c.op(WATCHDOG, arg=450000)
     c.reset()
     c.modes(axi=1, cpl=1, gaps=1)
     conn = 20
@@ -1556,13 +1556,19 @@ def errors():
         c.op(EXPECT_COUNTER, 0, index, flags=2, note="counter index %08x fails" % index)
     c.check_counters()
 
-    c.comment("65,536 one-beat frames of length 0 at the intake rate carry the framing counter into its upper half")
+    c.comment("one-beat frames of length 0 at the intake rate, with a segment of closed conn 99 after every third, carry")
+    c.comment("the framing and closed-drop counters into their upper halves")
     c.op(SEG_MODE, arg=0)
-    flood = 65536
-    c.op(FRAMING_FLOOD, 0, 0, arg=flood, note="%d framing errors" % flood)
-    for _ in range(flood):
+    segments = 65536
+    frames = 3 * segments
+    c.op(FRAMING_FLOOD, 99, 0, 32, 3, frames,
+         note="%d framing errors, %d segments of conn 99 len 32" % (frames, segments))
+    for k in range(frames):
         c.model.intake_error("framing")
+        if k % 3 == 2:
+            c.model.segment(99, 0, 32)
     c.quiet()
+    assert c.model.counters[rm.CLOSED_DROPS] >> 16 != 0
     c.check_counters(range(16))
     c.comment("rst_n alone clears every counter, upper halves included")
     c.op(RESET, arg=20, flags=RESET_CORE)

@@ -2188,14 +2188,14 @@ module rpe_tb;
     return item;
   endfunction
 
-  task automatic sync_drivers();
+  task automatic sync_drivers(input longint limit = 200000);
     longint start;
     start = cycle;
     while (seg_q.size() > 0 || post_q.size() > 0 || seg_busy || post_busy) begin
       @(posedge clk);
-      if (cycle - start > 200000)
-        fatal($sformatf("segments or posts not taken after 200000 cycles (seg queue %0d, post queue %0d)",
-                        seg_q.size(), post_q.size()));
+      if (cycle - start > limit)
+        fatal($sformatf("segments or posts not taken after %0d cycles (seg queue %0d, post queue %0d)",
+                        limit, seg_q.size(), post_q.size()));
     end
   endtask
 
@@ -2550,10 +2550,15 @@ module rpe_tb;
         OP_FABRIC_SWEEP:
           fabric_reset_sweep(conn, seq, arg, addr[7:0], int'(len));
 
+        // With len set, a good one-beat segment of conn follows every addr-th frame. A lookup slot takes four
+        // cycles at four comparators, so three frames to a segment keep both the intake and the lookup busy.
         OP_FRAMING_FLOOD: begin
-          for (int k = 0; k < int'(arg); k++)
+          for (int k = 0; k < int'(arg); k++) begin
             seg_q.push_back(make_segment(conn, seq, 0, 16'(1 << SEG_RAW_BEATS), 1));
-          sync_drivers();
+            if (len != 0 && (k + 1) % int'(addr) == 0)
+              seg_q.push_back(make_segment(conn, seq, int'(len), 16'h0, 0));
+          end
+          sync_drivers(200000 + 2 * longint'(arg));
         end
 
         default:
