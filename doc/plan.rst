@@ -732,7 +732,7 @@ The RTL is frozen at commit 07e5ff4. Later RTL changes need a reason from a repo
 Synthesis of the frozen RTL (run r08) gives 96,139 cells. The floorplan netlist, with the synthesis buffers removed and
 every flop swapped for its scan twin, holds 87,348 cells and 13,192.1 um² of standard cells, tap cells aside. With the
 macros' 20,116.5 um², 54% starting utilization needs a core of 33,308.6 / 0.54 = 61,683 um², which at 3:2 is
-304.2 × 202.8 um. We round the height up to 94 rows of 2.16 um, so that rows and M4 tracks line up with the macros on both
+304.2 × 202.8 um. The height is rounded up to 94 rows of 2.16 um, so that rows and M4 tracks line up with the macros on both
 core edges.
 
 .. list-table:: Outline at RTL freeze
