@@ -96,3 +96,13 @@ flow-check:
 
 ci-flow: global-place
 	$(flow_check)
+
+# LAYOUT PICTURE
+# IMAGE names the PNG, for a run record under runs/.
+IMAGE ?= $(BUILD)/layout.png
+PYTHON_EXE ?= python3
+
+.PHONY: layout-image
+
+layout-image:
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/6_final.gds $(IMAGE)

@@ -2,6 +2,8 @@ Runs
 ====
 
 Slow-corner setup and fast-corner hold are for the func mode unless stated. A dash means the stage was not reached.
+Routed layout pictures from r11 on are written by ``make layout-image``; the earlier pictures came from KLayout and
+OpenROAD image commands that were not kept as scripts.
 
 .. list-table::
    :header-rows: 1
@@ -116,3 +118,13 @@ Slow-corner setup and fast-corner hold are for the func mode unless stated. A da
      - \-
      - \-
      - r10_tree_trials.rst
+   * - r11
+     - 07e5ff4
+     - detailed route (flow of 2d48544, 8 threads, from a clean build folder)
+     - -72.0 placed; +0.03 after the tree; +25.0 after repair at global route
+     - 0 after repair at global route
+     - +3.5 after the tree; met with the 10 ps margin at global route (432 buffers)
+     - 0
+     - \-
+     - 13,819 (placed)
+     - r11_frozen_outline.rst
