@@ -11,7 +11,8 @@ layers = [name.strip() for name in os.environ.get("IMAGE_LAYERS", "M2 M3 M4 M5 M
 width = int(os.environ.get("IMAGE_WIDTH", "1600"))
 
 view = lay.LayoutView()
-view.set_config("background-color", "#ffffff")
+view.set_config("background-color", "#000000")
+view.set_config("cell-box-visible", "false")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds, True)

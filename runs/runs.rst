@@ -120,11 +120,11 @@ OpenROAD image commands that were not kept as scripts.
      - r10_tree_trials.rst
    * - r11
      - 07e5ff4
-     - detailed route (flow of 2d48544, 8 threads, from a clean build folder)
-     - -72.0 placed; +0.03 after the tree; +25.0 after repair at global route
-     - 0 after repair at global route
-     - +3.5 after the tree; met with the 10 ps margin at global route (432 buffers)
+     - GDS and part of sign-off (flow of 2d48544, 8 threads, from a clean build folder)
+     - -72.0 placed; +25.0 after repair at global route; -43.9 sign-off
+     - -0.424 sign-off
+     - -13.8 sign-off (FF, from scan_in[1])
      - 0
-     - \-
+     - 0 router violations; LVS clean
      - 13,819 (placed)
      - r11_frozen_outline.rst

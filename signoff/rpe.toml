@@ -96,152 +96,153 @@ reason = "MBIST fail bits, static once done is set and sampled only while the sy
 
 # POWER
 # Each bump is fed over its 16 um pad: three points on each of the four M9 straps under it.
+# The points are printed by flow/bump_sources.py from the die size (311.04 x 207.36).
 [power]
 sources.VDD = [
-  ["M9", 9.2, 22.6], ["M9", 9.2, 27.6], ["M9", 9.2, 32.6], ["M9", 14.0, 22.6],
-  ["M9", 14.0, 27.6], ["M9", 14.0, 32.6], ["M9", 18.8, 22.6], ["M9", 18.8, 27.6],
-  ["M9", 18.8, 32.6], ["M9", 23.6, 22.6], ["M9", 23.6, 27.6], ["M9", 23.6, 32.6],
-  ["M9", 9.2, 72.6], ["M9", 9.2, 77.6], ["M9", 9.2, 82.6], ["M9", 14.0, 72.6],
-  ["M9", 14.0, 77.6], ["M9", 14.0, 82.6], ["M9", 18.8, 72.6], ["M9", 18.8, 77.6],
-  ["M9", 18.8, 82.6], ["M9", 23.6, 72.6], ["M9", 23.6, 77.6], ["M9", 23.6, 82.6],
-  ["M9", 9.2, 122.6], ["M9", 9.2, 127.6], ["M9", 9.2, 132.6], ["M9", 14.0, 122.6],
-  ["M9", 14.0, 127.6], ["M9", 14.0, 132.6], ["M9", 18.8, 122.6], ["M9", 18.8, 127.6],
-  ["M9", 18.8, 132.6], ["M9", 23.6, 122.6], ["M9", 23.6, 127.6], ["M9", 23.6, 132.6],
-  ["M9", 9.2, 172.6], ["M9", 9.2, 177.6], ["M9", 9.2, 182.6], ["M9", 14.0, 172.6],
-  ["M9", 14.0, 177.6], ["M9", 14.0, 182.6], ["M9", 18.8, 172.6], ["M9", 18.8, 177.6],
-  ["M9", 18.8, 182.6], ["M9", 23.6, 172.6], ["M9", 23.6, 177.6], ["M9", 23.6, 182.6],
-  ["M9", 59.2, 22.6], ["M9", 59.2, 27.6], ["M9", 59.2, 32.6], ["M9", 64.0, 22.6],
-  ["M9", 64.0, 27.6], ["M9", 64.0, 32.6], ["M9", 68.8, 22.6], ["M9", 68.8, 27.6],
-  ["M9", 68.8, 32.6], ["M9", 73.6, 22.6], ["M9", 73.6, 27.6], ["M9", 73.6, 32.6],
-  ["M9", 59.2, 72.6], ["M9", 59.2, 77.6], ["M9", 59.2, 82.6], ["M9", 64.0, 72.6],
-  ["M9", 64.0, 77.6], ["M9", 64.0, 82.6], ["M9", 68.8, 72.6], ["M9", 68.8, 77.6],
-  ["M9", 68.8, 82.6], ["M9", 73.6, 72.6], ["M9", 73.6, 77.6], ["M9", 73.6, 82.6],
-  ["M9", 59.2, 122.6], ["M9", 59.2, 127.6], ["M9", 59.2, 132.6], ["M9", 64.0, 122.6],
-  ["M9", 64.0, 127.6], ["M9", 64.0, 132.6], ["M9", 68.8, 122.6], ["M9", 68.8, 127.6],
-  ["M9", 68.8, 132.6], ["M9", 73.6, 122.6], ["M9", 73.6, 127.6], ["M9", 73.6, 132.6],
-  ["M9", 59.2, 172.6], ["M9", 59.2, 177.6], ["M9", 59.2, 182.6], ["M9", 64.0, 172.6],
-  ["M9", 64.0, 177.6], ["M9", 64.0, 182.6], ["M9", 68.8, 172.6], ["M9", 68.8, 177.6],
-  ["M9", 68.8, 182.6], ["M9", 73.6, 172.6], ["M9", 73.6, 177.6], ["M9", 73.6, 182.6],
-  ["M9", 109.2, 22.6], ["M9", 109.2, 27.6], ["M9", 109.2, 32.6], ["M9", 114.0, 22.6],
-  ["M9", 114.0, 27.6], ["M9", 114.0, 32.6], ["M9", 118.8, 22.6], ["M9", 118.8, 27.6],
-  ["M9", 118.8, 32.6], ["M9", 123.6, 22.6], ["M9", 123.6, 27.6], ["M9", 123.6, 32.6],
-  ["M9", 109.2, 72.6], ["M9", 109.2, 77.6], ["M9", 109.2, 82.6], ["M9", 114.0, 72.6],
-  ["M9", 114.0, 77.6], ["M9", 114.0, 82.6], ["M9", 118.8, 72.6], ["M9", 118.8, 77.6],
-  ["M9", 118.8, 82.6], ["M9", 123.6, 72.6], ["M9", 123.6, 77.6], ["M9", 123.6, 82.6],
-  ["M9", 109.2, 122.6], ["M9", 109.2, 127.6], ["M9", 109.2, 132.6], ["M9", 114.0, 122.6],
-  ["M9", 114.0, 127.6], ["M9", 114.0, 132.6], ["M9", 118.8, 122.6], ["M9", 118.8, 127.6],
-  ["M9", 118.8, 132.6], ["M9", 123.6, 122.6], ["M9", 123.6, 127.6], ["M9", 123.6, 132.6],
-  ["M9", 109.2, 172.6], ["M9", 109.2, 177.6], ["M9", 109.2, 182.6], ["M9", 114.0, 172.6],
-  ["M9", 114.0, 177.6], ["M9", 114.0, 182.6], ["M9", 118.8, 172.6], ["M9", 118.8, 177.6],
-  ["M9", 118.8, 182.6], ["M9", 123.6, 172.6], ["M9", 123.6, 177.6], ["M9", 123.6, 182.6],
-  ["M9", 159.2, 22.6], ["M9", 159.2, 27.6], ["M9", 159.2, 32.6], ["M9", 164.0, 22.6],
-  ["M9", 164.0, 27.6], ["M9", 164.0, 32.6], ["M9", 168.8, 22.6], ["M9", 168.8, 27.6],
-  ["M9", 168.8, 32.6], ["M9", 173.6, 22.6], ["M9", 173.6, 27.6], ["M9", 173.6, 32.6],
-  ["M9", 159.2, 72.6], ["M9", 159.2, 77.6], ["M9", 159.2, 82.6], ["M9", 164.0, 72.6],
-  ["M9", 164.0, 77.6], ["M9", 164.0, 82.6], ["M9", 168.8, 72.6], ["M9", 168.8, 77.6],
-  ["M9", 168.8, 82.6], ["M9", 173.6, 72.6], ["M9", 173.6, 77.6], ["M9", 173.6, 82.6],
-  ["M9", 159.2, 122.6], ["M9", 159.2, 127.6], ["M9", 159.2, 132.6], ["M9", 164.0, 122.6],
-  ["M9", 164.0, 127.6], ["M9", 164.0, 132.6], ["M9", 168.8, 122.6], ["M9", 168.8, 127.6],
-  ["M9", 168.8, 132.6], ["M9", 173.6, 122.6], ["M9", 173.6, 127.6], ["M9", 173.6, 132.6],
-  ["M9", 159.2, 172.6], ["M9", 159.2, 177.6], ["M9", 159.2, 182.6], ["M9", 164.0, 172.6],
-  ["M9", 164.0, 177.6], ["M9", 164.0, 182.6], ["M9", 168.8, 172.6], ["M9", 168.8, 177.6],
-  ["M9", 168.8, 182.6], ["M9", 173.6, 172.6], ["M9", 173.6, 177.6], ["M9", 173.6, 182.6],
-  ["M9", 209.2, 22.6], ["M9", 209.2, 27.6], ["M9", 209.2, 32.6], ["M9", 214.0, 22.6],
-  ["M9", 214.0, 27.6], ["M9", 214.0, 32.6], ["M9", 218.8, 22.6], ["M9", 218.8, 27.6],
-  ["M9", 218.8, 32.6], ["M9", 223.6, 22.6], ["M9", 223.6, 27.6], ["M9", 223.6, 32.6],
-  ["M9", 209.2, 72.6], ["M9", 209.2, 77.6], ["M9", 209.2, 82.6], ["M9", 214.0, 72.6],
-  ["M9", 214.0, 77.6], ["M9", 214.0, 82.6], ["M9", 218.8, 72.6], ["M9", 218.8, 77.6],
-  ["M9", 218.8, 82.6], ["M9", 223.6, 72.6], ["M9", 223.6, 77.6], ["M9", 223.6, 82.6],
-  ["M9", 209.2, 122.6], ["M9", 209.2, 127.6], ["M9", 209.2, 132.6], ["M9", 214.0, 122.6],
-  ["M9", 214.0, 127.6], ["M9", 214.0, 132.6], ["M9", 218.8, 122.6], ["M9", 218.8, 127.6],
-  ["M9", 218.8, 132.6], ["M9", 223.6, 122.6], ["M9", 223.6, 127.6], ["M9", 223.6, 132.6],
-  ["M9", 209.2, 172.6], ["M9", 209.2, 177.6], ["M9", 209.2, 182.6], ["M9", 214.0, 172.6],
-  ["M9", 214.0, 177.6], ["M9", 214.0, 182.6], ["M9", 218.8, 172.6], ["M9", 218.8, 177.6],
-  ["M9", 218.8, 182.6], ["M9", 223.6, 172.6], ["M9", 223.6, 177.6], ["M9", 223.6, 182.6],
-  ["M9", 259.2, 22.6], ["M9", 259.2, 27.6], ["M9", 259.2, 32.6], ["M9", 264.0, 22.6],
-  ["M9", 264.0, 27.6], ["M9", 264.0, 32.6], ["M9", 268.8, 22.6], ["M9", 268.8, 27.6],
-  ["M9", 268.8, 32.6], ["M9", 273.6, 22.6], ["M9", 273.6, 27.6], ["M9", 273.6, 32.6],
-  ["M9", 259.2, 72.6], ["M9", 259.2, 77.6], ["M9", 259.2, 82.6], ["M9", 264.0, 72.6],
-  ["M9", 264.0, 77.6], ["M9", 264.0, 82.6], ["M9", 268.8, 72.6], ["M9", 268.8, 77.6],
-  ["M9", 268.8, 82.6], ["M9", 273.6, 72.6], ["M9", 273.6, 77.6], ["M9", 273.6, 82.6],
-  ["M9", 259.2, 122.6], ["M9", 259.2, 127.6], ["M9", 259.2, 132.6], ["M9", 264.0, 122.6],
-  ["M9", 264.0, 127.6], ["M9", 264.0, 132.6], ["M9", 268.8, 122.6], ["M9", 268.8, 127.6],
-  ["M9", 268.8, 132.6], ["M9", 273.6, 122.6], ["M9", 273.6, 127.6], ["M9", 273.6, 132.6],
-  ["M9", 259.2, 172.6], ["M9", 259.2, 177.6], ["M9", 259.2, 182.6], ["M9", 264.0, 172.6],
-  ["M9", 264.0, 177.6], ["M9", 264.0, 182.6], ["M9", 268.8, 172.6], ["M9", 268.8, 177.6],
-  ["M9", 268.8, 182.6], ["M9", 273.6, 172.6], ["M9", 273.6, 177.6], ["M9", 273.6, 182.6],
+  ["M9", 10.82, 23.68], ["M9", 10.82, 28.68], ["M9", 10.82, 33.68], ["M9", 15.62, 23.68],
+  ["M9", 15.62, 28.68], ["M9", 15.62, 33.68], ["M9", 20.42, 23.68], ["M9", 20.42, 28.68],
+  ["M9", 20.42, 33.68], ["M9", 25.22, 23.68], ["M9", 25.22, 28.68], ["M9", 25.22, 33.68],
+  ["M9", 10.82, 73.68], ["M9", 10.82, 78.68], ["M9", 10.82, 83.68], ["M9", 15.62, 73.68],
+  ["M9", 15.62, 78.68], ["M9", 15.62, 83.68], ["M9", 20.42, 73.68], ["M9", 20.42, 78.68],
+  ["M9", 20.42, 83.68], ["M9", 25.22, 73.68], ["M9", 25.22, 78.68], ["M9", 25.22, 83.68],
+  ["M9", 10.82, 123.68], ["M9", 10.82, 128.68], ["M9", 10.82, 133.68], ["M9", 15.62, 123.68],
+  ["M9", 15.62, 128.68], ["M9", 15.62, 133.68], ["M9", 20.42, 123.68], ["M9", 20.42, 128.68],
+  ["M9", 20.42, 133.68], ["M9", 25.22, 123.68], ["M9", 25.22, 128.68], ["M9", 25.22, 133.68],
+  ["M9", 10.82, 173.68], ["M9", 10.82, 178.68], ["M9", 10.82, 183.68], ["M9", 15.62, 173.68],
+  ["M9", 15.62, 178.68], ["M9", 15.62, 183.68], ["M9", 20.42, 173.68], ["M9", 20.42, 178.68],
+  ["M9", 20.42, 183.68], ["M9", 25.22, 173.68], ["M9", 25.22, 178.68], ["M9", 25.22, 183.68],
+  ["M9", 60.82, 23.68], ["M9", 60.82, 28.68], ["M9", 60.82, 33.68], ["M9", 65.62, 23.68],
+  ["M9", 65.62, 28.68], ["M9", 65.62, 33.68], ["M9", 70.42, 23.68], ["M9", 70.42, 28.68],
+  ["M9", 70.42, 33.68], ["M9", 75.22, 23.68], ["M9", 75.22, 28.68], ["M9", 75.22, 33.68],
+  ["M9", 60.82, 73.68], ["M9", 60.82, 78.68], ["M9", 60.82, 83.68], ["M9", 65.62, 73.68],
+  ["M9", 65.62, 78.68], ["M9", 65.62, 83.68], ["M9", 70.42, 73.68], ["M9", 70.42, 78.68],
+  ["M9", 70.42, 83.68], ["M9", 75.22, 73.68], ["M9", 75.22, 78.68], ["M9", 75.22, 83.68],
+  ["M9", 60.82, 123.68], ["M9", 60.82, 128.68], ["M9", 60.82, 133.68], ["M9", 65.62, 123.68],
+  ["M9", 65.62, 128.68], ["M9", 65.62, 133.68], ["M9", 70.42, 123.68], ["M9", 70.42, 128.68],
+  ["M9", 70.42, 133.68], ["M9", 75.22, 123.68], ["M9", 75.22, 128.68], ["M9", 75.22, 133.68],
+  ["M9", 60.82, 173.68], ["M9", 60.82, 178.68], ["M9", 60.82, 183.68], ["M9", 65.62, 173.68],
+  ["M9", 65.62, 178.68], ["M9", 65.62, 183.68], ["M9", 70.42, 173.68], ["M9", 70.42, 178.68],
+  ["M9", 70.42, 183.68], ["M9", 75.22, 173.68], ["M9", 75.22, 178.68], ["M9", 75.22, 183.68],
+  ["M9", 110.82, 23.68], ["M9", 110.82, 28.68], ["M9", 110.82, 33.68], ["M9", 115.62, 23.68],
+  ["M9", 115.62, 28.68], ["M9", 115.62, 33.68], ["M9", 120.42, 23.68], ["M9", 120.42, 28.68],
+  ["M9", 120.42, 33.68], ["M9", 125.22, 23.68], ["M9", 125.22, 28.68], ["M9", 125.22, 33.68],
+  ["M9", 110.82, 73.68], ["M9", 110.82, 78.68], ["M9", 110.82, 83.68], ["M9", 115.62, 73.68],
+  ["M9", 115.62, 78.68], ["M9", 115.62, 83.68], ["M9", 120.42, 73.68], ["M9", 120.42, 78.68],
+  ["M9", 120.42, 83.68], ["M9", 125.22, 73.68], ["M9", 125.22, 78.68], ["M9", 125.22, 83.68],
+  ["M9", 110.82, 123.68], ["M9", 110.82, 128.68], ["M9", 110.82, 133.68], ["M9", 115.62, 123.68],
+  ["M9", 115.62, 128.68], ["M9", 115.62, 133.68], ["M9", 120.42, 123.68], ["M9", 120.42, 128.68],
+  ["M9", 120.42, 133.68], ["M9", 125.22, 123.68], ["M9", 125.22, 128.68], ["M9", 125.22, 133.68],
+  ["M9", 110.82, 173.68], ["M9", 110.82, 178.68], ["M9", 110.82, 183.68], ["M9", 115.62, 173.68],
+  ["M9", 115.62, 178.68], ["M9", 115.62, 183.68], ["M9", 120.42, 173.68], ["M9", 120.42, 178.68],
+  ["M9", 120.42, 183.68], ["M9", 125.22, 173.68], ["M9", 125.22, 178.68], ["M9", 125.22, 183.68],
+  ["M9", 160.82, 23.68], ["M9", 160.82, 28.68], ["M9", 160.82, 33.68], ["M9", 165.62, 23.68],
+  ["M9", 165.62, 28.68], ["M9", 165.62, 33.68], ["M9", 170.42, 23.68], ["M9", 170.42, 28.68],
+  ["M9", 170.42, 33.68], ["M9", 175.22, 23.68], ["M9", 175.22, 28.68], ["M9", 175.22, 33.68],
+  ["M9", 160.82, 73.68], ["M9", 160.82, 78.68], ["M9", 160.82, 83.68], ["M9", 165.62, 73.68],
+  ["M9", 165.62, 78.68], ["M9", 165.62, 83.68], ["M9", 170.42, 73.68], ["M9", 170.42, 78.68],
+  ["M9", 170.42, 83.68], ["M9", 175.22, 73.68], ["M9", 175.22, 78.68], ["M9", 175.22, 83.68],
+  ["M9", 160.82, 123.68], ["M9", 160.82, 128.68], ["M9", 160.82, 133.68], ["M9", 165.62, 123.68],
+  ["M9", 165.62, 128.68], ["M9", 165.62, 133.68], ["M9", 170.42, 123.68], ["M9", 170.42, 128.68],
+  ["M9", 170.42, 133.68], ["M9", 175.22, 123.68], ["M9", 175.22, 128.68], ["M9", 175.22, 133.68],
+  ["M9", 160.82, 173.68], ["M9", 160.82, 178.68], ["M9", 160.82, 183.68], ["M9", 165.62, 173.68],
+  ["M9", 165.62, 178.68], ["M9", 165.62, 183.68], ["M9", 170.42, 173.68], ["M9", 170.42, 178.68],
+  ["M9", 170.42, 183.68], ["M9", 175.22, 173.68], ["M9", 175.22, 178.68], ["M9", 175.22, 183.68],
+  ["M9", 210.82, 23.68], ["M9", 210.82, 28.68], ["M9", 210.82, 33.68], ["M9", 215.62, 23.68],
+  ["M9", 215.62, 28.68], ["M9", 215.62, 33.68], ["M9", 220.42, 23.68], ["M9", 220.42, 28.68],
+  ["M9", 220.42, 33.68], ["M9", 225.22, 23.68], ["M9", 225.22, 28.68], ["M9", 225.22, 33.68],
+  ["M9", 210.82, 73.68], ["M9", 210.82, 78.68], ["M9", 210.82, 83.68], ["M9", 215.62, 73.68],
+  ["M9", 215.62, 78.68], ["M9", 215.62, 83.68], ["M9", 220.42, 73.68], ["M9", 220.42, 78.68],
+  ["M9", 220.42, 83.68], ["M9", 225.22, 73.68], ["M9", 225.22, 78.68], ["M9", 225.22, 83.68],
+  ["M9", 210.82, 123.68], ["M9", 210.82, 128.68], ["M9", 210.82, 133.68], ["M9", 215.62, 123.68],
+  ["M9", 215.62, 128.68], ["M9", 215.62, 133.68], ["M9", 220.42, 123.68], ["M9", 220.42, 128.68],
+  ["M9", 220.42, 133.68], ["M9", 225.22, 123.68], ["M9", 225.22, 128.68], ["M9", 225.22, 133.68],
+  ["M9", 210.82, 173.68], ["M9", 210.82, 178.68], ["M9", 210.82, 183.68], ["M9", 215.62, 173.68],
+  ["M9", 215.62, 178.68], ["M9", 215.62, 183.68], ["M9", 220.42, 173.68], ["M9", 220.42, 178.68],
+  ["M9", 220.42, 183.68], ["M9", 225.22, 173.68], ["M9", 225.22, 178.68], ["M9", 225.22, 183.68],
+  ["M9", 260.82, 23.68], ["M9", 260.82, 28.68], ["M9", 260.82, 33.68], ["M9", 265.62, 23.68],
+  ["M9", 265.62, 28.68], ["M9", 265.62, 33.68], ["M9", 270.42, 23.68], ["M9", 270.42, 28.68],
+  ["M9", 270.42, 33.68], ["M9", 275.22, 23.68], ["M9", 275.22, 28.68], ["M9", 275.22, 33.68],
+  ["M9", 260.82, 73.68], ["M9", 260.82, 78.68], ["M9", 260.82, 83.68], ["M9", 265.62, 73.68],
+  ["M9", 265.62, 78.68], ["M9", 265.62, 83.68], ["M9", 270.42, 73.68], ["M9", 270.42, 78.68],
+  ["M9", 270.42, 83.68], ["M9", 275.22, 73.68], ["M9", 275.22, 78.68], ["M9", 275.22, 83.68],
+  ["M9", 260.82, 123.68], ["M9", 260.82, 128.68], ["M9", 260.82, 133.68], ["M9", 265.62, 123.68],
+  ["M9", 265.62, 128.68], ["M9", 265.62, 133.68], ["M9", 270.42, 123.68], ["M9", 270.42, 128.68],
+  ["M9", 270.42, 133.68], ["M9", 275.22, 123.68], ["M9", 275.22, 128.68], ["M9", 275.22, 133.68],
+  ["M9", 260.82, 173.68], ["M9", 260.82, 178.68], ["M9", 260.82, 183.68], ["M9", 265.62, 173.68],
+  ["M9", 265.62, 178.68], ["M9", 265.62, 183.68], ["M9", 270.42, 173.68], ["M9", 270.42, 178.68],
+  ["M9", 270.42, 183.68], ["M9", 275.22, 173.68], ["M9", 275.22, 178.68], ["M9", 275.22, 183.68],
 ]
 sources.VSS = [
-  ["M9", 34.2, 22.6], ["M9", 34.2, 27.6], ["M9", 34.2, 32.6], ["M9", 39.0, 22.6],
-  ["M9", 39.0, 27.6], ["M9", 39.0, 32.6], ["M9", 43.8, 22.6], ["M9", 43.8, 27.6],
-  ["M9", 43.8, 32.6], ["M9", 48.6, 22.6], ["M9", 48.6, 27.6], ["M9", 48.6, 32.6],
-  ["M9", 34.2, 72.6], ["M9", 34.2, 77.6], ["M9", 34.2, 82.6], ["M9", 39.0, 72.6],
-  ["M9", 39.0, 77.6], ["M9", 39.0, 82.6], ["M9", 43.8, 72.6], ["M9", 43.8, 77.6],
-  ["M9", 43.8, 82.6], ["M9", 48.6, 72.6], ["M9", 48.6, 77.6], ["M9", 48.6, 82.6],
-  ["M9", 34.2, 122.6], ["M9", 34.2, 127.6], ["M9", 34.2, 132.6], ["M9", 39.0, 122.6],
-  ["M9", 39.0, 127.6], ["M9", 39.0, 132.6], ["M9", 43.8, 122.6], ["M9", 43.8, 127.6],
-  ["M9", 43.8, 132.6], ["M9", 48.6, 122.6], ["M9", 48.6, 127.6], ["M9", 48.6, 132.6],
-  ["M9", 34.2, 172.6], ["M9", 34.2, 177.6], ["M9", 34.2, 182.6], ["M9", 39.0, 172.6],
-  ["M9", 39.0, 177.6], ["M9", 39.0, 182.6], ["M9", 43.8, 172.6], ["M9", 43.8, 177.6],
-  ["M9", 43.8, 182.6], ["M9", 48.6, 172.6], ["M9", 48.6, 177.6], ["M9", 48.6, 182.6],
-  ["M9", 84.2, 22.6], ["M9", 84.2, 27.6], ["M9", 84.2, 32.6], ["M9", 89.0, 22.6],
-  ["M9", 89.0, 27.6], ["M9", 89.0, 32.6], ["M9", 93.8, 22.6], ["M9", 93.8, 27.6],
-  ["M9", 93.8, 32.6], ["M9", 98.6, 22.6], ["M9", 98.6, 27.6], ["M9", 98.6, 32.6],
-  ["M9", 84.2, 72.6], ["M9", 84.2, 77.6], ["M9", 84.2, 82.6], ["M9", 89.0, 72.6],
-  ["M9", 89.0, 77.6], ["M9", 89.0, 82.6], ["M9", 93.8, 72.6], ["M9", 93.8, 77.6],
-  ["M9", 93.8, 82.6], ["M9", 98.6, 72.6], ["M9", 98.6, 77.6], ["M9", 98.6, 82.6],
-  ["M9", 84.2, 122.6], ["M9", 84.2, 127.6], ["M9", 84.2, 132.6], ["M9", 89.0, 122.6],
-  ["M9", 89.0, 127.6], ["M9", 89.0, 132.6], ["M9", 93.8, 122.6], ["M9", 93.8, 127.6],
-  ["M9", 93.8, 132.6], ["M9", 98.6, 122.6], ["M9", 98.6, 127.6], ["M9", 98.6, 132.6],
-  ["M9", 84.2, 172.6], ["M9", 84.2, 177.6], ["M9", 84.2, 182.6], ["M9", 89.0, 172.6],
-  ["M9", 89.0, 177.6], ["M9", 89.0, 182.6], ["M9", 93.8, 172.6], ["M9", 93.8, 177.6],
-  ["M9", 93.8, 182.6], ["M9", 98.6, 172.6], ["M9", 98.6, 177.6], ["M9", 98.6, 182.6],
-  ["M9", 134.2, 22.6], ["M9", 134.2, 27.6], ["M9", 134.2, 32.6], ["M9", 139.0, 22.6],
-  ["M9", 139.0, 27.6], ["M9", 139.0, 32.6], ["M9", 143.8, 22.6], ["M9", 143.8, 27.6],
-  ["M9", 143.8, 32.6], ["M9", 148.6, 22.6], ["M9", 148.6, 27.6], ["M9", 148.6, 32.6],
-  ["M9", 134.2, 72.6], ["M9", 134.2, 77.6], ["M9", 134.2, 82.6], ["M9", 139.0, 72.6],
-  ["M9", 139.0, 77.6], ["M9", 139.0, 82.6], ["M9", 143.8, 72.6], ["M9", 143.8, 77.6],
-  ["M9", 143.8, 82.6], ["M9", 148.6, 72.6], ["M9", 148.6, 77.6], ["M9", 148.6, 82.6],
-  ["M9", 134.2, 122.6], ["M9", 134.2, 127.6], ["M9", 134.2, 132.6], ["M9", 139.0, 122.6],
-  ["M9", 139.0, 127.6], ["M9", 139.0, 132.6], ["M9", 143.8, 122.6], ["M9", 143.8, 127.6],
-  ["M9", 143.8, 132.6], ["M9", 148.6, 122.6], ["M9", 148.6, 127.6], ["M9", 148.6, 132.6],
-  ["M9", 134.2, 172.6], ["M9", 134.2, 177.6], ["M9", 134.2, 182.6], ["M9", 139.0, 172.6],
-  ["M9", 139.0, 177.6], ["M9", 139.0, 182.6], ["M9", 143.8, 172.6], ["M9", 143.8, 177.6],
-  ["M9", 143.8, 182.6], ["M9", 148.6, 172.6], ["M9", 148.6, 177.6], ["M9", 148.6, 182.6],
-  ["M9", 184.2, 22.6], ["M9", 184.2, 27.6], ["M9", 184.2, 32.6], ["M9", 189.0, 22.6],
-  ["M9", 189.0, 27.6], ["M9", 189.0, 32.6], ["M9", 193.8, 22.6], ["M9", 193.8, 27.6],
-  ["M9", 193.8, 32.6], ["M9", 198.6, 22.6], ["M9", 198.6, 27.6], ["M9", 198.6, 32.6],
-  ["M9", 184.2, 72.6], ["M9", 184.2, 77.6], ["M9", 184.2, 82.6], ["M9", 189.0, 72.6],
-  ["M9", 189.0, 77.6], ["M9", 189.0, 82.6], ["M9", 193.8, 72.6], ["M9", 193.8, 77.6],
-  ["M9", 193.8, 82.6], ["M9", 198.6, 72.6], ["M9", 198.6, 77.6], ["M9", 198.6, 82.6],
-  ["M9", 184.2, 122.6], ["M9", 184.2, 127.6], ["M9", 184.2, 132.6], ["M9", 189.0, 122.6],
-  ["M9", 189.0, 127.6], ["M9", 189.0, 132.6], ["M9", 193.8, 122.6], ["M9", 193.8, 127.6],
-  ["M9", 193.8, 132.6], ["M9", 198.6, 122.6], ["M9", 198.6, 127.6], ["M9", 198.6, 132.6],
-  ["M9", 184.2, 172.6], ["M9", 184.2, 177.6], ["M9", 184.2, 182.6], ["M9", 189.0, 172.6],
-  ["M9", 189.0, 177.6], ["M9", 189.0, 182.6], ["M9", 193.8, 172.6], ["M9", 193.8, 177.6],
-  ["M9", 193.8, 182.6], ["M9", 198.6, 172.6], ["M9", 198.6, 177.6], ["M9", 198.6, 182.6],
-  ["M9", 234.2, 22.6], ["M9", 234.2, 27.6], ["M9", 234.2, 32.6], ["M9", 239.0, 22.6],
-  ["M9", 239.0, 27.6], ["M9", 239.0, 32.6], ["M9", 243.8, 22.6], ["M9", 243.8, 27.6],
-  ["M9", 243.8, 32.6], ["M9", 248.6, 22.6], ["M9", 248.6, 27.6], ["M9", 248.6, 32.6],
-  ["M9", 234.2, 72.6], ["M9", 234.2, 77.6], ["M9", 234.2, 82.6], ["M9", 239.0, 72.6],
-  ["M9", 239.0, 77.6], ["M9", 239.0, 82.6], ["M9", 243.8, 72.6], ["M9", 243.8, 77.6],
-  ["M9", 243.8, 82.6], ["M9", 248.6, 72.6], ["M9", 248.6, 77.6], ["M9", 248.6, 82.6],
-  ["M9", 234.2, 122.6], ["M9", 234.2, 127.6], ["M9", 234.2, 132.6], ["M9", 239.0, 122.6],
-  ["M9", 239.0, 127.6], ["M9", 239.0, 132.6], ["M9", 243.8, 122.6], ["M9", 243.8, 127.6],
-  ["M9", 243.8, 132.6], ["M9", 248.6, 122.6], ["M9", 248.6, 127.6], ["M9", 248.6, 132.6],
-  ["M9", 234.2, 172.6], ["M9", 234.2, 177.6], ["M9", 234.2, 182.6], ["M9", 239.0, 172.6],
-  ["M9", 239.0, 177.6], ["M9", 239.0, 182.6], ["M9", 243.8, 172.6], ["M9", 243.8, 177.6],
-  ["M9", 243.8, 182.6], ["M9", 248.6, 172.6], ["M9", 248.6, 177.6], ["M9", 248.6, 182.6],
-  ["M9", 284.2, 22.6], ["M9", 284.2, 27.6], ["M9", 284.2, 32.6], ["M9", 289.0, 22.6],
-  ["M9", 289.0, 27.6], ["M9", 289.0, 32.6], ["M9", 293.8, 22.6], ["M9", 293.8, 27.6],
-  ["M9", 293.8, 32.6], ["M9", 298.6, 22.6], ["M9", 298.6, 27.6], ["M9", 298.6, 32.6],
-  ["M9", 284.2, 72.6], ["M9", 284.2, 77.6], ["M9", 284.2, 82.6], ["M9", 289.0, 72.6],
-  ["M9", 289.0, 77.6], ["M9", 289.0, 82.6], ["M9", 293.8, 72.6], ["M9", 293.8, 77.6],
-  ["M9", 293.8, 82.6], ["M9", 298.6, 72.6], ["M9", 298.6, 77.6], ["M9", 298.6, 82.6],
-  ["M9", 284.2, 122.6], ["M9", 284.2, 127.6], ["M9", 284.2, 132.6], ["M9", 289.0, 122.6],
-  ["M9", 289.0, 127.6], ["M9", 289.0, 132.6], ["M9", 293.8, 122.6], ["M9", 293.8, 127.6],
-  ["M9", 293.8, 132.6], ["M9", 298.6, 122.6], ["M9", 298.6, 127.6], ["M9", 298.6, 132.6],
-  ["M9", 284.2, 172.6], ["M9", 284.2, 177.6], ["M9", 284.2, 182.6], ["M9", 289.0, 172.6],
-  ["M9", 289.0, 177.6], ["M9", 289.0, 182.6], ["M9", 293.8, 172.6], ["M9", 293.8, 177.6],
-  ["M9", 293.8, 182.6], ["M9", 298.6, 172.6], ["M9", 298.6, 177.6], ["M9", 298.6, 182.6],
+  ["M9", 35.82, 23.68], ["M9", 35.82, 28.68], ["M9", 35.82, 33.68], ["M9", 40.62, 23.68],
+  ["M9", 40.62, 28.68], ["M9", 40.62, 33.68], ["M9", 45.42, 23.68], ["M9", 45.42, 28.68],
+  ["M9", 45.42, 33.68], ["M9", 50.22, 23.68], ["M9", 50.22, 28.68], ["M9", 50.22, 33.68],
+  ["M9", 35.82, 73.68], ["M9", 35.82, 78.68], ["M9", 35.82, 83.68], ["M9", 40.62, 73.68],
+  ["M9", 40.62, 78.68], ["M9", 40.62, 83.68], ["M9", 45.42, 73.68], ["M9", 45.42, 78.68],
+  ["M9", 45.42, 83.68], ["M9", 50.22, 73.68], ["M9", 50.22, 78.68], ["M9", 50.22, 83.68],
+  ["M9", 35.82, 123.68], ["M9", 35.82, 128.68], ["M9", 35.82, 133.68], ["M9", 40.62, 123.68],
+  ["M9", 40.62, 128.68], ["M9", 40.62, 133.68], ["M9", 45.42, 123.68], ["M9", 45.42, 128.68],
+  ["M9", 45.42, 133.68], ["M9", 50.22, 123.68], ["M9", 50.22, 128.68], ["M9", 50.22, 133.68],
+  ["M9", 35.82, 173.68], ["M9", 35.82, 178.68], ["M9", 35.82, 183.68], ["M9", 40.62, 173.68],
+  ["M9", 40.62, 178.68], ["M9", 40.62, 183.68], ["M9", 45.42, 173.68], ["M9", 45.42, 178.68],
+  ["M9", 45.42, 183.68], ["M9", 50.22, 173.68], ["M9", 50.22, 178.68], ["M9", 50.22, 183.68],
+  ["M9", 85.82, 23.68], ["M9", 85.82, 28.68], ["M9", 85.82, 33.68], ["M9", 90.62, 23.68],
+  ["M9", 90.62, 28.68], ["M9", 90.62, 33.68], ["M9", 95.42, 23.68], ["M9", 95.42, 28.68],
+  ["M9", 95.42, 33.68], ["M9", 100.22, 23.68], ["M9", 100.22, 28.68], ["M9", 100.22, 33.68],
+  ["M9", 85.82, 73.68], ["M9", 85.82, 78.68], ["M9", 85.82, 83.68], ["M9", 90.62, 73.68],
+  ["M9", 90.62, 78.68], ["M9", 90.62, 83.68], ["M9", 95.42, 73.68], ["M9", 95.42, 78.68],
+  ["M9", 95.42, 83.68], ["M9", 100.22, 73.68], ["M9", 100.22, 78.68], ["M9", 100.22, 83.68],
+  ["M9", 85.82, 123.68], ["M9", 85.82, 128.68], ["M9", 85.82, 133.68], ["M9", 90.62, 123.68],
+  ["M9", 90.62, 128.68], ["M9", 90.62, 133.68], ["M9", 95.42, 123.68], ["M9", 95.42, 128.68],
+  ["M9", 95.42, 133.68], ["M9", 100.22, 123.68], ["M9", 100.22, 128.68], ["M9", 100.22, 133.68],
+  ["M9", 85.82, 173.68], ["M9", 85.82, 178.68], ["M9", 85.82, 183.68], ["M9", 90.62, 173.68],
+  ["M9", 90.62, 178.68], ["M9", 90.62, 183.68], ["M9", 95.42, 173.68], ["M9", 95.42, 178.68],
+  ["M9", 95.42, 183.68], ["M9", 100.22, 173.68], ["M9", 100.22, 178.68], ["M9", 100.22, 183.68],
+  ["M9", 135.82, 23.68], ["M9", 135.82, 28.68], ["M9", 135.82, 33.68], ["M9", 140.62, 23.68],
+  ["M9", 140.62, 28.68], ["M9", 140.62, 33.68], ["M9", 145.42, 23.68], ["M9", 145.42, 28.68],
+  ["M9", 145.42, 33.68], ["M9", 150.22, 23.68], ["M9", 150.22, 28.68], ["M9", 150.22, 33.68],
+  ["M9", 135.82, 73.68], ["M9", 135.82, 78.68], ["M9", 135.82, 83.68], ["M9", 140.62, 73.68],
+  ["M9", 140.62, 78.68], ["M9", 140.62, 83.68], ["M9", 145.42, 73.68], ["M9", 145.42, 78.68],
+  ["M9", 145.42, 83.68], ["M9", 150.22, 73.68], ["M9", 150.22, 78.68], ["M9", 150.22, 83.68],
+  ["M9", 135.82, 123.68], ["M9", 135.82, 128.68], ["M9", 135.82, 133.68], ["M9", 140.62, 123.68],
+  ["M9", 140.62, 128.68], ["M9", 140.62, 133.68], ["M9", 145.42, 123.68], ["M9", 145.42, 128.68],
+  ["M9", 145.42, 133.68], ["M9", 150.22, 123.68], ["M9", 150.22, 128.68], ["M9", 150.22, 133.68],
+  ["M9", 135.82, 173.68], ["M9", 135.82, 178.68], ["M9", 135.82, 183.68], ["M9", 140.62, 173.68],
+  ["M9", 140.62, 178.68], ["M9", 140.62, 183.68], ["M9", 145.42, 173.68], ["M9", 145.42, 178.68],
+  ["M9", 145.42, 183.68], ["M9", 150.22, 173.68], ["M9", 150.22, 178.68], ["M9", 150.22, 183.68],
+  ["M9", 185.82, 23.68], ["M9", 185.82, 28.68], ["M9", 185.82, 33.68], ["M9", 190.62, 23.68],
+  ["M9", 190.62, 28.68], ["M9", 190.62, 33.68], ["M9", 195.42, 23.68], ["M9", 195.42, 28.68],
+  ["M9", 195.42, 33.68], ["M9", 200.22, 23.68], ["M9", 200.22, 28.68], ["M9", 200.22, 33.68],
+  ["M9", 185.82, 73.68], ["M9", 185.82, 78.68], ["M9", 185.82, 83.68], ["M9", 190.62, 73.68],
+  ["M9", 190.62, 78.68], ["M9", 190.62, 83.68], ["M9", 195.42, 73.68], ["M9", 195.42, 78.68],
+  ["M9", 195.42, 83.68], ["M9", 200.22, 73.68], ["M9", 200.22, 78.68], ["M9", 200.22, 83.68],
+  ["M9", 185.82, 123.68], ["M9", 185.82, 128.68], ["M9", 185.82, 133.68], ["M9", 190.62, 123.68],
+  ["M9", 190.62, 128.68], ["M9", 190.62, 133.68], ["M9", 195.42, 123.68], ["M9", 195.42, 128.68],
+  ["M9", 195.42, 133.68], ["M9", 200.22, 123.68], ["M9", 200.22, 128.68], ["M9", 200.22, 133.68],
+  ["M9", 185.82, 173.68], ["M9", 185.82, 178.68], ["M9", 185.82, 183.68], ["M9", 190.62, 173.68],
+  ["M9", 190.62, 178.68], ["M9", 190.62, 183.68], ["M9", 195.42, 173.68], ["M9", 195.42, 178.68],
+  ["M9", 195.42, 183.68], ["M9", 200.22, 173.68], ["M9", 200.22, 178.68], ["M9", 200.22, 183.68],
+  ["M9", 235.82, 23.68], ["M9", 235.82, 28.68], ["M9", 235.82, 33.68], ["M9", 240.62, 23.68],
+  ["M9", 240.62, 28.68], ["M9", 240.62, 33.68], ["M9", 245.42, 23.68], ["M9", 245.42, 28.68],
+  ["M9", 245.42, 33.68], ["M9", 250.22, 23.68], ["M9", 250.22, 28.68], ["M9", 250.22, 33.68],
+  ["M9", 235.82, 73.68], ["M9", 235.82, 78.68], ["M9", 235.82, 83.68], ["M9", 240.62, 73.68],
+  ["M9", 240.62, 78.68], ["M9", 240.62, 83.68], ["M9", 245.42, 73.68], ["M9", 245.42, 78.68],
+  ["M9", 245.42, 83.68], ["M9", 250.22, 73.68], ["M9", 250.22, 78.68], ["M9", 250.22, 83.68],
+  ["M9", 235.82, 123.68], ["M9", 235.82, 128.68], ["M9", 235.82, 133.68], ["M9", 240.62, 123.68],
+  ["M9", 240.62, 128.68], ["M9", 240.62, 133.68], ["M9", 245.42, 123.68], ["M9", 245.42, 128.68],
+  ["M9", 245.42, 133.68], ["M9", 250.22, 123.68], ["M9", 250.22, 128.68], ["M9", 250.22, 133.68],
+  ["M9", 235.82, 173.68], ["M9", 235.82, 178.68], ["M9", 235.82, 183.68], ["M9", 240.62, 173.68],
+  ["M9", 240.62, 178.68], ["M9", 240.62, 183.68], ["M9", 245.42, 173.68], ["M9", 245.42, 178.68],
+  ["M9", 245.42, 183.68], ["M9", 250.22, 173.68], ["M9", 250.22, 178.68], ["M9", 250.22, 183.68],
+  ["M9", 285.82, 23.68], ["M9", 285.82, 28.68], ["M9", 285.82, 33.68], ["M9", 290.62, 23.68],
+  ["M9", 290.62, 28.68], ["M9", 290.62, 33.68], ["M9", 295.42, 23.68], ["M9", 295.42, 28.68],
+  ["M9", 295.42, 33.68], ["M9", 300.22, 23.68], ["M9", 300.22, 28.68], ["M9", 300.22, 33.68],
+  ["M9", 285.82, 73.68], ["M9", 285.82, 78.68], ["M9", 285.82, 83.68], ["M9", 290.62, 73.68],
+  ["M9", 290.62, 78.68], ["M9", 290.62, 83.68], ["M9", 295.42, 73.68], ["M9", 295.42, 78.68],
+  ["M9", 295.42, 83.68], ["M9", 300.22, 73.68], ["M9", 300.22, 78.68], ["M9", 300.22, 83.68],
+  ["M9", 285.82, 123.68], ["M9", 285.82, 128.68], ["M9", 285.82, 133.68], ["M9", 290.62, 123.68],
+  ["M9", 290.62, 128.68], ["M9", 290.62, 133.68], ["M9", 295.42, 123.68], ["M9", 295.42, 128.68],
+  ["M9", 295.42, 133.68], ["M9", 300.22, 123.68], ["M9", 300.22, 128.68], ["M9", 300.22, 133.68],
+  ["M9", 285.82, 173.68], ["M9", 285.82, 178.68], ["M9", 285.82, 183.68], ["M9", 290.62, 173.68],
+  ["M9", 290.62, 178.68], ["M9", 290.62, 183.68], ["M9", 295.42, 173.68], ["M9", 295.42, 178.68],
+  ["M9", 295.42, 183.68], ["M9", 300.22, 173.68], ["M9", 300.22, 178.68], ["M9", 300.22, 183.68],
 ]
