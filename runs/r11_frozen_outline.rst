@@ -59,7 +59,7 @@ Netlist simulations on the tree's netlist
 ------------------------------------------
 
 The netlist of 4_cts.odb, written by ``write_verilog``, was simulated with ``make scansim resetsim mbistsim NETLIST=...``
-while the router ran. The final netlist has not been simulated.
+while the router ran. The final netlist passed the same three simulations (see Sign-off).
 
 ::
 
@@ -159,7 +159,7 @@ before every group had finished, and a check that is not in the table had not re
    * - size, equiv, crossings (12 of 12), gatesim (24 of 24), lvs, parasitics, corners, placement, grid, macros
      - pass
    * - scan shift, reset and MBIST simulations of the final netlist (``make scansim resetsim mbistsim``)
-     - scansim and resetsim pass; mbistsim had not finished
+     - pass (MBIST: six runs, each injected fault reported for its own macro)
    * - structure
      - every item passes; the pending row for it was left over from r05 and is removed
    * - slack

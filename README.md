@@ -49,7 +49,7 @@ The open items are listed in `signoff/pending`.
 | RTL and bench | RTL frozen at 07e5ff4; twelve bench runs pass; line coverage 99.6%, branch coverage 99.5% (CI run on a clean clone of 2d48544) | the bench takes about 47 s against sign-off's 40 s budget since the errors run carries the closed-drop counter past 65,535; an edge update carries only 16 bits of the edge (a known limitation in the plan) |
 | mutants | 29 of 30 general and 19 of 20 in control logic (bars 85% and 70%) with the errors run of 3cb3fc2 | survivors: 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture step (its inputs change only at a command's load, argued for LOOKUP_COMPARATORS = 4 only, not proved) |
 | flow | every stage to GDS from a clean build folder with `make finish` (r11, 5 h at 8 threads, 3 h of it in detailed routing); wide clock trunk, leaf upsizing and cutting, SRAM clock buffers, scan_in buffers; repair at global route with slew and setup margins; a post-route timing ECO stage (`make eco`) | setup, hold and slew on r11 by the ECO stage, whose routing step has not run; the descriptor macro's clock pin 2.4 ps over 350 ps at SS |
-| own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff`; on r11 the scan shift, reset and MBIST simulations pass on the tree's netlist, and every target script but the SS insertion passes on the final database | `make handoff` and the full `make signoff` have not run end to end |
+| own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff`; on r11 the scan shift, reset and MBIST simulations pass on the final netlist, and every target script but the SS insertion passes on the final database | `make handoff` and the full `make signoff` have not run end to end |
 
 ## Layout of the repository
 
