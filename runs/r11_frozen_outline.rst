@@ -168,7 +168,9 @@ before every group had finished, and a check that is not in the table had not re
    * - electrical
      - slew over 0.32 ns at 79 pins at SS (worst 0.361 ns), 59 at TT and 68 at FF, in every mode
    * - power
-     - pass
+     - pass, 105.09 mW on the workload run at SS
+   * - routing
+     - every item passes (nets with a non-default rule held to the LEF's spacing); its pending row from r05 is removed
    * - ir
      - stopped: the configuration still gave the bump points of the earlier outline, which lie on no M9 strap of the
        frozen die; flow/bump_sources.py now prints them from the die size, and reproduces the old list for the old die
@@ -201,5 +203,5 @@ Open
 - Setup, hold and slew are left to the ECO stage (``make eco`` with sign-off's SPEF), which has not been run on r11.
 - The descriptor macro's clock pin arrives 2.4 ps over 350 ps at SS, with the registers alone at 350.0 ps.
 - The rtl check's differences are not explained yet.
-- The clocks, routing, drc, sdc, constrained, exceptions and project checks of r11 had not reported when these figures
+- The clocks, drc, sdc, constrained, exceptions and project checks of r11 had not reported when these figures
   were taken, and ir was not rerun with the corrected bump points.

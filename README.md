@@ -13,7 +13,7 @@ The design is not signed off. The RTL is frozen at commit 07e5ff4, and the outli
 scan: core 304.56 x 203.04 um, die 311.04 x 207.36 um (64,497 um2, 54% starting utilization at 3:2, see the plan, section
 RTL freeze). Run r11 took the frozen RTL on that outline from a clean build folder to GDS with `make finish` and the flow
 of 2d48544, with no router violation left. Its sign-off run (groups run side by side, from the checkout of ca1d719)
-passes equivalence, gate-level simulation, crossings, LVS, power, parasitics and corners, and misses setup at SS by
+passes equivalence, gate-level simulation, crossings, routing, LVS, power, parasitics and corners, and misses setup at SS by
 43.9 ps (36 endpoints), hold by up to 13.8 ps at FF on one scan input, slew at 79 pins, and the clock insertion target at
 SS by 2.4 ps. Its rtl check fails with unmatched registers and differing outputs that are not explained yet, and its IR
 check stopped on bump points of the earlier outline, since corrected. The picture is r11's GDS, M2 to M6 (`make layout-image`).
@@ -36,7 +36,7 @@ finished when these figures were taken.
 | static IR drop | 3% at 1.25 times the larger of workload and MBIST | r11 not measured (see above); r05: 0.99% at the workload (102.8 mW, SS); 1.27% at 1.25 times the MBIST load (105.2 mW) | r05 sign-off, `make targets` |
 | scan | 16 chains within 1%, lockup latches, wiring under 4% | 16 chains of 1,048 and 1,049 flops, 6 lockup latches; scan wiring 2.44% of routed signal wire | r11, `make targets` |
 | hold | no violation in any mode | -1.4 ps at SS, -6.4 ps at TT, -13.8 ps at FF (8 endpoints), all from `scan_in[1]` to an SI pin | r11 sign-off |
-| DRC, LVS | clean | router: 0 violations; LVS clean | r11 |
+| DRC, LVS | clean | router: 0 violations; sign-off's routing check and LVS pass; the DRC deck had not finished | r11 |
 
 The open items are listed in `signoff/pending`.
 
