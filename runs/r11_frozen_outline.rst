@@ -172,8 +172,9 @@ before every group had finished, and a check that is not in the table had not re
    * - routing
      - every item passes (nets with a non-default rule held to the LEF's spacing); its pending row from r05 is removed
    * - ir
-     - stopped: the configuration still gave the bump points of the earlier outline, which lie on no M9 strap of the
-       frozen die; flow/bump_sources.py now prints them from the die size, and reproduces the old list for the old die
+     - first stopped: the configuration still gave the bump points of the earlier outline, which lie on no M9 strap of
+       the frozen die; flow/bump_sources.py now prints them from the die size, and reproduces the old list for the old
+       die. Rerun with the new points: pass, VDD 1.23% (7.75 mV at ``clkbuf_0_clk_trunk_end``), VSS 1.12% (7.07 mV)
    * - rtl
      - fail: 75 of 463 outputs, 1,331 register next states and 1,271 macro inputs differ, with 563 RTL registers and 346
        netlist registers unmatched; equiv and gatesim pass on the same netlist, and the cause has not been read

@@ -15,8 +15,8 @@ RTL freeze). Run r11 took the frozen RTL on that outline from a clean build fold
 of 2d48544, with no router violation left. Its sign-off run (groups run side by side, from the checkout of ca1d719)
 passes equivalence, gate-level simulation, crossings, routing, LVS, power, parasitics and corners, and misses setup at SS by
 43.9 ps (36 endpoints), hold by up to 13.8 ps at FF on one scan input, slew at 79 pins, and the clock insertion target at
-SS by 2.4 ps. Its rtl check fails with unmatched registers and differing outputs that are not explained yet, and its IR
-check stopped on bump points of the earlier outline, since corrected. The picture is r11's GDS, M2 to M6 (`make layout-image`).
+SS by 2.4 ps. Its rtl check fails with unmatched registers and differing outputs that are not explained yet. Static IR
+drop is 1.23% on VDD. The picture is r11's GDS, M2 to M6 (`make layout-image`).
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ finished when these figures were taken.
 | insertion delay, skew | 350 ps, 80 ps at every corner | routed, extracted, with the 5% late derate: SS 352.4 / 66.0 ps (registers alone 350.0 / 63.6), TT 299.1 / 68.5, FF 273.8 / 71.7; the latest sink is a descriptor macro's clock pin | r11, `make targets` |
 | clock slew | 60 ps at TT | sign-off's clocks check not finished for r11; r05 read 99.6 ps on the old tree | r05 sign-off |
 | SLVT share | at most 28% | 1.14% of standard cells (1,133 of 99,130) | r11, `make targets` |
-| static IR drop | 3% at 1.25 times the larger of workload and MBIST | r11 not measured (see above); r05: 0.99% at the workload (102.8 mW, SS); 1.27% at 1.25 times the MBIST load (105.2 mW) | r05 sign-off, `make targets` |
+| static IR drop | 3% at 1.25 times the larger of workload and MBIST | r11: 1.23% on VDD (7.75 mV) and 1.12% on VSS at the workload (105.09 mW, SS); r05: 0.99% at the workload (102.8 mW, SS); 1.27% at 1.25 times the MBIST load (105.2 mW) | r05 sign-off, `make targets` |
 | scan | 16 chains within 1%, lockup latches, wiring under 4% | 16 chains of 1,048 and 1,049 flops, 6 lockup latches; scan wiring 2.44% of routed signal wire | r11, `make targets` |
 | hold | no violation in any mode | -1.4 ps at SS, -6.4 ps at TT, -13.8 ps at FF (8 endpoints), all from `scan_in[1]` to an SI pin | r11 sign-off |
 | DRC, LVS | clean | router: 0 violations; sign-off's routing check and LVS pass; the DRC deck had not finished | r11 |
