@@ -850,7 +850,10 @@ within 5% of the period (47 ps) of the mean.
   leaves, the trunk among them, is routed on M6 and M7. The width tables of M6 and M7 allow 32 nm and then 160 nm, so the
   trunk is drawn 160 nm wide there, with the 72 nm spacing that such a wire needs, and at twice the minimum spacing on M4
   and M5. On r08's placement the wide trunk reaches the centre at 106.6 ps at SS instead of 139.5 ps with minimum-width
-  wires (global-route estimate).
+  wires (global-route estimate). Sign-off's extraction does not see that width: its rules hold one width a layer, and in
+  r14's SPEF a straight 72.7 um M6 segment of the trunk has 865.6 ohm, 11.9 ohm/um, which is the minimum-width wire's
+  value; the net's 21.0 fF over about 130 um is near the minimum-width wire's capacitance too. At sign-off the wide trunk is therefore timed as a narrow one,
+  and the trunk's delay is cut by fewer buffers, not by wider wires (see the timing ECO below).
 - The tree of ``clk`` grows from the end of the trunk with SLVT ``BUFx16f`` and ``BUFx12``, in clusters of up to 50
   registers within 50 um and with at least 100 um between buffers along a branch, so that four buffers stand between the
   trunk and a register. With clusters of 30 and the tree builder's default spacing there were eight, and the insertion
@@ -891,7 +894,15 @@ Timing ECO
 The last stage, ``make eco``, works on the routed database with sign-off's extracted parasitics (``ECO_SPEF``) in a flow
 variant of its own, which ``make signoff`` and ``make handoff`` take:
 
-#. It mends the clock tree as described above (far SRAM clock buffers, slow leaves cut in two).
+#. It mends the clock tree as described above (far SRAM clock buffers, slow leaves cut in two), and takes out the trunk's
+   last buffer where the tree builder's root buffer stands beside it. The trunk ends at the centre of the core, and the
+   tree builder puts its ``BUFx16f`` root there too: on r13 the last trunk ``BUFx24`` stood 12 um from the root and
+   drove 4.3 fF, two buffers in a row that took 57.6 ps at SS on r14's extracted parasitics. Fed straight from the
+   trunk's second net, the root took every sink of ``clk`` 27.6 ps earlier at SS on r14's placement with that net
+   estimated (latest sink 361.5 to 333.9 ps), with the skew unchanged. The flow's own tree step still builds the third
+   trunk buffer; the layout of ``make finish`` keeps it.
+#. It reroutes the nets at the pins that the ECO's detailed routing found without access (DRT-1231) on this layout,
+   listed in ``flow/eco_access_pins.txt``, with the changed nets; a pin that a later attempt names is added for a retry.
 #. It gives each output port whose driver is neither a buffer nor a tie cell a buffer of its own. The scan chains are
    stitched after the flow has buffered the ports, so a chain's last flop can drive its ``scan_out`` port on a net that
    also feeds logic; r14 had three such ports.
@@ -904,8 +915,8 @@ variant of its own, which ``make signoff`` and ``make handoff`` take:
    again beside the wide trunk wire left three M6 spacing markers that the router did not report.
 
 On r14 (the ECO on r13) sign-off met hold in every mode and corner, every clock pin's slew (57.5 ps at TT) and every data
-slew, with setup 1.8 ps short at one endpoint. Steps 2, 3's second sizing pass and 5's non-default-rule nets came after
-r14 and had not been routed when this was written.
+slew, with setup 1.8 ps short at one endpoint. The trunk edit, the listed access pins, the port buffers, the second sizing
+pass and the rerouting of non-default-rule nets came after r14; r16 is the first run with all of them.
 
 Power
 -----

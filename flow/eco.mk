@@ -25,7 +25,7 @@ ECO_ACCESS_PINS = sed -n 's/.*DRT-1231.* Pin \([^ ]*\) does not have access poin
   $(ECO_LOGS)/eco_route.log >> $(ECO_RESULTS)/eco_access_pins.txt
 
 eco-route: eco-repair
-	$(call flow_stage,eco-route,flow/eco.tcl,eco-repair,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_ROUTE) || { $(ECO_ACCESS_PINS) && grep -q DRT-1231 $(ECO_LOGS)/eco_route.log && $(ORFS) $(ECO_ROUTE); },,,END)
+	$(call flow_stage,eco-route,flow/eco.tcl flow/eco_access_pins.txt,eco-repair,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_ROUTE) || { $(ECO_ACCESS_PINS) && grep -q DRT-1231 $(ECO_LOGS)/eco_route.log && $(ORFS) $(ECO_ROUTE); },,,END)
 
 eco: eco-route
 	$(call flow_stage,eco,$(FINISH_INPUTS),eco-route,$(ECO_RESULTS)/6_final.gds,FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds,,,END)

@@ -329,23 +329,41 @@ if {$step eq "route"} {
   set block [ord::get_db_block]
 
   # DRT-1231 can name the pin of a net that the ECO did not touch, where a new neighbour took
-  # its access. The nets of the pins listed by an earlier attempt lose their wires here and are
-  # routed again from their guides.
-  if {[file exists $access_pins_file]} {
-    set file [open $access_pins_file]
-    set pins [lsort -unique [split [string trim [read $file]] \n]]
-    close $file
-    foreach pin $pins {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+  # its access. The nets of the pins listed by an earlier attempt, and of those in
+  # flow/eco_access_pins.txt, lose their wires here and are routed again from their guides.
+  set pins {}
+  foreach path [list flow/eco_access_pins.txt $access_pins_file] {
+    if {[file exists $path]} {
+      set file [open $path]
+      foreach line [split [read $file] \n] {
+        set line [string trim $line]
+        if {$line ne "" && ![string match #* $line]} {
+          lappend pins $line
+        }
       }
+      close $file
     }
-    puts "ECO nets of [llength $pins] pins without access routed again"
   }
+  set rerouted 0
+  foreach pin [lsort -unique $pins] {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      puts "ECO access pin $pin: no such instance"
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "ECO access pin $pin: no such connected pin"
+      continue
+    }
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  puts "ECO nets of $rerouted pins without access routed again"
 
   set route_args [list -output_drc $reports/eco_route_drc.rpt -output_maze $results/eco_maze.log \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]

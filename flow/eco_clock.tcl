@@ -24,6 +24,71 @@ proc eco_clock_worst_slew {net} {
   return $worst
 }
 
+# TRUNK END
+# The trunk's last buffer stands at the centre of the core, and the tree builder puts the root
+# buffer of clk's tree beside it: on r13 a BUFx24 at 154, 103 um drove 9 um of wire into the
+# BUFx16f root at 145, 106 um, two buffers in a row that took 57.6 ps at SS on r14's extracted
+# parasitics (sign-off's SPEF). Where the root buffer is the trunk end's only load and stands
+# within ECO_TRUNK_REACH um of the last trunk buffer, the last trunk buffer is taken out and the
+# root buffer is fed by the net before it. On r14's placement with the trunk's new net
+# estimated, that took every sink of clk 27.6 ps earlier at SS (361.5 to 333.9 ps at the latest
+# sink) and left the skew as it was. The new net keeps the trunk's non-default rule and gets a
+# name of its own, so that no extracted parasitics of the old nets are read for it.
+set trunk_reach [expr {[info exists ::env(ECO_TRUNK_REACH)] ? $::env(ECO_TRUNK_REACH) : 20.0}]
+set trunk_end [$block findNet clk_trunk_end]
+if {$trunk_end eq "NULL"} {
+  utl::error FLW 942 "no net clk_trunk_end: the trunk is not as clock_tree.tcl builds it"
+}
+set trunk_driver {}
+set trunk_loads {}
+foreach iterm [$trunk_end getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set trunk_driver [$iterm getInst]
+  } elseif {[$iterm isInputSignal]} {
+    lappend trunk_loads $iterm
+  }
+}
+if {$trunk_driver eq {} || [llength $trunk_loads] != 1} {
+  puts "ECO trunk end kept: [llength $trunk_loads] loads on clk_trunk_end"
+} else {
+  set root [[lindex $trunk_loads 0] getInst]
+  lassign [eco_clock_centre [list [$trunk_driver findITerm Y]]] tx ty
+  lassign [eco_clock_centre [list [lindex $trunk_loads 0]]] rx ry
+  set reach [expr {(abs($tx - $rx) + abs($ty - $ry)) / $dbu}]
+  set feed [[$trunk_driver findITerm A] getNet]
+  if {$reach > $trunk_reach || ![string match BUF* [[$root getMaster] getName]]
+      || [llength [$feed getBTerms]]} {
+    puts [format "ECO trunk end kept: root buffer %s is %.1f um from %s" [$root getName] $reach \
+      [$trunk_driver getName]]
+  } else {
+    set rule [$feed getNonDefaultRule]
+    set pins {}
+    foreach iterm [$feed getITerms] {
+      if {[$iterm getInst] ne $trunk_driver} {
+        lappend pins $iterm
+      }
+    }
+    set fed [odb::dbNet_create $block clk_trunk_root]
+    $fed setSigType CLOCK
+    if {$rule ne "NULL"} {
+      $fed setNonDefaultRule $rule
+    }
+    foreach iterm [concat $pins [$feed getITerms] [$trunk_end getITerms]] {
+      $iterm disconnect
+    }
+    foreach iterm $pins {
+      $iterm connect $fed
+    }
+    [$root findITerm A] connect $fed
+    set removed [$trunk_driver getName]
+    odb::dbInst_destroy $trunk_driver
+    odb::dbNet_destroy $feed
+    odb::dbNet_destroy $trunk_end
+    puts [format "ECO trunk end: %s taken out, %.1f um from root buffer %s, which clk_trunk_root\
+      now feeds" $removed $reach [$root getName]]
+  }
+}
+
 # SRAM CLOCK BUFFERS
 # The tree's repair step already gives a far SRAM clock buffer the strongest buffer; on a layout
 # built before it did, the ECO does (see clock_procs.tcl for the reason).
