@@ -76,10 +76,12 @@ handoff: $(SIGNED_STAGE)
 # the project's own scripts on the ECO's layout, and prints each verdict. It takes hours and runs
 # outside CI.
 SIGNOFF_OUT ?= $(BUILD)/signoff/rpe
+# Extra arguments of the sign-off command, such as -j 12 or --record.
+SIGNOFF_ARGS ?=
 
 signoff: $(SIGNED_STAGE)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNED_VARIANT) --out $(SIGNOFF_OUT) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(SIGNED_VARIANT) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -5 $(BUILD)/signoff.log; \
 	for target in floorplan-check targets resetsim mbistsim scansim; do \
 	  $(MAKE) --no-print-directory $$target FLOORPLAN_ODB=$(SIGNED_RESULTS)/6_final.odb ODB=$(SIGNED_RESULTS)/6_final.odb \

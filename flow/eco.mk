@@ -6,7 +6,9 @@ ECO_VARIANT ?= eco
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/rpe/$(ECO_VARIANT)
 ECO_LOGS := $(FLOW_WORK)/logs/asap7/rpe/$(ECO_VARIANT)
 # A SPEF for each corner, with % for SS or FF (sign-off writes $(SIGNOFF_OUT)/parasitics/%.spef).
-# Left empty, the routed database is extracted in the ECO itself.
+# Left empty, the routed database is extracted in the ECO itself; on r13's layout that SPEF equals
+# the one that sign-off's timing check wrote (slow and fast alike) in every line but the date.
+# The stage's stamp counts the named SPEF files, so changing between the two reruns the ECO.
 ECO_SPEF ?=
 ECO_SPEF_FILES = $(if $(ECO_SPEF),$(subst %,SS,$(ECO_SPEF)) $(subst %,FF,$(ECO_SPEF)))
 ECO_RUN = FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(ECO_SPEF) \
