@@ -292,16 +292,13 @@ if {$step eq "repair"} {
       dict set reroute $name $net
     }
   }
-  # The trunk and the roots of the trees carry non-default rules (8 nets on r14). r14 kept their
-  # wires and routed a changed branch net beside the wide trunk wire on M6, leaving three
-  # spacing markers that the detailed router did not report and sign-off's routing check did
-  # (clk_trunk_net_2 at 117.3 88.8 um). They are routed again with the changed nets, as they
-  # were routed together in the flow's own detailed routing.
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getNonDefaultRule] ne "NULL"} {
-      dict set reroute [$net getName] $net
-    }
-  }
+  # The nets of the clock tree above the leaves keep their wires unless their pins changed. r16
+  # routed again every net with a non-default rule (trunk and tree roots) with the changed nets:
+  # the global router took them round other wires and partly onto M2 to M5, and the detailed
+  # router followed, so the root's net took 50.5 ps instead of 33 ps to one branch at SS and the
+  # clock reached its latest register at 443.1 ps instead of r14's 363.7 ps (sign-off's SPEF).
+  # Their extracted parasitics, read for the repair, no longer held. r14's three M6 spacing
+  # markers beside the wide trunk wire are left to sign-off's routing check.
   dict for {name net} $reroute {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -32,8 +32,13 @@ proc eco_clock_worst_slew {net} {
 # within ECO_TRUNK_REACH um of the last trunk buffer, the last trunk buffer is taken out and the
 # root buffer is fed by the net before it. On r14's placement with the trunk's new net
 # estimated, that took every sink of clk 27.6 ps earlier at SS (361.5 to 333.9 ps at the latest
-# sink) and left the skew as it was. The new net keeps the trunk's non-default rule and gets a
-# name of its own, so that no extracted parasitics of the old nets are read for it.
+# sink) and left the skew as it was. The new net gets a name of its own, so that no extracted
+# parasitics of the old nets are read for it. r16 gave it the trunk's non-default rule (160 nm on
+# M6 and M7 with 72 nm spacing): among the routed wires the global router found no straight M6
+# path that wide, and the net came out 221.6 um long for 168.9 um before, with 49.7 ps of wire
+# delay at SS, and the root later than with the buffer. Sign-off's extraction gives a wide wire
+# a narrow one's resistance (see the plan, section Clock tree), so the new net has the default
+# rule.
 set trunk_reach [expr {[info exists ::env(ECO_TRUNK_REACH)] ? $::env(ECO_TRUNK_REACH) : 20.0}]
 set trunk_end [$block findNet clk_trunk_end]
 if {$trunk_end eq "NULL"} {
@@ -61,7 +66,6 @@ if {$trunk_driver eq {} || [llength $trunk_loads] != 1} {
     puts [format "ECO trunk end kept: root buffer %s is %.1f um from %s" [$root getName] $reach \
       [$trunk_driver getName]]
   } else {
-    set rule [$feed getNonDefaultRule]
     set pins {}
     foreach iterm [$feed getITerms] {
       if {[$iterm getInst] ne $trunk_driver} {
@@ -70,9 +74,6 @@ if {$trunk_driver eq {} || [llength $trunk_loads] != 1} {
     }
     set fed [odb::dbNet_create $block clk_trunk_root]
     $fed setSigType CLOCK
-    if {$rule ne "NULL"} {
-      $fed setNonDefaultRule $rule
-    }
     foreach iterm [concat $pins [$feed getITerms] [$trunk_end getITerms]] {
       $iterm disconnect
     }
