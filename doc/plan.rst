@@ -899,8 +899,10 @@ variant of its own, which ``make signoff`` and ``make handoff`` take:
    tree builder puts its ``BUFx16f`` root there too: on r13 the last trunk ``BUFx24`` stood 12 um from the root and
    drove 4.3 fF, two buffers in a row that took 57.6 ps at SS on r14's extracted parasitics. Fed straight from the
    trunk's second net, the root took every sink of ``clk`` 27.6 ps earlier at SS on r14's placement with that net
-   estimated (latest sink 361.5 to 333.9 ps), with the skew unchanged. The flow's own tree step still builds the third
-   trunk buffer; the layout of ``make finish`` keeps it.
+   estimated (latest sink 361.5 to 333.9 ps), with the skew unchanged. The new net has the default rule: with the
+   trunk's 160 nm rule (r16) it found no straight path among the routed wires and came out 221.6 um long against 169.3
+   um before, and the root was later than with the buffer. The flow's own tree step still builds the third trunk buffer;
+   the layout of ``make finish`` keeps it.
 #. It reroutes the nets at the pins that the ECO's detailed routing found without access (DRT-1231) on this layout,
    listed in ``flow/eco_access_pins.txt``, with the changed nets; a pin that a later attempt names is added for a retry.
 #. It gives each output port whose driver is neither a buffer nor a tie cell a buffer of its own. The scan chains are
@@ -910,13 +912,17 @@ variant of its own, which ``make signoff`` and ``make handoff`` take:
    10 ps margin, and then sizes gates for setup once more and repairs hold again: on r14 the hold buffers took setup from
    +10.5 to +0.7 ps on the estimate, and sign-off read -1.8 ps at one input path.
 #. Only new and resized cells move in legalization.
-#. The wires of every net whose pins changed or whose cells moved are destroyed and routed again, together with the nets
-   that carry a non-default rule (trunk and tree roots): on r14, where the trunk's wires were kept, a branch net routed
-   again beside the wide trunk wire left three M6 spacing markers that the router did not report.
+#. The wires of every net whose pins changed or whose cells moved are destroyed and routed again. The other nets of the
+   clock tree keep their wires. r16 also routed again every net with a non-default rule (trunk and the trees' roots):
+   that removed r14's three M6 spacing markers beside the wide trunk wire, but among the finished signal wires those
+   nets went round and partly onto M2 to M5 (the root net 296.8 um with 66.5 um below M6, against 287.0 and 24.8 um),
+   and the latest clock sink arrived at 443.1 ps at SS against r14's 366.3 ps. The repair had timed them with their old
+   wires' parasitics and could not see it.
 
 On r14 (the ECO on r13) sign-off met hold in every mode and corner, every clock pin's slew (57.5 ps at TT) and every data
-slew, with setup 1.8 ps short at one endpoint. The trunk edit, the listed access pins, the port buffers, the second sizing
-pass and the rerouting of non-default-rule nets came after r14; r16 is the first run with all of them.
+slew, with setup 1.8 ps short at one endpoint. r16's sign-off, with the clock roots routed again, missed setup by 24.3 ps
+and hold by 49.2 ps at FF; the worst hold path's capture clock runs through the root net and a branch net that were
+routed again (record r16).
 
 Power
 -----

@@ -158,3 +158,23 @@ OpenROAD image commands that were not kept as scripts.
      - 0 router violations; 3 M6 spacing markers in sign-off's routing check; DRC deck and LVS pass
      - 14,458 (routed)
      - r14_eco.rst
+   * - r15
+     - 07e5ff4
+     - timing ECO on r13 (checkout of 3abf55d, 8 threads): repair step as r16's without the trunk edit; detailed routing stopped twice, no result
+     - +10.5 after the ECO's repair (estimate)
+     - 0 (same estimate)
+     - +10.0 (same estimate)
+     - \-
+     - \-
+     - \-
+     - r16_eco.rst
+   * - r16
+     - 07e5ff4
+     - timing ECO on r13 (checkout of dd15501, 8 threads), GDS and the full ``make signoff``
+     - +10.5 after the ECO's repair (estimate); -24.3 sign-off (41 endpoints)
+     - -0.197 sign-off
+     - -49.2 sign-off (FF, 501 endpoints)
+     - 0
+     - 0 router violations; no routing marker; DRC deck and LVS pass
+     - 14,444 (routed)
+     - r16_eco.rst
