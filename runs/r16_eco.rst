@@ -47,7 +47,10 @@ sign-off inputs equal dd15501's): ``SIGNOFF FAIL``, 25 checks pass; clocks and r
 - clocks: clock slew 105.4 ps at TT at ``u_lookup.slot_offset[0][32]`` (5 pins over 60 ps); port registers up to 49.4 ps
   from the mean, against 47.05 ps (6 of 2,053).
 
-With sign-off's SPEF at SS the latest clk sink arrived at 443.1 ps (r14: 366.3 ps), 3,418 sinks over 350 ps. The clock
+``make targets`` (run by ``make signoff``) on sign-off's SPEF files: insertion and skew 443.1 / 141.3 ps at SS, 386.2 /
+137.1 ps at TT and 358.6 / 136.0 ps at FF (r14: 366.3 / 71.4, 311.2 / 72.2 and 285.1 / 74.4), all at
+``u_lookup.slot_offset[0][32]``; SLVT 1.49%, scan wiring 2.50%, chains and the MBIST IR comparison (1.8%) pass. The
+floorplan check and ``make resetsim``, ``mbistsim`` and ``scansim`` on r16's netlist pass. At SS 3,418 of 16,563 sinks are over 350 ps. The clock
 paths (read with a probe script that was not kept) show where:
 
 .. list-table::
