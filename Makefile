@@ -49,11 +49,12 @@ floorplan-check:
 HANDOFF ?= $(BUILD)/handoff
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 
-# The signed-off layout is the timing ECO's (flow variant eco); SIGNED_VARIANT=base takes the
-# layout of make finish instead. The scan chains are stitched before the ECO, which keeps them.
-SIGNED_VARIANT ?= eco
+# The signed-off layout is the hold round's on the timing ECO (flow variant eco_hold);
+# SIGNED_VARIANT=eco takes the timing ECO's layout and SIGNED_VARIANT=base that of make finish.
+# The scan chains are stitched before the ECO, which keeps them.
+SIGNED_VARIANT ?= eco_hold
 SIGNED_RESULTS = $(FLOW_WORK)/results/asap7/rpe/$(SIGNED_VARIANT)
-SIGNED_STAGE = $(if $(filter base,$(SIGNED_VARIANT)),finish,eco)
+SIGNED_STAGE = $(if $(filter base,$(SIGNED_VARIANT)),finish,$(if $(filter eco,$(SIGNED_VARIANT)),eco,eco-hold))
 
 handoff: $(SIGNED_STAGE)
 	@mkdir -p $(HANDOFF)

@@ -919,6 +919,11 @@ variant of its own, which ``make signoff`` and ``make handoff`` take:
    and the latest clock sink arrived at 443.1 ps at SS against r14's 366.3 ps. The repair had timed them with their old
    wires' parasitics and could not see it.
 
+A second round, ``make eco-hold`` (flow variant ``eco_hold``, which ``make signoff`` and ``make handoff`` take), starts
+from the timing ECO's routed layout with that layout's extracted parasitics and repairs hold alone to a 5 ps margin, with
+the same legalization and rerouting. It exists because the timing ECO's repair times its changed nets on placement
+estimates: on r17 sign-off found one scan input 1.7 ps short of hold at FF.
+
 On r14 (the ECO on r13) sign-off met hold in every mode and corner, every clock pin's slew (57.5 ps at TT) and every data
 slew, with setup 1.8 ps short at one endpoint. r16's sign-off, with the clock roots routed again, missed setup by 24.3 ps
 and hold by 49.2 ps at FF; the worst hold path's capture clock runs through the root net and a branch net that were

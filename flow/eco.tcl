@@ -6,6 +6,12 @@ set step $::env(ECO_STEP)
 if {$step ni {repair route}} {
   error "ECO_STEP must be repair or route, not '$step'"
 }
+# A round is timing (clock edits, port buffers, slew, setup and hold repair) or hold (hold
+# repair alone, for the last few endpoints that sign-off finds on a round's routed layout).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : "timing"}]
+if {$round ni {timing hold}} {
+  error "ECO_ROUND must be timing or hold, not '$round'"
+}
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 file mkdir $reports
@@ -72,29 +78,21 @@ if {$step eq "repair"} {
 
   # PARASITICS OF THE ROUTED LAYOUT
   # ECO_SPEF names one SPEF a corner, with % for SS or FF. Without it the routed database is
-  # extracted here by the flow's rules, one SPEF for both corners.
+  # extracted by the flow's rules, one SPEF for both corners.
   if {[env_var_exists_and_non_empty ECO_SPEF]} {
     set spef_slow [string map {% SS} $::env(ECO_SPEF)]
     set spef_fast [string map {% FF} $::env(ECO_SPEF)]
   } else {
-    # The technology LEF gives the vias no resistance, so the platform's values are set on the
-    # cut layers for the extraction and taken off again before the database is written.
-    set tech [ord::get_db_tech]
-    set via_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-    set lef_ohms {}
-    dict for {layer ohms} $via_ohms {
-      set cut [$tech findLayer $layer]
-      dict set lef_ohms $layer [$cut getResistance]
-      $cut setResistance $ohms
+    # The extraction runs in a session of its own (see eco_extract.tcl for the reason).
+    set extracted $results/eco_extracted.spef
+    file delete -force $extracted
+    exec env ECO_EXTRACTED=$extracted openroad -no_init -no_splash -exit flow/eco_extract.tcl \
+      >@ stdout 2>@ stderr
+    if {![file exists $extracted]} {
+      error "eco_extract.tcl wrote no $extracted"
     }
-    define_process_corner -ext_model_index 0 X
-    log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
-    log_cmd write_spef $results/eco_extracted.spef
-    dict for {layer ohms} $lef_ohms {
-      [$tech findLayer $layer] setResistance $ohms
-    }
-    set spef_slow $results/eco_extracted.spef
-    set spef_fast $results/eco_extracted.spef
+    set spef_slow $extracted
+    set spef_fast $extracted
   }
 
   # Fill is removed, and the global router starts from the routed nets' guides.
@@ -103,55 +101,57 @@ if {$step eq "repair"} {
   log_cmd remove_fillers
   log_cmd global_route -start_incremental
 
-  # CLOCK EDITS
-  # The tree is mended first, so that the repairs time the mended tree, and after the global
-  # router has started, so that it routes the new nets with the repairs' changes at the end. The
-  # routed slews at the slow corner select what is mended.
-  log_cmd read_spef -corner slow $spef_slow
-  source $::env(ECO_CLOCK_TCL)
+  if {$round eq "timing"} {
+    # CLOCK EDITS
+    # The tree is mended first, so that the repairs time the mended tree, and after the global
+    # router has started, so that it routes the new nets with the repairs' changes at the end. The
+    # routed slews at the slow corner select what is mended.
+    log_cmd read_spef -corner slow $spef_slow
+    source $::env(ECO_CLOCK_TCL)
 
-  # PORT BUFFERS
-  # The scan chains are stitched after the flow has buffered the ports, so a chain's last flop
-  # can drive its scan_out port on a net that also feeds logic: r14's sign-off found scan_out[2],
-  # [3] and [4] so. Each output port whose driver is neither a buffer nor a tie cell gets a
-  # buffer of its own beside its pin.
-  set port_buffer_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set port_buffers 0
-  foreach port [$block getBTerms] {
-    set net [$port getNet]
-    if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+    # PORT BUFFERS
+    # The scan chains are stitched after the flow has buffered the ports, so a chain's last flop
+    # can drive its scan_out port on a net that also feeds logic: r14's sign-off found scan_out[2],
+    # [3] and [4] so. Each output port whose driver is neither a buffer nor a tie cell gets a
+    # buffer of its own beside its pin.
+    set port_buffer_cell [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+    set port_buffers 0
+    foreach port [$block getBTerms] {
+      set net [$port getNet]
+      if {[$port getIoType] ne "OUTPUT" || $net eq "NULL" || [$net isSpecial]} {
+        continue
       }
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq {} || [string match TIE* [[$driver getMaster] getName]]
+          || [string match BUF* [[$driver getMaster] getName]]} {
+        continue
+      }
+      set name [string map {[ _ ] {}} [$port getName]]
+      set buffer [odb::dbInst_create $block $port_buffer_cell eco_${name}_buffer]
+      set port_net [odb::dbNet_create $block eco_${name}_port]
+      $port disconnect
+      $port connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $port_net
+      set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+      set core [$block getCoreArea]
+      set x [expr {min(max(([$box xMin] + [$box xMax] - [$port_buffer_cell getWidth]) / 2, [$core xMin]),
+        [$core xMax] - [$port_buffer_cell getWidth])}]
+      set y [expr {min(max(([$box yMin] + [$box yMax] - [$port_buffer_cell getHeight]) / 2, [$core yMin]),
+        [$core yMax] - [$port_buffer_cell getHeight])}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr port_buffers
+      puts "ECO port buffer [$buffer getName] for [$port getName], driven by [$driver getName]"
     }
-    if {$driver eq {} || [string match TIE* [[$driver getMaster] getName]]
-        || [string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set name [string map {[ _ ] {}} [$port getName]]
-    set buffer [odb::dbInst_create $block $port_buffer_cell eco_${name}_buffer]
-    set port_net [odb::dbNet_create $block eco_${name}_port]
-    $port disconnect
-    $port connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$box xMin] + [$box xMax] - [$port_buffer_cell getWidth]) / 2, [$core xMin]),
-      [$core xMax] - [$port_buffer_cell getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax] - [$port_buffer_cell getHeight]) / 2, [$core yMin]),
-      [$core yMax] - [$port_buffer_cell getHeight])}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    incr port_buffers
-    puts "ECO port buffer [$buffer getName] for [$port getName], driven by [$driver getName]"
+    global_connect
+    puts "ECO port buffers: $port_buffers"
   }
-  global_connect
-  puts "ECO port buffers: $port_buffers"
 
   # PARASITICS
   # Every net is first estimated from placement, and the extracted parasitics then replace those
@@ -166,57 +166,67 @@ if {$step eq "repair"} {
   report_parasitic_annotation
   report_eco "before"
 
-  # SLEW AND CAPACITANCE
-  # The extraction gives wires more resistance than the placement estimate of a changed net,
-  # hence the wide slew margin.
-  set_dont_use $::env(DONT_USE_CELLS)
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  log_cmd repair_design -slew_margin 20 -cap_margin 10 -verbose
-  report_eco "after repair_design"
+  if {$round eq "timing"} {
+    # SLEW AND CAPACITANCE
+    # The extraction gives wires more resistance than the placement estimate of a changed net,
+    # hence the wide slew margin.
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    log_cmd repair_design -slew_margin 20 -cap_margin 10 -verbose
+    report_eco "after repair_design"
 
-  # repair_design can leave a net over the limit (one of the reset logic, where a weak driver
-  # has a long net), so every net still over it gets a buffer after its driver.
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -violators
-  set violators [sta::redirect_string_end]
-  set slow_nets {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+/\S+) .*\(VIOLATED\)$} $violators] {
-    set net [get_nets -of_objects [get_pins $pin]]
-    dict set slow_nets [get_full_name $net] $net
+    # repair_design can leave a net over the limit (one of the reset logic, where a weak driver
+    # has a long net), so every net still over it gets a buffer after its driver.
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set violators [sta::redirect_string_end]
+    set slow_nets {}
+    foreach {line pin} [regexp -all -inline -line {^(\S+/\S+) .*\(VIOLATED\)$} $violators] {
+      set net [get_nets -of_objects [get_pins $pin]]
+      dict set slow_nets [get_full_name $net] $net
+    }
+    dict for {name net} $slow_nets {
+      insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name eco_slew \
+        -net_name eco_slew
+    }
+    report_eco "after slew buffers"
+
+    # SETUP
+    # Gates are sized first and buffered after, and SLVT is barred until the last pass. The
+    # threshold swap of repair_timing takes SLVT cells all the same, so their count is reported.
+    log_cmd repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -skip_pin_swap -verbose
+    report_eco "after sizing"
+
+    log_cmd repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_pin_swap -verbose
+    report_eco "after buffering"
+
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    log_cmd repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
+    report_eco "with SLVT"
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+    # HOLD
+    log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    report_eco "after hold repair"
+
+    # Hold buffers took r14's setup from +10.5 to +0.7 ps on this estimate, and routing left one
+    # input path 1.8 ps short at sign-off. Gates are sized for setup once more, and hold is
+    # repaired again for what that sizing cost.
+    log_cmd repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning \
+      -skip_buffer_removal -skip_pin_swap -verbose
+    report_eco "after setup resizing"
+    log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    report_eco "after hold repair 2"
+  } else {
+    # HOLD ROUND
+    # Unchanged nets carry the routed layout's extracted parasitics, so the repair times nearly
+    # what sign-off times, and a small margin serves.
+    set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+    report_eco "after hold repair"
   }
-  dict for {name net} $slow_nets {
-    insert_buffer -net $net -buffer_cell BUFx4f_ASAP7_75t_L -buffer_name eco_slew \
-      -net_name eco_slew
-  }
-  report_eco "after slew buffers"
-
-  # SETUP
-  # Gates are sized first and buffered after, and SLVT is barred until the last pass. The
-  # threshold swap of repair_timing takes SLVT cells all the same, so their count is reported.
-  log_cmd repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap -verbose
-  report_eco "after sizing"
-
-  log_cmd repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_pin_swap -verbose
-  report_eco "after buffering"
-
-  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
-  log_cmd repair_timing -setup -setup_margin 10 -skip_buffer_removal -verbose
-  report_eco "with SLVT"
-  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
-
-  # HOLD
-  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  report_eco "after hold repair"
-
-  # Hold buffers took r14's setup from +10.5 to +0.7 ps on this estimate, and routing left one
-  # input path 1.8 ps short at sign-off. Gates are sized for setup once more, and hold is
-  # repaired again for what that sizing cost.
-  log_cmd repair_timing -setup -setup_margin 10 -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal -skip_pin_swap -verbose
-  report_eco "after setup resizing"
-  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  report_eco "after hold repair 2"
   report_checks -path_delay max -group_path_count 3 -format end
   report_checks -path_delay max -fields {slew cap fanout}
   report_check_types -max_slew -max_capacitance -violators

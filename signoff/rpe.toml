@@ -1,8 +1,9 @@
 include = "signoff/rpe.limits.toml"
 design = "design.json"
 
-# The flow variant whose layout is judged: base (make finish) or eco (make eco, the timing ECO
-# on the base layout), chosen with -D variant=eco. Both come from the netlist of base's synthesis.
+# The flow variant whose layout is judged: base (make finish), eco (make eco, the timing ECO on
+# the base layout) or eco_hold (make eco-hold, its hold round), chosen with -D variant=NAME. All
+# come from the netlist of base's synthesis.
 [vars]
 variant = "base"
 
@@ -11,8 +12,9 @@ synth = "build/flow/results/asap7/rpe/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/rpe/$variant/6_final.odb"
 gds = "build/flow/results/asap7/rpe/$variant/6_final.gds"
 
-# The timing ECO may only size cells and add buffers on the routed layout of make finish, and
-# keeps its ports and outline (with variant = base the layout is its own start).
+# The timing ECO sizes cells, adds buffers and takes out the trunk's last buffer on the routed
+# layout of make finish, and keeps its logic, ports and outline (with variant = base the layout
+# is its own start).
 [frozen]
 start = "build/flow/results/asap7/rpe/base/6_final.odb"
 keep = ["logic", "pins", "outline"]

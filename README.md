@@ -85,7 +85,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Verilator, Icarus
 | `make targets` | the specification's targets that `signoff` does not measure: clock insertion and skew at each corner, SLVT share, outline, chains, scan wiring, the MBIST load against the workload |
 | `make handoff` | GDS, scan-inserted netlist, LEF, Liberty for each corner, SPEF, flat SDC for each mode, chain definition |
 | `make signoff` | every stage to GDS, the `signoff` command and the project's own scripts, with a verdict for each (hours, outside CI) |
-| `make eco` | a timing ECO on the final database against extracted parasitics (`ECO_SPEF=path/%.spef`; without it the ECO extracts the routed database itself): far SRAM clock buffers upsized and slow leaves cut, then design, setup and hold repair, routed again in the flow variant `eco`; `make signoff` and `make handoff` take the ECO's layout (`SIGNED_VARIANT=eco`, or `base` for the finish stage's) |
+| `make eco` | the timing ECO on the final database against extracted parasitics (`ECO_SPEF=path/%.spef`; without it the routed database is extracted in a session of its own): the trunk's last buffer beside the tree's root taken out, far SRAM clock buffers upsized, slow leaves cut, unbuffered output ports buffered, then design, setup and hold repair, routed again in the flow variant `eco` |
+| `make eco-hold` | a hold round on the timing ECO's routed layout (`ECO_HOLD_SPEF=path/%.spef` or its own extraction): hold repair alone to a 5 ps margin, routed again in the flow variant `eco_hold`, which `make signoff` and `make handoff` take (`SIGNED_VARIANT=eco` or `base` takes an earlier layout) |
 | `make ci` | the test command: the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and chain check, and `signoff run` of lock, design, bench, coverage and mutants |
 
 `build/` holds every result and is never committed.
