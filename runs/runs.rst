@@ -178,3 +178,13 @@ OpenROAD image commands that were not kept as scripts.
      - 0 router violations; no routing marker; DRC deck and LVS pass
      - 14,444 (routed)
      - r16_eco.rst
+   * - r17
+     - 07e5ff4
+     - timing ECO on r13 (checkout of ed33825, 8 threads), GDS and the full ``make signoff``
+     - +10.5 after the ECO's repair (estimate); +12.0 sign-off
+     - 0 sign-off
+     - -1.7 sign-off (FF, one scan input)
+     - 0
+     - 0 router violations; no routing marker; DRC deck and LVS pass
+     - 14,444 (routed)
+     - r17_eco.rst
