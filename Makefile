@@ -62,7 +62,8 @@ handoff: $(SIGNED_STAGE)
 	cp $(SIGNED_RESULTS)/6_final.v $(HANDOFF)/rpe.v
 	cp $(FLOW_RESULTS)/rpe_scan_chains.txt $(HANDOFF)/rpe_scan_chains.txt
 	ODB=$(SIGNED_RESULTS)/6_final.odb OUT=$(HANDOFF) VIEW=lef $(HANDOFF_OPENROAD) flow/handoff.tcl
-	ODB=$(SIGNED_RESULTS)/6_final.odb OUT=$(HANDOFF) VIEW=spef $(HANDOFF_OPENROAD) flow/handoff.tcl
+	ECO_SOURCE=$(SIGNED_RESULTS)/6_final.odb ECO_EXTRACTED=$(HANDOFF)/rpe.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(HANDOFF_OPENROAD) flow/eco_extract.tcl
 	for mode in func shift capture mbist; do \
 	  ODB=$(SIGNED_RESULTS)/6_final.odb OUT=$(HANDOFF) VIEW=sdc MODE=$$mode LIBS="$(call corner_libs,WC)" \
 	    $(HANDOFF_OPENROAD) flow/handoff.tcl || exit 1; \

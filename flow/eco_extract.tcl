@@ -1,6 +1,7 @@
-# EXTRACTION FOR THE TIMING ECO
-# Run by eco.tcl in a session of its own when no ECO_SPEF is given: it extracts the routed
-# database ECO_SOURCE by the flow's rules and writes one SPEF, ECO_EXTRACTED, for both corners.
+# EXTRACTION FOR THE TIMING ECO AND THE HAND-OFF
+# Run by eco.tcl in a session of its own when no ECO_SPEF is given, and by make handoff: it
+# extracts the routed database ECO_SOURCE by the flow's rules and writes one SPEF, ECO_EXTRACTED,
+# for every corner.
 # The ECO's own session must not extract: r18's first attempt extracted there, wrote the
 # database with the extraction in it, and its detailed routing began with 1,362,221 violations,
 # where the same repair timed on sign-off's SPEF began with none.

@@ -1,5 +1,6 @@
-# Environment: ODB, OUT (folder), VIEW (lef, spef, sdc or lib), LIBS for sdc and lib, MODE for
-# sdc and CORNER for lib. Each view of a mode or corner is written in a session of its own.
+# Environment: ODB, OUT (folder), VIEW (lef, sdc or lib), LIBS for sdc and lib, MODE for sdc and
+# CORNER for lib. Each view of a mode or corner is written in a session of its own. The SPEF is
+# written by eco_extract.tcl, the extraction that the timing ECO uses.
 read_db $::env(ODB)
 set out $::env(OUT)
 file mkdir $out
@@ -7,11 +8,6 @@ file mkdir $out
 switch $::env(VIEW) {
   lef {
     write_abstract_lef -bloat_occupied_layers $out/rpe.lef
-  }
-  spef {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    write_spef $out/rpe.spef
   }
   sdc {
     # The mode's constraints are written out flat, as read on the built tree.
