@@ -188,3 +188,13 @@ OpenROAD image commands that were not kept as scripts.
      - 0 router violations; no routing marker; DRC deck and LVS pass
      - 14,444 (routed)
      - r17_eco.rst
+   * - r18
+     - 07e5ff4
+     - hold round on r17 (scripts of 5f595d5, 8 threads), GDS, ``make signoff`` (SIGNOFF PASS) and ``make handoff``
+     - +11.7 after the round's repair (sign-off's SPEF); +4.7 sign-off
+     - 0 sign-off
+     - +4.8 sign-off (FF)
+     - 0
+     - 0 router violations; no routing marker; DRC deck and LVS pass
+     - 14,453 (routed)
+     - r18_eco_hold.rst
