@@ -892,7 +892,7 @@ Timing ECO
 ----------
 
 The last stage, ``make eco``, works on the routed database with sign-off's extracted parasitics (``ECO_SPEF``) in a flow
-variant of its own, which ``make signoff`` and ``make handoff`` take:
+variant of its own (``eco``), on which the hold round below starts:
 
 #. It mends the clock tree as described above (far SRAM clock buffers, slow leaves cut in two), and takes out the trunk's
    last buffer where the tree builder's root buffer stands beside it. The trunk ends at the centre of the core, and the
@@ -928,6 +928,11 @@ On r14 (the ECO on r13) sign-off met hold in every mode and corner, every clock 
 slew, with setup 1.8 ps short at one endpoint. r16's sign-off, with the clock roots routed again, missed setup by 24.3 ps
 and hold by 49.2 ps at FF; the worst hold path's capture clock runs through the root net and a branch net that were
 routed again (record r16).
+
+r17, with the tree's wires kept, met setup (+12.0 ps), every clock and electrical check, and the insertion target (340.7
+ps at SS against r14's 366.3 ps), and left one scan input 1.7 ps short of hold at FF. r18, the hold round on r17, added
+121 hold buffers and is signed off: ``make signoff`` gives SIGNOFF PASS with setup +4.7 ps at SS and hold +4.8 ps at FF
+(records r17 and r18).
 
 Power
 -----

@@ -65,7 +65,18 @@ empty pending list:
      - bench 17 of 17, coverage (lines 99.6%, branches 99.5%), mutants 96.7% and 95.0% of control (survivors 10 and 90),
        gatesim 24 of 24, equiv, rtl
 
-``make targets`` and the netlist simulations (run by ``make signoff``) are below.
+``make targets`` (run by ``make signoff``) on sign-off's SPEF files::
+
+    pass SS clk insertion 340.7 ps at u_lookup.u_desc3.u_ram/clk, skew 71.4 ps ... limits 350 ps and 80 ps
+    pass TT clk insertion 290.7 ps at u_lookup.u_desc3.u_ram/clk, skew 72.2 ps ...
+    pass FF clk insertion 267.3 ps at u_lookup.u_desc3.u_ram/clk, skew 74.4 ps ...
+    pass SLVT 1486 of 100165 standard cells, 1.48%, limit 28%
+    pass scan wiring 19511 um of 781688 um routed signal wire, 2.50% (1501 scan nets whole, 16767 functional nets pruned), limit 4%
+    pass 16 chains of 1048 to 1049 flops, every scan flop on one, at most one clock change each
+    pass MBIST load 108.003 mW against the workload's 105.393 mW; sign-off's 1.29% drop at the workload is 1.66% at 1.25 times the larger load, limit 3%
+
+Registers alone: 338.3 / 69.1 ps at SS. The same ``make signoff`` then passed the floorplan check, ``make resetsim``,
+``make mbistsim`` (six runs, 20,651 to 20,666 cycles) and ``make scansim`` on r18's netlist, and exited 0.
 
 ``make handoff`` on r18 wrote every view (GDS, netlist, abstract LEF, SPEF, Liberty at SS, TT and FF, flat SDC for the
 four modes, chain definition); its SPEF equals sign-off's in every line but the date. Its first start stopped with

@@ -7,40 +7,38 @@ buffers, cuts the segment at buffer and 4 KB page edges, translates IO pages to 
 posted buffer go to anonymous pages. It serves 256 connections, places 32 bytes a cycle at 1.0625 GHz (272 Gb/s) in ASAP7,
 and carries scan, March C- memory BIST on its twelve SRAM macros, and an IEEE 1149.1 TAP.
 
-![layout](runs/r14_routed.png)
+![layout](runs/r18_routed.png)
 
-The design is not signed off. The RTL is frozen at commit 07e5ff4, and the outline was set from its measured area after
-scan: core 304.56 x 203.04 um, die 311.04 x 207.36 um (64,497 um2, 54% starting utilization at 3:2, see the plan, section
-RTL freeze). Run r13 took the frozen RTL on that outline from a clean build folder to GDS with `make finish` and the flow
-of f0f7514 in 2 h 27 min at 8 threads, and r14 is the timing ECO on it (`make eco` with r13's sign-off parasitics, from
-the checkout of 1519fae). r14's sign-off (`signoff run --only`, one group a run side by side, `-D variant=eco`, from the
-checkout of c7ca6f7) passes equivalence, the proof against the RTL, gate-level simulation, structure, crossings, frozen, placement,
-grid, macros, power, IR, DRC on the windows that it checks, LVS, parasitics, corners, clocks (clock slew 57.5 ps at TT),
-sdc, constrained and exceptions, and meets hold in every mode and corner. It misses setup at SS by 1.8 ps at one input
-path, has three scan outputs driven without a buffer and three M6 spacing markers beside the clock trunk, and its own
-insertion target misses at SS (366.3 ps against 350 ps). The ECO script now mends the first three; it has not been run
-with those changes. The picture is r14's GDS, M2 to M6 (`flow/layout_image.py`).
+The design is signed off: `make signoff` on run r18 gives `SIGNOFF PASS rpe: 29 passed` (antenna, rebuilt, levels,
+faults and record not applicable), and the project's own target scripts pass. The RTL is frozen at commit 07e5ff4, and the
+outline was set from its measured area after scan: core 304.56 x 203.04 um, die 311.04 x 207.36 um (64,497 um2, 54%
+starting utilization at 3:2, see the plan, section RTL freeze). Run r13 took the frozen RTL on that outline from a clean
+build folder to GDS with `make finish` and the flow of f0f7514 in 2 h 27 min at 8 threads. r17 is the timing ECO on it
+(`make eco` with r13's sign-off parasitics, scripts of ed33825), and r18 the hold round on r17 (`make eco-hold` with r17's
+sign-off parasitics, scripts of 5f595d5), which is the signed-off layout. The picture is r18's GDS, M2 to M6
+(`flow/layout_image.py`).
 
 ## Targets and results
 
-Sign-off figures for r14 are from `signoff run --only` with one group a run on the ECO's layout (`-D variant=eco`).
+Sign-off figures are from `make signoff` on r18 (flow variant `eco_hold`, checkout of b43349d with the scripts of
+5f595d5); `make targets` and the netlist simulations ran in the same `make signoff`.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C | sign-off, func, capture and mbist: setup -1.8 ps at SS at one endpoint (`seg_len[5]` to `u_intake.remaining[8]`); TT +138.4 ps, FF +172.6 ps; shift met | r14, c7ca6f7 |
-| placement rate | 32,000 bytes per 1,000 cycles | 32,000 (4,096-byte segments) | bench test=workload, CI run of 2d48544 |
-| lookup to first AXI address | at most 10 cycles | 10 | bench test=latency, CI run of 2d48544 |
-| MBIST time | under 25,000 core cycles | 20,631 in the bench; 20,651 to 20,666 in the MBIST simulations of r14's netlist | bench test=mbist, CI run of 2d48544; r14 `make mbistsim` |
-| size | about 50,000 instances (ceiling 100,000) | 96,127 cells after synthesis; 100,234 standard cells routed after the ECO, 1,346 of them its hold buffers, which is over twice the planned 50,000 (sign-off's size check judges the synthesised netlist, 1.5 times the ceiling) | r14, c7ca6f7 |
-| insertion delay, skew | 350 ps, 80 ps at every corner | routed, extracted, with the 5% late derate: SS 366.3 / 71.4 ps (registers alone 363.7 / 68.8), TT 311.2 / 72.2, FF 285.1 / 74.4; the latest sink is descriptor macro 3's clock pin | r14, `make targets` |
-| clock slew | 60 ps at TT | sign-off: 57.5 ps at `u_lookup.slot_offset[0][32]`, no clock pin over, in every mode | r14, c7ca6f7 |
-| SLVT share | at most 28% | 1.48% of standard cells (1,487 of 100,234) | r14, `make targets` |
-| static IR drop | 3% at 1.25 times the larger of workload and MBIST | r14: 1.24% on VDD (7.83 mV) and 1.13% on VSS at the workload (105.42 mW, SS); 1.59% at 1.25 times the larger load, the MBIST load of 108.0 mW | r14 sign-off, `make targets` |
-| scan | 16 chains within 1%, lockup latches, wiring under 4% | 16 chains of 1,048 and 1,049 flops, 6 lockup latches, at most one clock change each; scan wiring 2.48% of routed signal wire; shift simulation through every chain of r14's netlist passes | r14, `make targets`, `make scansim` |
-| hold | no violation in any mode | met in every mode: +26.0 ps at SS, +15.8 ps at TT, +2.5 ps at FF | r14, c7ca6f7 |
-| DRC, LVS | clean | router: 0 violations; LVS passes; the DRC deck passes on the 135 of 672 windows that sign-off checks (119,270 markers of 19 rules that stock blocks also break are counted, not judged); sign-off's routing check finds 3 M6 spacing markers beside the clock trunk | r14, c7ca6f7 |
+| clock | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C | sign-off, func, capture and mbist: setup +4.7 ps at SS, +122.6 ps at TT, +174.6 ps at FF; shift +589.6 ps at SS | r18, b43349d |
+| placement rate | 32,000 bytes per 1,000 cycles | 32,000 (4,096-byte segments) | sign-off bench, test=workload, r18 |
+| lookup to first AXI address | at most 10 cycles | 10 | sign-off bench, test=latency, r18 |
+| MBIST time | under 25,000 core cycles | 20,631 in the bench; 20,651 to 20,666 in the MBIST simulations of r18's netlist | sign-off bench and `make mbistsim`, r18 |
+| size | about 50,000 instances (ceiling 100,000) | 96,127 cells after synthesis; 100,165 standard cells routed after the ECO and its hold round, over twice the planned 50,000 (sign-off's size check judges the synthesised netlist, 1.5 times the ceiling) | r18, b43349d |
+| insertion delay, skew | 350 ps, 80 ps at every corner | routed, extracted, with the 5% late derate: SS 340.7 / 71.4 ps (registers alone 338.3 / 69.1), TT 290.7 / 72.2, FF 267.3 / 74.4; the latest sink is descriptor macro 3's clock pin | r18, `make targets` |
+| clock slew | 60 ps at TT | sign-off: 57.7 ps at `u_lookup.slot_offset[0][32]`, no clock pin over, in every mode | r18, b43349d |
+| SLVT share | at most 28% | 1.48% of standard cells (1,486 of 100,165) | r18, `make targets` |
+| static IR drop | 3% at 1.25 times the larger of workload and MBIST | 1.29% on VDD (8.14 mV) and 1.18% on VSS at the workload (105.4 mW, SS); 1.66% at 1.25 times the larger load, the MBIST load of 108.0 mW | r18 sign-off, `make targets` |
+| scan | 16 chains within 1%, lockup latches, wiring under 4% | 16 chains of 1,048 and 1,049 flops, 6 lockup latches, at most one clock change each; scan wiring 2.50% of routed signal wire; shift simulation through every chain of r18's netlist passes | r18, `make targets`, `make scansim` |
+| hold | no violation in any mode | met in every mode: +26.0 ps at SS, +15.8 ps at TT, +4.8 ps at FF | r18, b43349d |
+| DRC, LVS | clean | router: 0 violations; sign-off's routing check: no marker, open or short; LVS passes; the DRC deck passes on the 135 of 672 windows that sign-off checks (119,260 markers of 19 rules that stock blocks also break are counted, not judged) | r18, b43349d |
 
-The open items are listed in `signoff/pending`.
+The pending list, `signoff/pending`, is empty.
 
 ## Status
 
@@ -48,10 +46,10 @@ The open items are listed in `signoff/pending`.
 |---|---|---|
 | specification | interface, plan, review table, scan and TAP description, tester conditions; the protocol models' rules are in the plan; RTL freeze and outline | |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
-| RTL and bench | RTL frozen at 07e5ff4; twelve bench runs pass; line coverage 99.6%, branch coverage 99.5% (CI run on a clean clone of 2d48544) | the bench takes about 47 s against sign-off's 40 s budget since the errors run carries the closed-drop counter past 65,535; an edge update carries only 16 bits of the edge (a known limitation in the plan) |
-| mutants | 29 of 30 general and 19 of 20 in control logic (bars 85% and 70%) with the errors run of 3cb3fc2 | survivors: 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture step (its inputs change only at a command's load, argued for LOOKUP_COMPARATORS = 4 only, not proved) |
-| flow | every stage to GDS from a clean build folder with `make finish` (r13: 2 h 27 min at 8 threads, 1 h 8 min of it in detailed routing); wide clock trunk, leaf upsizing and cutting, SRAM clock buffers (far ones upsized), scan_in buffers; repair at global route with slew and setup margins; a post-route timing ECO stage (`make eco`, r14) that cuts slow leaves and repairs slew, setup and hold on extracted parasitics, routed again in 1 h 10 min with one retry after DRT-1231; hold, slew and clock slew are met on r14 | setup 1.8 ps short at one input path, three unbuffered scan outputs and three trunk spacing markers on r14: the ECO script now resizes for setup after hold repair, buffers such ports and routes the trunk again, but has not been routed with those changes; clock insertion at SS 366.3 ps at descriptor 3's clock pin (r11 352.4 ps; r13 before the ECO 378.2 ps at a register of a slow leaf): its buffer hangs on a loaded branch net and drives 20.5 ps of wire (r14 record); 1,346 hold buffers take the routed cells over 100,000 |
-| own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff`; on r14 the scan shift, reset and MBIST simulations pass on the final netlist, and every target script but the SS insertion passes on the final database | `make handoff` and the full `make signoff` have not run end to end; the project group (rebuilt, levels, goals, faults, record) was not run on r14 |
+| RTL and bench | RTL frozen at 07e5ff4; twelve bench runs pass; line coverage 99.6% (2,380 of 2,389), branch coverage 99.5% (1,026 of 1,031) (r18's `make signoff`) | the bench takes about 47 s against sign-off's 40 s budget since the errors run carries the closed-drop counter past 65,535; an edge update carries only 16 bits of the edge (a known limitation in the plan) |
+| mutants | 29 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (r18's `make signoff`) | survivors: 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture step (its inputs change only at a command's load, argued for LOOKUP_COMPARATORS = 4 only, not proved) |
+| flow | every stage to GDS from a clean build folder with `make finish` (r13: 2 h 27 min at 8 threads, 1 h 8 min of it in detailed routing); wide clock trunk, leaf upsizing and cutting, SRAM clock buffers (far ones upsized), scan_in buffers; repair at global route with slew and setup margins; a timing ECO stage (`make eco`, r17: trunk's last buffer taken out, leaves cut, port buffers, slew, setup and hold repair, routed again in 44 min) and a hold round on its layout (`make eco-hold`, r18: 121 hold buffers, routed again in 33 min); r18 is signed off | the base flow still builds the trunk's third buffer, which the ECO takes out; 1,275 ECO hold buffers in all (1,154 in r17, 121 in r18) take the routed cells to 100,165, over twice the planned 50,000; routing the clock tree's nets again in the ECO made them longer and partly lower (r16), so the ECO keeps their wires, and only the branch nets of cut leaves are routed again |
+| own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff`; on r18 `make signoff` ran end to end (SIGNOFF PASS; floorplan check, targets, resetsim, mbistsim and scansim pass) and `make handoff` wrote every view | `make signoff` ran on the built stages, not from a clean checkout in one go (about five hours); the ECO's own extraction, now in a session of its own, gives sign-off's SPEF but no ECO has been routed through it (r16 to r18 were given sign-off's SPEF files) |
 
 ## Layout of the repository
 
