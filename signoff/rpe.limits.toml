@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                   # ceiling: twice the planned 50,000 instances
+cells = 100000                   # planned cells: twice the first estimate of 50,000, near the frozen RTL's 96,127
 
 [limits]
 ir_drop_pct = 2.4                # 3% at 1.25 times the load, at one times the workload
@@ -83,3 +83,8 @@ max = 25000
 [[goal]]
 figure = "bench_lookup_to_aw_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 54% starting utilization at 3:2, die 311.04 x 207.36 um
+[[goal]]
+figure = "die_area_um2"
+max = 64498
