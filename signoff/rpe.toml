@@ -125,146 +125,74 @@ sources.VDD = [
   ["M9", 10.82, 23.68], ["M9", 10.82, 28.68], ["M9", 10.82, 33.68], ["M9", 15.62, 23.68],
   ["M9", 15.62, 28.68], ["M9", 15.62, 33.68], ["M9", 20.42, 23.68], ["M9", 20.42, 28.68],
   ["M9", 20.42, 33.68], ["M9", 25.22, 23.68], ["M9", 25.22, 28.68], ["M9", 25.22, 33.68],
-  ["M9", 10.82, 73.68], ["M9", 10.82, 78.68], ["M9", 10.82, 83.68], ["M9", 15.62, 73.68],
-  ["M9", 15.62, 78.68], ["M9", 15.62, 83.68], ["M9", 20.42, 73.68], ["M9", 20.42, 78.68],
-  ["M9", 20.42, 83.68], ["M9", 25.22, 73.68], ["M9", 25.22, 78.68], ["M9", 25.22, 83.68],
   ["M9", 10.82, 123.68], ["M9", 10.82, 128.68], ["M9", 10.82, 133.68], ["M9", 15.62, 123.68],
   ["M9", 15.62, 128.68], ["M9", 15.62, 133.68], ["M9", 20.42, 123.68], ["M9", 20.42, 128.68],
   ["M9", 20.42, 133.68], ["M9", 25.22, 123.68], ["M9", 25.22, 128.68], ["M9", 25.22, 133.68],
-  ["M9", 10.82, 173.68], ["M9", 10.82, 178.68], ["M9", 10.82, 183.68], ["M9", 15.62, 173.68],
-  ["M9", 15.62, 178.68], ["M9", 15.62, 183.68], ["M9", 20.42, 173.68], ["M9", 20.42, 178.68],
-  ["M9", 20.42, 183.68], ["M9", 25.22, 173.68], ["M9", 25.22, 178.68], ["M9", 25.22, 183.68],
   ["M9", 60.82, 23.68], ["M9", 60.82, 28.68], ["M9", 60.82, 33.68], ["M9", 65.62, 23.68],
   ["M9", 65.62, 28.68], ["M9", 65.62, 33.68], ["M9", 70.42, 23.68], ["M9", 70.42, 28.68],
   ["M9", 70.42, 33.68], ["M9", 75.22, 23.68], ["M9", 75.22, 28.68], ["M9", 75.22, 33.68],
-  ["M9", 60.82, 73.68], ["M9", 60.82, 78.68], ["M9", 60.82, 83.68], ["M9", 65.62, 73.68],
-  ["M9", 65.62, 78.68], ["M9", 65.62, 83.68], ["M9", 70.42, 73.68], ["M9", 70.42, 78.68],
-  ["M9", 70.42, 83.68], ["M9", 75.22, 73.68], ["M9", 75.22, 78.68], ["M9", 75.22, 83.68],
   ["M9", 60.82, 123.68], ["M9", 60.82, 128.68], ["M9", 60.82, 133.68], ["M9", 65.62, 123.68],
   ["M9", 65.62, 128.68], ["M9", 65.62, 133.68], ["M9", 70.42, 123.68], ["M9", 70.42, 128.68],
   ["M9", 70.42, 133.68], ["M9", 75.22, 123.68], ["M9", 75.22, 128.68], ["M9", 75.22, 133.68],
-  ["M9", 60.82, 173.68], ["M9", 60.82, 178.68], ["M9", 60.82, 183.68], ["M9", 65.62, 173.68],
-  ["M9", 65.62, 178.68], ["M9", 65.62, 183.68], ["M9", 70.42, 173.68], ["M9", 70.42, 178.68],
-  ["M9", 70.42, 183.68], ["M9", 75.22, 173.68], ["M9", 75.22, 178.68], ["M9", 75.22, 183.68],
   ["M9", 110.82, 23.68], ["M9", 110.82, 28.68], ["M9", 110.82, 33.68], ["M9", 115.62, 23.68],
   ["M9", 115.62, 28.68], ["M9", 115.62, 33.68], ["M9", 120.42, 23.68], ["M9", 120.42, 28.68],
   ["M9", 120.42, 33.68], ["M9", 125.22, 23.68], ["M9", 125.22, 28.68], ["M9", 125.22, 33.68],
-  ["M9", 110.82, 73.68], ["M9", 110.82, 78.68], ["M9", 110.82, 83.68], ["M9", 115.62, 73.68],
-  ["M9", 115.62, 78.68], ["M9", 115.62, 83.68], ["M9", 120.42, 73.68], ["M9", 120.42, 78.68],
-  ["M9", 120.42, 83.68], ["M9", 125.22, 73.68], ["M9", 125.22, 78.68], ["M9", 125.22, 83.68],
   ["M9", 110.82, 123.68], ["M9", 110.82, 128.68], ["M9", 110.82, 133.68], ["M9", 115.62, 123.68],
   ["M9", 115.62, 128.68], ["M9", 115.62, 133.68], ["M9", 120.42, 123.68], ["M9", 120.42, 128.68],
   ["M9", 120.42, 133.68], ["M9", 125.22, 123.68], ["M9", 125.22, 128.68], ["M9", 125.22, 133.68],
-  ["M9", 110.82, 173.68], ["M9", 110.82, 178.68], ["M9", 110.82, 183.68], ["M9", 115.62, 173.68],
-  ["M9", 115.62, 178.68], ["M9", 115.62, 183.68], ["M9", 120.42, 173.68], ["M9", 120.42, 178.68],
-  ["M9", 120.42, 183.68], ["M9", 125.22, 173.68], ["M9", 125.22, 178.68], ["M9", 125.22, 183.68],
   ["M9", 160.82, 23.68], ["M9", 160.82, 28.68], ["M9", 160.82, 33.68], ["M9", 165.62, 23.68],
   ["M9", 165.62, 28.68], ["M9", 165.62, 33.68], ["M9", 170.42, 23.68], ["M9", 170.42, 28.68],
   ["M9", 170.42, 33.68], ["M9", 175.22, 23.68], ["M9", 175.22, 28.68], ["M9", 175.22, 33.68],
-  ["M9", 160.82, 73.68], ["M9", 160.82, 78.68], ["M9", 160.82, 83.68], ["M9", 165.62, 73.68],
-  ["M9", 165.62, 78.68], ["M9", 165.62, 83.68], ["M9", 170.42, 73.68], ["M9", 170.42, 78.68],
-  ["M9", 170.42, 83.68], ["M9", 175.22, 73.68], ["M9", 175.22, 78.68], ["M9", 175.22, 83.68],
   ["M9", 160.82, 123.68], ["M9", 160.82, 128.68], ["M9", 160.82, 133.68], ["M9", 165.62, 123.68],
   ["M9", 165.62, 128.68], ["M9", 165.62, 133.68], ["M9", 170.42, 123.68], ["M9", 170.42, 128.68],
   ["M9", 170.42, 133.68], ["M9", 175.22, 123.68], ["M9", 175.22, 128.68], ["M9", 175.22, 133.68],
-  ["M9", 160.82, 173.68], ["M9", 160.82, 178.68], ["M9", 160.82, 183.68], ["M9", 165.62, 173.68],
-  ["M9", 165.62, 178.68], ["M9", 165.62, 183.68], ["M9", 170.42, 173.68], ["M9", 170.42, 178.68],
-  ["M9", 170.42, 183.68], ["M9", 175.22, 173.68], ["M9", 175.22, 178.68], ["M9", 175.22, 183.68],
   ["M9", 210.82, 23.68], ["M9", 210.82, 28.68], ["M9", 210.82, 33.68], ["M9", 215.62, 23.68],
   ["M9", 215.62, 28.68], ["M9", 215.62, 33.68], ["M9", 220.42, 23.68], ["M9", 220.42, 28.68],
   ["M9", 220.42, 33.68], ["M9", 225.22, 23.68], ["M9", 225.22, 28.68], ["M9", 225.22, 33.68],
-  ["M9", 210.82, 73.68], ["M9", 210.82, 78.68], ["M9", 210.82, 83.68], ["M9", 215.62, 73.68],
-  ["M9", 215.62, 78.68], ["M9", 215.62, 83.68], ["M9", 220.42, 73.68], ["M9", 220.42, 78.68],
-  ["M9", 220.42, 83.68], ["M9", 225.22, 73.68], ["M9", 225.22, 78.68], ["M9", 225.22, 83.68],
   ["M9", 210.82, 123.68], ["M9", 210.82, 128.68], ["M9", 210.82, 133.68], ["M9", 215.62, 123.68],
   ["M9", 215.62, 128.68], ["M9", 215.62, 133.68], ["M9", 220.42, 123.68], ["M9", 220.42, 128.68],
   ["M9", 220.42, 133.68], ["M9", 225.22, 123.68], ["M9", 225.22, 128.68], ["M9", 225.22, 133.68],
-  ["M9", 210.82, 173.68], ["M9", 210.82, 178.68], ["M9", 210.82, 183.68], ["M9", 215.62, 173.68],
-  ["M9", 215.62, 178.68], ["M9", 215.62, 183.68], ["M9", 220.42, 173.68], ["M9", 220.42, 178.68],
-  ["M9", 220.42, 183.68], ["M9", 225.22, 173.68], ["M9", 225.22, 178.68], ["M9", 225.22, 183.68],
   ["M9", 260.82, 23.68], ["M9", 260.82, 28.68], ["M9", 260.82, 33.68], ["M9", 265.62, 23.68],
   ["M9", 265.62, 28.68], ["M9", 265.62, 33.68], ["M9", 270.42, 23.68], ["M9", 270.42, 28.68],
   ["M9", 270.42, 33.68], ["M9", 275.22, 23.68], ["M9", 275.22, 28.68], ["M9", 275.22, 33.68],
-  ["M9", 260.82, 73.68], ["M9", 260.82, 78.68], ["M9", 260.82, 83.68], ["M9", 265.62, 73.68],
-  ["M9", 265.62, 78.68], ["M9", 265.62, 83.68], ["M9", 270.42, 73.68], ["M9", 270.42, 78.68],
-  ["M9", 270.42, 83.68], ["M9", 275.22, 73.68], ["M9", 275.22, 78.68], ["M9", 275.22, 83.68],
   ["M9", 260.82, 123.68], ["M9", 260.82, 128.68], ["M9", 260.82, 133.68], ["M9", 265.62, 123.68],
   ["M9", 265.62, 128.68], ["M9", 265.62, 133.68], ["M9", 270.42, 123.68], ["M9", 270.42, 128.68],
   ["M9", 270.42, 133.68], ["M9", 275.22, 123.68], ["M9", 275.22, 128.68], ["M9", 275.22, 133.68],
-  ["M9", 260.82, 173.68], ["M9", 260.82, 178.68], ["M9", 260.82, 183.68], ["M9", 265.62, 173.68],
-  ["M9", 265.62, 178.68], ["M9", 265.62, 183.68], ["M9", 270.42, 173.68], ["M9", 270.42, 178.68],
-  ["M9", 270.42, 183.68], ["M9", 275.22, 173.68], ["M9", 275.22, 178.68], ["M9", 275.22, 183.68],
 ]
 sources.VSS = [
-  ["M9", 35.82, 23.68], ["M9", 35.82, 28.68], ["M9", 35.82, 33.68], ["M9", 40.62, 23.68],
-  ["M9", 40.62, 28.68], ["M9", 40.62, 33.68], ["M9", 45.42, 23.68], ["M9", 45.42, 28.68],
-  ["M9", 45.42, 33.68], ["M9", 50.22, 23.68], ["M9", 50.22, 28.68], ["M9", 50.22, 33.68],
   ["M9", 35.82, 73.68], ["M9", 35.82, 78.68], ["M9", 35.82, 83.68], ["M9", 40.62, 73.68],
   ["M9", 40.62, 78.68], ["M9", 40.62, 83.68], ["M9", 45.42, 73.68], ["M9", 45.42, 78.68],
   ["M9", 45.42, 83.68], ["M9", 50.22, 73.68], ["M9", 50.22, 78.68], ["M9", 50.22, 83.68],
-  ["M9", 35.82, 123.68], ["M9", 35.82, 128.68], ["M9", 35.82, 133.68], ["M9", 40.62, 123.68],
-  ["M9", 40.62, 128.68], ["M9", 40.62, 133.68], ["M9", 45.42, 123.68], ["M9", 45.42, 128.68],
-  ["M9", 45.42, 133.68], ["M9", 50.22, 123.68], ["M9", 50.22, 128.68], ["M9", 50.22, 133.68],
   ["M9", 35.82, 173.68], ["M9", 35.82, 178.68], ["M9", 35.82, 183.68], ["M9", 40.62, 173.68],
   ["M9", 40.62, 178.68], ["M9", 40.62, 183.68], ["M9", 45.42, 173.68], ["M9", 45.42, 178.68],
   ["M9", 45.42, 183.68], ["M9", 50.22, 173.68], ["M9", 50.22, 178.68], ["M9", 50.22, 183.68],
-  ["M9", 85.82, 23.68], ["M9", 85.82, 28.68], ["M9", 85.82, 33.68], ["M9", 90.62, 23.68],
-  ["M9", 90.62, 28.68], ["M9", 90.62, 33.68], ["M9", 95.42, 23.68], ["M9", 95.42, 28.68],
-  ["M9", 95.42, 33.68], ["M9", 100.22, 23.68], ["M9", 100.22, 28.68], ["M9", 100.22, 33.68],
   ["M9", 85.82, 73.68], ["M9", 85.82, 78.68], ["M9", 85.82, 83.68], ["M9", 90.62, 73.68],
   ["M9", 90.62, 78.68], ["M9", 90.62, 83.68], ["M9", 95.42, 73.68], ["M9", 95.42, 78.68],
   ["M9", 95.42, 83.68], ["M9", 100.22, 73.68], ["M9", 100.22, 78.68], ["M9", 100.22, 83.68],
-  ["M9", 85.82, 123.68], ["M9", 85.82, 128.68], ["M9", 85.82, 133.68], ["M9", 90.62, 123.68],
-  ["M9", 90.62, 128.68], ["M9", 90.62, 133.68], ["M9", 95.42, 123.68], ["M9", 95.42, 128.68],
-  ["M9", 95.42, 133.68], ["M9", 100.22, 123.68], ["M9", 100.22, 128.68], ["M9", 100.22, 133.68],
   ["M9", 85.82, 173.68], ["M9", 85.82, 178.68], ["M9", 85.82, 183.68], ["M9", 90.62, 173.68],
   ["M9", 90.62, 178.68], ["M9", 90.62, 183.68], ["M9", 95.42, 173.68], ["M9", 95.42, 178.68],
   ["M9", 95.42, 183.68], ["M9", 100.22, 173.68], ["M9", 100.22, 178.68], ["M9", 100.22, 183.68],
-  ["M9", 135.82, 23.68], ["M9", 135.82, 28.68], ["M9", 135.82, 33.68], ["M9", 140.62, 23.68],
-  ["M9", 140.62, 28.68], ["M9", 140.62, 33.68], ["M9", 145.42, 23.68], ["M9", 145.42, 28.68],
-  ["M9", 145.42, 33.68], ["M9", 150.22, 23.68], ["M9", 150.22, 28.68], ["M9", 150.22, 33.68],
   ["M9", 135.82, 73.68], ["M9", 135.82, 78.68], ["M9", 135.82, 83.68], ["M9", 140.62, 73.68],
   ["M9", 140.62, 78.68], ["M9", 140.62, 83.68], ["M9", 145.42, 73.68], ["M9", 145.42, 78.68],
   ["M9", 145.42, 83.68], ["M9", 150.22, 73.68], ["M9", 150.22, 78.68], ["M9", 150.22, 83.68],
-  ["M9", 135.82, 123.68], ["M9", 135.82, 128.68], ["M9", 135.82, 133.68], ["M9", 140.62, 123.68],
-  ["M9", 140.62, 128.68], ["M9", 140.62, 133.68], ["M9", 145.42, 123.68], ["M9", 145.42, 128.68],
-  ["M9", 145.42, 133.68], ["M9", 150.22, 123.68], ["M9", 150.22, 128.68], ["M9", 150.22, 133.68],
   ["M9", 135.82, 173.68], ["M9", 135.82, 178.68], ["M9", 135.82, 183.68], ["M9", 140.62, 173.68],
   ["M9", 140.62, 178.68], ["M9", 140.62, 183.68], ["M9", 145.42, 173.68], ["M9", 145.42, 178.68],
   ["M9", 145.42, 183.68], ["M9", 150.22, 173.68], ["M9", 150.22, 178.68], ["M9", 150.22, 183.68],
-  ["M9", 185.82, 23.68], ["M9", 185.82, 28.68], ["M9", 185.82, 33.68], ["M9", 190.62, 23.68],
-  ["M9", 190.62, 28.68], ["M9", 190.62, 33.68], ["M9", 195.42, 23.68], ["M9", 195.42, 28.68],
-  ["M9", 195.42, 33.68], ["M9", 200.22, 23.68], ["M9", 200.22, 28.68], ["M9", 200.22, 33.68],
   ["M9", 185.82, 73.68], ["M9", 185.82, 78.68], ["M9", 185.82, 83.68], ["M9", 190.62, 73.68],
   ["M9", 190.62, 78.68], ["M9", 190.62, 83.68], ["M9", 195.42, 73.68], ["M9", 195.42, 78.68],
   ["M9", 195.42, 83.68], ["M9", 200.22, 73.68], ["M9", 200.22, 78.68], ["M9", 200.22, 83.68],
-  ["M9", 185.82, 123.68], ["M9", 185.82, 128.68], ["M9", 185.82, 133.68], ["M9", 190.62, 123.68],
-  ["M9", 190.62, 128.68], ["M9", 190.62, 133.68], ["M9", 195.42, 123.68], ["M9", 195.42, 128.68],
-  ["M9", 195.42, 133.68], ["M9", 200.22, 123.68], ["M9", 200.22, 128.68], ["M9", 200.22, 133.68],
   ["M9", 185.82, 173.68], ["M9", 185.82, 178.68], ["M9", 185.82, 183.68], ["M9", 190.62, 173.68],
   ["M9", 190.62, 178.68], ["M9", 190.62, 183.68], ["M9", 195.42, 173.68], ["M9", 195.42, 178.68],
   ["M9", 195.42, 183.68], ["M9", 200.22, 173.68], ["M9", 200.22, 178.68], ["M9", 200.22, 183.68],
-  ["M9", 235.82, 23.68], ["M9", 235.82, 28.68], ["M9", 235.82, 33.68], ["M9", 240.62, 23.68],
-  ["M9", 240.62, 28.68], ["M9", 240.62, 33.68], ["M9", 245.42, 23.68], ["M9", 245.42, 28.68],
-  ["M9", 245.42, 33.68], ["M9", 250.22, 23.68], ["M9", 250.22, 28.68], ["M9", 250.22, 33.68],
   ["M9", 235.82, 73.68], ["M9", 235.82, 78.68], ["M9", 235.82, 83.68], ["M9", 240.62, 73.68],
   ["M9", 240.62, 78.68], ["M9", 240.62, 83.68], ["M9", 245.42, 73.68], ["M9", 245.42, 78.68],
   ["M9", 245.42, 83.68], ["M9", 250.22, 73.68], ["M9", 250.22, 78.68], ["M9", 250.22, 83.68],
-  ["M9", 235.82, 123.68], ["M9", 235.82, 128.68], ["M9", 235.82, 133.68], ["M9", 240.62, 123.68],
-  ["M9", 240.62, 128.68], ["M9", 240.62, 133.68], ["M9", 245.42, 123.68], ["M9", 245.42, 128.68],
-  ["M9", 245.42, 133.68], ["M9", 250.22, 123.68], ["M9", 250.22, 128.68], ["M9", 250.22, 133.68],
   ["M9", 235.82, 173.68], ["M9", 235.82, 178.68], ["M9", 235.82, 183.68], ["M9", 240.62, 173.68],
   ["M9", 240.62, 178.68], ["M9", 240.62, 183.68], ["M9", 245.42, 173.68], ["M9", 245.42, 178.68],
   ["M9", 245.42, 183.68], ["M9", 250.22, 173.68], ["M9", 250.22, 178.68], ["M9", 250.22, 183.68],
-  ["M9", 285.82, 23.68], ["M9", 285.82, 28.68], ["M9", 285.82, 33.68], ["M9", 290.62, 23.68],
-  ["M9", 290.62, 28.68], ["M9", 290.62, 33.68], ["M9", 295.42, 23.68], ["M9", 295.42, 28.68],
-  ["M9", 295.42, 33.68], ["M9", 300.22, 23.68], ["M9", 300.22, 28.68], ["M9", 300.22, 33.68],
   ["M9", 285.82, 73.68], ["M9", 285.82, 78.68], ["M9", 285.82, 83.68], ["M9", 290.62, 73.68],
   ["M9", 290.62, 78.68], ["M9", 290.62, 83.68], ["M9", 295.42, 73.68], ["M9", 295.42, 78.68],
   ["M9", 295.42, 83.68], ["M9", 300.22, 73.68], ["M9", 300.22, 78.68], ["M9", 300.22, 83.68],
-  ["M9", 285.82, 123.68], ["M9", 285.82, 128.68], ["M9", 285.82, 133.68], ["M9", 290.62, 123.68],
-  ["M9", 290.62, 128.68], ["M9", 290.62, 133.68], ["M9", 295.42, 123.68], ["M9", 295.42, 128.68],
-  ["M9", 295.42, 133.68], ["M9", 300.22, 123.68], ["M9", 300.22, 128.68], ["M9", 300.22, 133.68],
   ["M9", 285.82, 173.68], ["M9", 285.82, 178.68], ["M9", 285.82, 183.68], ["M9", 290.62, 173.68],
   ["M9", 290.62, 178.68], ["M9", 290.62, 183.68], ["M9", 295.42, 173.68], ["M9", 295.42, 178.68],
   ["M9", 295.42, 183.68], ["M9", 300.22, 173.68], ["M9", 300.22, 178.68], ["M9", 300.22, 183.68],
