@@ -197,3 +197,83 @@ sources.VSS = [
   ["M9", 290.62, 178.68], ["M9", 290.62, 183.68], ["M9", 295.42, 173.68], ["M9", 295.42, 178.68],
   ["M9", 295.42, 183.68], ["M9", 300.22, 173.68], ["M9", 300.22, 178.68], ["M9", 300.22, 183.68],
 ]
+
+# FAULTS
+# Each of the project's own checks is run on a copy of the build with one fault planted, and must
+# fail on it. Build steps rewrite the copy's files by renaming a new file over them. The netlist
+# simulations take three to five minutes a run, so their faults are planted at a release only.
+
+# Scan enable of one flop tied low
+[[fault]]
+name = "scan_enable_tied"
+build = "python3 tests/faults/tie_pin.py build/flow/results/asap7/rpe/eco_hold/6_final.v SE 0 --chain build/flow/results/asap7/rpe/base/rpe_scan_chains.txt 4 500"
+command = "make scansim NETLIST=build/flow/results/asap7/rpe/eco_hold/6_final.v"
+says = "chain 4: scan_out"
+needs = ["build/flow/results/asap7/rpe/eco_hold/6_final.v"]
+release = true
+
+# Two flops swapped in the chain definition
+[[fault]]
+name = "chain_definition_swapped"
+build = "python3 tests/faults/swap_chain_flops.py build/flow/results/asap7/rpe/base/rpe_scan_chains.txt 4 300"
+command = "make scansim NETLIST=build/flow/results/asap7/rpe/eco_hold/6_final.v"
+says = "in the definition"
+needs = ["build/flow/results/asap7/rpe/eco_hold/6_final.v"]
+release = true
+
+# TAP output flop without its asynchronous reset
+[[fault]]
+name = "tap_reset_lost"
+build = "python3 tests/faults/tie_pin.py build/flow/results/asap7/rpe/eco_hold/6_final.v RESETN 1 --instance 'u_tap.tdo$_DFF_NN0_'"
+command = "make resetsim NETLIST=build/flow/results/asap7/rpe/eco_hold/6_final.v"
+says = "tdo is x"
+needs = ["build/flow/results/asap7/rpe/eco_hold/6_final.v"]
+release = true
+
+# Translation macro mirrored, pins to the die edge
+[[fault]]
+name = "translation_macro_mirrored"
+build = "ODB=build/flow/results/asap7/rpe/base/3_3_place_gp.odb INSTANCE=u_translate.u_xlate1.u_ram ORIENT=MY openroad -no_init -no_splash -exit tests/faults/flip_macro.tcl"
+command = "make floorplan-check FLOORPLAN_ODB=build/flow/results/asap7/rpe/base/3_3_place_gp.odb"
+says = "u_xlate1.u_ram pins face east"
+needs = ["build/flow/results/asap7/rpe/base/3_3_place_gp.odb"]
+
+# Chain 9 cut in the middle
+[[fault]]
+name = "scan_input_cut"
+build = "ODB=build/flow/results/asap7/rpe/base/3_3_place_gp.odb DEFINITION=build/flow/results/asap7/rpe/base/rpe_scan_chains.txt CHAIN=9 POSITION=500 openroad -no_init -no_splash -exit tests/faults/cut_scan_input.tcl"
+command = "make floorplan-check FLOORPLAN_ODB=build/flow/results/asap7/rpe/base/3_3_place_gp.odb"
+says = "scan flops on no chain"
+needs = ["build/flow/results/asap7/rpe/base/3_3_place_gp.odb"]
+
+# Lockup latch of chain 7 left out of the final layout
+[[fault]]
+name = "lockup_latch_dropped"
+build = "ODB=build/flow/results/asap7/rpe/eco_hold/6_final.odb LATCH=scan_lockup_7 openroad -no_init -no_splash -exit tests/faults/drop_lockup.tcl"
+command = "make targets-chains ODB=build/flow/results/asap7/rpe/eco_hold/6_final.odb TARGETS_THREADS=2"
+says = "without a lockup latch"
+needs = ["build/flow/results/asap7/rpe/eco_hold/6_final.odb"]
+
+# Completion status without an output delay
+[[fault]]
+name = "completion_status_unconstrained"
+patch = "tests/faults/completion_status_unconstrained.patch"
+command = "make flow-check FLOW_CORES=2"
+says = "unconstrained endpoints"
+needs = ["build/flow/results/asap7/rpe/base/3_3_place_gp.odb"]
+
+# False path from a port held by case analysis
+[[fault]]
+name = "test_mode_false_path"
+patch = "tests/faults/test_mode_false_path.patch"
+command = "make flow-check FLOW_CORES=2"
+says = "exception matches no path"
+needs = ["build/flow/results/asap7/rpe/base/3_3_place_gp.odb"]
+
+# Workload drop within its bar, MBIST load above 3%
+[[fault]]
+name = "mbist_load_over_drop"
+build = "python3 tests/faults/raise_ir_drop.py build/signoff/rpe/report.json 2.38"
+command = "make targets-power ODB=build/flow/results/asap7/rpe/eco_hold/6_final.odb SPEF=build/flow/results/asap7/rpe/eco_hold/6_final.spef TARGETS_THREADS=2"
+says = "FAIL MBIST load"
+needs = ["build/flow/results/asap7/rpe/eco_hold/6_final.odb", "build/flow/results/asap7/rpe/eco_hold/6_final.spef"]
