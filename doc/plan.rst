@@ -938,9 +938,15 @@ Power
 -----
 
 The grid has M1 and M2 rails, straps on M5 and M6 (M5 also over each macro, whose supply pins are on M4), and M7, M8 and M9
-straps up to bumps on a 50 um pitch, VDD and VSS alternating. The outline holds about 5 × 3 bump sites, depending on where the
-chip's bump grid falls. Sign-off feeds the grid at the bumps, each modelled over its pad on M9. ``rpe`` is one flat level, so
-the limit is not divided further inside the block.
+straps up to bumps on a 50 um pitch, VDD and VSS alternating. The M9 straps run north to south in columns 25 um apart,
+four 1.6 um straps under each 16 um pad, the columns alternating VDD and VSS. Over them the bumps form a staggered array at
+the 50 um pitch: four rows 50 um apart that alternate VDD and VSS, each row with its six bumps 50 um apart over its own
+net's columns, so the nearest bumps of the other supply lie 56 um away. The outline thus holds 24 bump sites, 12 for each
+supply, wherever the chip's bump grid falls on the same pitch. Sign-off feeds the grid at the bumps, each modelled over its
+pad on M9 (``flow/bump_sources.py`` prints the points). Up to r18 the points stood on every column in every row, 24 bumps for
+each supply and 25 um apart along a row, which is twice the density that the 50 um pitch allows. On r18's layout the
+staggered array reads 1.86% on VDD and 1.65% on VSS at the workload, against 1.29% and 1.18% with the denser points.
+``rpe`` is one flat level, so the limit is not divided further inside the block.
 
 .. list-table:: Static IR drop at SS
    :header-rows: 1
@@ -958,8 +964,10 @@ the limit is not divided further inside the block.
      - 35 mW, 55.6 mA at 0.63 V
    * - the same current at 0.7 V
      - 50.0 mA (11% less)
-   * - workload load
-     - 35 mW of macros and the logic power of the workload run, to be measured
+   * - workload load, sign-off's power check at SS (r18)
+     - 105.4 mW
+   * - MBIST load, own script at SS (r18)
+     - 108.0 mW
 
 Sign-off judges the drop at the workload's power. Static drop scales with current, so our own script carries sign-off's
 drop over to 1.25 times the larger of the two loads by the ratio of their powers, and fails above 3%. Both loads run the
