@@ -35,7 +35,7 @@ signoff-function:
 signoff-early: ci-flow
 	$(SIGNOFF) run $(CONFIG) --early $(CI_PLACED_ODB)
 
-ci: ci-flow signoff-early floorplan-check signoff-function
+ci: ci-flow signoff-early floorplan-check signoff-function bench
 
 # FLOORPLAN AND SCAN TARGETS
 FLOORPLAN_ODB ?= $(CI_PLACED_ODB)

@@ -3,7 +3,8 @@
 BENCH_DIR := $(BUILD)/bench
 BENCH_TOP := rpe_tb
 BENCH_RTL := rtl/rpe_pkg.sv $(filter-out rtl/rpe_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/models/*.v))
-BENCH_TB := tb/rpe_tb_pkg.sv tb/rpe_tb.sv
+# The capture check binds into the lookup, which sign-off's bench may not do, so it is added here only.
+BENCH_TB := tb/rpe_tb_pkg.sv tb/rpe_tb.sv tb/rpe_tb_capture.sv
 BENCH_PERIOD_NS := 0.941
 BENCH_RUNS := \
 	test=workload \
@@ -40,11 +41,12 @@ bench: $(BENCH_DIR)/V$(BENCH_TOP)
 		status=$$?; \
 		seconds=$$(awk -v a=$$start -v b=$$(date +%s%N) 'BEGIN { print (b - a) / 1e9 }'); \
 		last=$$(grep -v '^- ' $$log | grep -v 'Verilog \$$finish' | tail -1); \
-		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log \
+			&& grep -q '^- lookup capture inputs compared in [1-9]' $$log; then \
 			printf '%-24s pass %6.1f s\n' "$$run" "$$seconds"; \
 		else \
 			printf '%-24s FAIL %6.1f s  %s\n' "$$run" "$$seconds" "$$log"; \
-			grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion' $$log | sed 's/^/    /'; \
+			grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion' -e '^- lookup capture' $$log | sed 's/^/    /'; \
 			failed=1; \
 		fi; \
 		grep '^FIGURE' $$log | sed 's/^/    /'; \

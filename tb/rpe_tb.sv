@@ -2614,6 +2614,11 @@ module rpe_tb;
       fail($sformatf("no MBIST run met the stuck-at fault in macro %0d", fault_macro));
     $display("FIGURE cycles %0d", cycle);
     $display("checked %0d completions, %0d bytes in host memory, %0d bursts", cpl_checked, bytes_verified, bursts_seen);
+    if (capture_steps > 0)
+      $display("- lookup capture inputs compared in %0d later command steps, %0d changed", capture_steps, capture_faults);
+    else
+      $display("- lookup capture check not built in");
+    fails += capture_faults;
     if (fails == 0)
       $display("BENCH PASS");
     else

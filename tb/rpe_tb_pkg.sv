@@ -134,6 +134,11 @@ package rpe_tb_pkg;
   localparam int MBIST_IDLE_CYCLES = 20631;
   localparam int MBIST_IDLE_SLACK = 8;       // two status reads
 
+  // LOOKUP CAPTURE CHECK
+  // Counted by the checker that make bench binds into the lookup
+  longint capture_steps = 0;                 // command steps after the capture step
+  int capture_faults = 0;
+
   // Macro instance of each fail bit, as a model prints its own path in RTL and in the netlists
   localparam string MACRO_PATHS[12] = '{
     "rpe_tb.dut.u_staging.u_bank0_low.u_ram",

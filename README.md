@@ -46,8 +46,8 @@ The pending list, `signoff/pending`, is empty.
 |---|---|---|
 | specification | interface, plan, review table, scan and TAP description, tester conditions; the protocol models' rules are in the plan; RTL freeze and outline | |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
-| RTL and bench | RTL frozen at 07e5ff4; twelve bench runs pass; line coverage 99.6% (2,380 of 2,389), branch coverage 99.5% (1,026 of 1,031) (r18's `make signoff`) | the bench takes about 47 s against sign-off's 40 s budget since the errors run carries the closed-drop counter past 65,535; an edge update carries only 16 bits of the edge (a known limitation in the plan) |
-| mutants | 29 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (r18's `make signoff`) | survivors: 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture step (its inputs change only at a command's load, argued for LOOKUP_COMPARATORS = 4 only, not proved) |
+| RTL and bench | RTL frozen at 07e5ff4; twelve bench runs pass; line coverage 99.6% (2,380 of 2,389), branch coverage 99.5% (1,026 of 1,031) (r18's `make signoff`) | sign-off's twelve bench runs take 20 to 22 s on an idle machine (47.5 s were measured under load) against its 40 s guide; the errors run (282,636 cycles) cannot be shorter while the closed-drop counter passes 65,535, because 65,536 lookups take four cycles each with four comparators, and drops back to back lengthen it (348,147 cycles); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
+| mutants | 29 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (r18's `make signoff`) | survivors: 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture taken in every step of a command (its inputs hold from the capture step to the command's last step, so the mutant changes nothing the bench sees; a check that `make bench` binds into the lookup tests this in every run, 155,701 steps over the twelve runs, and fails when the state word is registered every cycle; sign-off's flat mutant runs cannot carry the bind; not proved, and not checked with eight comparators) |
 | flow | every stage to GDS from a clean build folder with `make finish` (r13: 2 h 27 min at 8 threads, 1 h 8 min of it in detailed routing); wide clock trunk, leaf upsizing and cutting, SRAM clock buffers (far ones upsized), scan_in buffers; repair at global route with slew and setup margins; a timing ECO stage (`make eco`, r17: trunk's last buffer taken out, leaves cut, port buffers, slew, setup and hold repair, routed again in 44 min) and a hold round on its layout (`make eco-hold`, r18: 121 hold buffers, routed again in 33 min); r18 is signed off | the base flow still builds the trunk's third buffer, which the ECO takes out; 1,275 ECO hold buffers in all (1,154 in r17, 121 in r18) take the routed cells to 100,165, over twice the planned 50,000; routing the clock tree's nets again in the ECO made them longer and partly lower (r16), so the ECO keeps their wires, and only the branch nets of cut leaves are routed again |
 | own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff`; on r18 `make signoff` ran end to end (SIGNOFF PASS; floorplan check, targets, resetsim, mbistsim and scansim pass) and `make handoff` wrote every view | `make signoff` ran on the built stages, not from a clean checkout in one go (about five hours); the ECO's own extraction, now in a session of its own, gives sign-off's SPEF but no ECO has been routed through it (r16 to r18 were given sign-off's SPEF files) |
 
@@ -76,7 +76,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Verilator, Icarus
 
 | command | what it does |
 |---|---|
-| `make bench` | every bench run in Verilator |
+| `make bench` | every bench run in Verilator, with the lookup's capture check bound in |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish` | flow stages; a stage is redone only when the content of its inputs changes |
 | `make resetsim`, `mbistsim`, `scansim` | netlist simulations (`NETLIST=...`, by default the final netlist) |
@@ -85,6 +85,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Verilator, Icarus
 | `make signoff` | every stage to GDS, the `signoff` command and the project's own scripts, with a verdict for each (hours, outside CI) |
 | `make eco` | the timing ECO on the final database against extracted parasitics (`ECO_SPEF=path/%.spef`; without it the routed database is extracted in a session of its own): the trunk's last buffer beside the tree's root taken out, far SRAM clock buffers upsized, slow leaves cut, unbuffered output ports buffered, then design, setup and hold repair, routed again in the flow variant `eco` |
 | `make eco-hold` | a hold round on the timing ECO's routed layout (`ECO_HOLD_SPEF=path/%.spef` or its own extraction): hold repair alone to a 5 ps margin, routed again in the flow variant `eco_hold`, which `make signoff` and `make handoff` take (`SIGNED_VARIANT=eco` or `base` takes an earlier layout) |
-| `make ci` | the test command: the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and chain check, and `signoff run` of lock, design, bench, coverage and mutants |
+| `make ci` | the test command: the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and chain check, `signoff run` of lock, design, bench, coverage and mutants, and `make bench` with the lookup's capture check bound in |
 
 `build/` holds every result and is never committed.
