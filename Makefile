@@ -17,7 +17,8 @@ help:
 	@echo "make synth | floorplan | place | cts | global-route | route | finish    flow stages"
 	@echo "make resetsim | mbistsim | scansim   netlist simulations (NETLIST=..., default the final netlist)"
 	@echo "make targets        the specification's targets that sign-off does not measure"
-	@echo "make handoff        GDS, netlist, LEF, Liberty, SPEF, SDC and chain definition"
+	@echo "make handoff        GDS, netlist, LEF, Liberty, SPEF, SDC, chain definition and TAP map, then make handoff-check"
+	@echo "make handoff-check  reads each hand-off view back as integration will"
 	@echo "make signoff        every stage to GDS, the sign-off command and the project's own scripts"
 	@echo "make ci             what CI runs"
 
@@ -45,9 +46,17 @@ floorplan-check:
 
 # HAND-OFF VIEWS
 # GDS, the scan-inserted netlist, an abstract, a timing model for each corner, parasitics, the
-# constraints of each mode and the chain definition, from the final database.
+# constraints of each mode, the chain definition and the TAP instruction map, from the final
+# database. make handoff-check then reads each view as integration will.
 HANDOFF ?= $(BUILD)/handoff
+# Logs, readbacks and derived constraints of the views and their checks.
+HANDOFF_WORK ?= $(HANDOFF)-work
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
+HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
+# Largest difference (ps) of a timing model's setup, hold or clock-to-output from flat timing. The
+# model's output tables leave out the load of the block's own wire to each output pin, which made
+# its clock-to-output up to 2.2 ps early on r18; setup and hold matched to 0.1 ps.
+HANDOFF_TOLERANCE ?= 3.0
 
 # The signed-off layout is the hold round's on the timing ECO (flow variant eco_hold);
 # SIGNED_VARIANT=eco takes the timing ECO's layout and SIGNED_VARIANT=base that of make finish.
@@ -56,22 +65,74 @@ SIGNED_VARIANT ?= eco_hold
 SIGNED_RESULTS = $(FLOW_WORK)/results/asap7/rpe/$(SIGNED_VARIANT)
 SIGNED_STAGE = $(if $(filter base,$(SIGNED_VARIANT)),finish,$(if $(filter eco,$(SIGNED_VARIANT)),eco,eco-hold))
 
+# $(1) command, $(2) its log, whose tail is shown when it fails
+handoff_step = $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+
+.PHONY: handoff-check handoff-check-files handoff-check-lef handoff-check-sdc handoff-check-timing
+
 handoff: $(SIGNED_STAGE)
-	@mkdir -p $(HANDOFF)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	cp $(SIGNED_RESULTS)/6_final.gds $(HANDOFF)/rpe.gds
 	cp $(SIGNED_RESULTS)/6_final.v $(HANDOFF)/rpe.v
 	cp $(FLOW_RESULTS)/rpe_scan_chains.txt $(HANDOFF)/rpe_scan_chains.txt
-	ODB=$(SIGNED_RESULTS)/6_final.odb OUT=$(HANDOFF) VIEW=lef $(HANDOFF_OPENROAD) flow/handoff.tcl
-	ECO_SOURCE=$(SIGNED_RESULTS)/6_final.odb ECO_EXTRACTED=$(HANDOFF)/rpe.spef \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(HANDOFF_OPENROAD) flow/eco_extract.tcl
+	python3 flow/tap_map.py rtl/rpe_tap.sv > $(HANDOFF)/rpe_tap.txt
+	$(call handoff_step,ODB=$(SIGNED_RESULTS)/6_final.odb OUT=$(HANDOFF) VIEW=lef $(HANDOFF_OPENROAD) flow/handoff.tcl,$(HANDOFF_WORK)/lef.log)
+	$(call handoff_step,ECO_SOURCE=$(SIGNED_RESULTS)/6_final.odb ECO_EXTRACTED=$(HANDOFF)/rpe.spef \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(HANDOFF_OPENROAD) flow/eco_extract.tcl,$(HANDOFF_WORK)/spef.log)
 	for mode in func shift capture mbist; do \
-	  ODB=$(SIGNED_RESULTS)/6_final.odb OUT=$(HANDOFF) VIEW=sdc MODE=$$mode LIBS="$(call corner_libs,WC)" \
-	    $(HANDOFF_OPENROAD) flow/handoff.tcl || exit 1; \
+	  $(call handoff_step,ODB=$(SIGNED_RESULTS)/6_final.odb OUT=$(HANDOFF) VIEW=sdc MODE=$$mode SPEF=$(HANDOFF)/rpe.spef \
+	    LIBS="$(call corner_libs,WC)" $(HANDOFF_OPENROAD) flow/handoff.tcl,$(HANDOFF_WORK)/sdc_$$mode.log); \
 	done
 	for corner in SS:WC TT:TC FF:BC; do \
-	  ODB=$(SIGNED_RESULTS)/6_final.odb OUT=$(HANDOFF) VIEW=lib CORNER=$${corner%:*} SPEF=$(HANDOFF)/rpe.spef \
-	    LIBS="$(call corner_libs,$${corner#*:})" $(HANDOFF_OPENROAD) flow/handoff.tcl || exit 1; \
+	  $(call handoff_step,ODB=$(SIGNED_RESULTS)/6_final.odb OUT=$(HANDOFF) VIEW=lib CORNER=$${corner%:*} SPEF=$(HANDOFF)/rpe.spef \
+	    SDC=$(HANDOFF)/rpe_func.sdc WORK=$(HANDOFF_WORK) LIBS="$(call corner_libs,$${corner#*:})" \
+	    $(HANDOFF_OPENROAD) flow/handoff.tcl,$(HANDOFF_WORK)/lib_$${corner%:*}.log); \
 	done
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check
+
+# Each check runs even when another fails, and the target fails if any of them does.
+handoff-check:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -k handoff-check-files handoff-check-lef handoff-check-sdc handoff-check-timing
+
+handoff-check-files:
+	@mkdir -p $(HANDOFF_WORK)
+	set -o pipefail; python3 flow/check_handoff_files.py $(HANDOFF) $(SIGNED_RESULTS) $(FLOW_RESULTS) $(SIGNOFF_OUT) rtl/rpe_tap.sv \
+	  2>&1 | tee $(HANDOFF_WORK)/check_files.log
+
+handoff-check-lef:
+	@mkdir -p $(HANDOFF_WORK)
+	set -o pipefail; LEF=$(HANDOFF)/rpe.lef TECH_LEF="$$($(ORFS) print-TECH_LEF | sed -n 's/^TECH_LEF: //p')" \
+	  NETLIST=$(HANDOFF)/rpe.v CONFIG=$(FLOW_CONFIG) POWER=$(CONFIG) \
+	  $(HANDOFF_OPENROAD) flow/check_handoff_lef.tcl 2>&1 | tee $(HANDOFF_WORK)/check_lef.log
+
+# Each mode's constraints in a fresh session, against what sign-off read for that mode at SS.
+handoff-check-sdc:
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; \
+	for mode in func shift capture mbist; do \
+	  SDC=$(HANDOFF)/rpe_$$mode.sdc MODE=$$mode NETLIST=$(HANDOFF)/rpe.v LIBS="$(call corner_libs,WC)" \
+	    SIGNED=$(SIGNOFF_OUT)/timing/$$mode/SS/effective.sdc WORK=$(HANDOFF_WORK) \
+	    $(HANDOFF_STA) flow/check_handoff_sdc.tcl > $(HANDOFF_WORK)/check_sdc_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|note|SDC|  )' $(HANDOFF_WORK)/check_sdc_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+# Flat timing and then the model, one corner a session each, all three before the result is given.
+handoff-check-timing:
+	@mkdir -p $(HANDOFF_WORK)
+	@status=0; \
+	for corner in SS:WC TT:TC FF:BC; do \
+	  name=$${corner%:*}; \
+	  STEP=flat CORNER=$$name SDC=$(HANDOFF)/rpe_func.sdc NETLIST=$(HANDOFF)/rpe.v SPEF=$(HANDOFF)/rpe.spef \
+	    LIBS="$(call corner_libs,$${corner#*:})" WORK=$(HANDOFF_WORK) TOLERANCE=$(HANDOFF_TOLERANCE) \
+	    $(HANDOFF_STA) flow/check_handoff_timing.tcl > $(HANDOFF_WORK)/check_flat_$$name.log 2>&1 || status=1; \
+	  grep -E '^(pass|FAIL|note|TIMING)' $(HANDOFF_WORK)/check_flat_$$name.log || status=1; \
+	  STEP=view CORNER=$$name SDC=$(HANDOFF)/rpe_func.sdc NETLIST=$(HANDOFF)/rpe.v LIB=$(HANDOFF)/rpe_$$name.lib \
+	    WORK=$(HANDOFF_WORK) TOLERANCE=$(HANDOFF_TOLERANCE) \
+	    $(HANDOFF_STA) flow/check_handoff_timing.tcl > $(HANDOFF_WORK)/check_view_$$name.log 2>&1 || status=1; \
+	  grep -vE '^(Warning|\[WARNING)' $(HANDOFF_WORK)/check_view_$$name.log || status=1; \
+	done; \
+	exit $$status
 
 # FULL SIGN-OFF
 # Rebuilds every stage to the timing ECO from the committed files, runs the sign-off command and

@@ -81,7 +81,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Verilator, Icarus
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish` | flow stages; a stage is redone only when the content of its inputs changes |
 | `make resetsim`, `mbistsim`, `scansim` | netlist simulations (`NETLIST=...`, by default the final netlist) |
 | `make targets` | the specification's targets that `signoff` does not measure: clock insertion and skew at each corner, SLVT share, outline, chains, scan wiring, the MBIST load against the workload |
-| `make handoff` | GDS, scan-inserted netlist, LEF, Liberty for each corner, SPEF, flat SDC for each mode, chain definition |
+| `make handoff` | GDS, scan-inserted netlist, LEF, Liberty for each corner (one session a corner, no driving cells), SPEF, flat SDC for each mode, chain definition and TAP instruction map, then `make handoff-check`, which reads each view back against the signed layout and flat timing |
 | `make signoff` | every stage to GDS, the `signoff` command and the project's own scripts, with a verdict for each (hours, outside CI) |
 | `make eco` | the timing ECO on the final database against extracted parasitics (`ECO_SPEF=path/%.spef`; without it the routed database is extracted in a session of its own): the trunk's last buffer beside the tree's root taken out, far SRAM clock buffers upsized, slow leaves cut, unbuffered output ports buffered, then design, setup and hold repair, routed again in the flow variant `eco` |
 | `make eco-hold` | a hold round on the timing ECO's routed layout (`ECO_HOLD_SPEF=path/%.spef` or its own extraction): hold repair alone to a 5 ps margin, routed again in the flow variant `eco_hold`, which `make signoff` and `make handoff` take (`SIGNED_VARIANT=eco` or `base` takes an earlier layout) |
