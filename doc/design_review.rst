@@ -10,7 +10,30 @@ architecture are reviewed the same way and added here.
 
 Bench runs are named as the testbench takes them (``test=NAME``, each with its case file in ``tests/cases``), and the text in
 parentheses names the directed case inside the run. Model runs are named as ``make model`` and ``make model-faults`` run them.
-Scripts of our own that are not yet written are marked so.
+Our own scripts are named by their make targets:
+
+- ``make resetsim`` (``netsim/reset_tb.sv``) simulates the netlist in Icarus with four-state cell models, from unknown
+  flops and macro words and with all three resets asserted. ``rst_n`` is released after 16 ``clk`` cycles, ``hresetn`` at
+  the next ``hclk`` edge and ``trst_n`` 40 ns later, and ``tck`` stays stopped until 200 ns after that. Every control
+  output must be known from its reset on, the ready outputs must stay low until the clear walk ends, no MBIST run may
+  start, and IDCODE and MBIST_STAT are then read through the TAP.
+- ``make mbistsim`` (``netsim/mbist_tb.sv``) runs March C- on the netlist in Verilator six times, started from AHB-Lite or
+  the TAP. Two runs are fault-free. In each of the other four the testbench forces one stuck cell into one macro model,
+  through a task that ``netsim/macro_faults.py`` writes from the netlist: the range table (word 156, bit 77 at 1),
+  translation 1 (word 1500, bit 20 at 0), connection state (word 255, bit 63 at 1) and descriptors 1 (word 0, bit 0 at 0).
+  A run must reach done within 25,000 cycles with exactly the faulted macro's fail bit, or none, read through both
+  AHB-Lite and the TAP.
+- ``make scansim`` shifts random bits through all 16 chains of the netlist at 10 ns and checks each one at ``scan_out``.
+- ``make targets-power`` estimates the MBIST load at SS with every register of the controller and the collars toggling
+  each cycle, plus the specification's macro figures (``flow/mbist_power.tcl``). ``flow/check_power_load.py`` then carries
+  sign-off's drop at the workload over to 1.25 times the larger of the two loads.
+
+All four passed on the netlist and layout of r18 inside its ``make signoff`` (run record of r18). The make targets are in
+``netsim/netsim.mk`` and ``flow/targets.mk``. Sign-off's faults check plants a fault in a copy of r18's build for each of
+the following, and each was seen to fail its script: one flop's scan enable tied low and two flops swapped in the chain
+definition (``make scansim``), the TAP's ``tdo`` flop without its asynchronous reset (``make resetsim``), and sign-off's
+drop at the workload raised to 2.38%, inside its own bar (``make targets-power``). No fault is planted for
+``make mbistsim``, so that script has not been seen to fail.
 
 .. list-table::
    :header-rows: 1
@@ -58,8 +81,8 @@ Scripts of our own that are not yet written are marked so.
        and every state update is corrupted in simulation.
      - serious
      - Own models that replace the word on a write, named to sign-off as the macros' models.
-     - ``test=mbist`` (March C- writes ones, then zeros, and reads zeros at every address of every macro model), MBIST
-       netlist simulation, clean and with one injected fault (own script, not yet written)
+     - ``test=mbist`` (March C- writes ones, then zeros, and reads zeros at every address of every macro model),
+       ``make mbistsim`` (two fault-free runs and four with a stuck cell, on the netlist with these models)
    * - R6
      - With no anonymous page free, the state write advanced ``rcv_nxt`` and popped the buffer before the split found no
        page. The bytes were lost and every retransmission was dropped as a duplicate.
@@ -81,8 +104,10 @@ Scripts of our own that are not yet written are marked so.
      - serious
      - A clear walk after ``rst_n`` closes every connection, empties the ranges and invalidates every translation, and the
        ready outputs stay low until it ends. The AXI4 slave is reset with ``rst_n``.
-     - ``test=resets`` (``rst_n`` alone in mid-traffic, a segment and a post offered in the first cycle after), ``signoff``
-       bench on the netlist from random starts (not yet run)
+     - ``test=resets`` (``rst_n`` alone in mid-traffic, a segment and a post offered in the first cycle after),
+       ``make resetsim`` (from unknown macro words, ready outputs low until the clear walk ends, 2,055 cycles after
+       ``rst_n`` on r18), ``signoff`` gatesim (every bench run, ``test=resets`` among them, on the synthesized and the
+       final netlist from three random starts and from all ones, which fill the macros too, 24 of 24 passed on r18)
    * - R9
      - MBIST started over live traffic zeroed state and translation under the pipeline, issued AXI4 writes of March data and
        left queued work pointing at erased descriptors.
@@ -95,14 +120,16 @@ Scripts of our own that are not yet written are marked so.
      - serious
      - The TAP's flops reset asynchronously from ``trst_n`` and stay off the chains. The start is a level request raised only
        by Update-DR (see S6).
-     - ``test=resets`` (``trst_n`` alone in mid-traffic, IDCODE from the first ``tck``), four-state reset simulation in
-       Icarus with ``tck`` stopped through reset (own script, not yet written)
+     - ``test=resets`` (``trst_n`` alone in mid-traffic, IDCODE from the first ``tck``), ``make resetsim``
+       (``tck`` stopped while ``trst_n`` is asserted and released, ``tdo`` known throughout, IDCODE from the first ``tck``)
    * - R11
      - The IR figure was to be read at the typical corner. At 0.63 V the 35 mW of macros draws 11% more current, and 2.4% at
        typical is about 3.0% at SS at one times the load.
      - serious
-     - IR is judged at SS, with a bound of 2.4% at one times the workload, and the workload is shown to be the larger load.
-     - ``signoff`` ir at SS, own script comparing the MBIST load with the workload (not yet written)
+     - IR is judged at SS. Sign-off bounds the drop at the workload at 2.4%, and our own script carries it over to 1.25
+       times the larger of the workload and the MBIST load and fails above 3%.
+     - ``signoff`` ir at SS, ``make targets-power`` (r18: MBIST load 108.0 mW against the workload's 105.4 mW, the drop
+       of 1.29% at the workload is 1.66% at 1.25 times the MBIST load, limit 3%)
    * - R12
      - Posts and edge updates take lookup slots, so 64-byte segments with posts interleaved fall below 32 bytes a cycle.
      - minor
@@ -156,8 +183,8 @@ Scripts of our own that are not yet written are marked so.
      - serious
      - A 4-phase level handshake. The ``clk`` side starts on the rising edge of the synchronized request, and its
        previous-value flop follows that request during core reset.
-     - ``test=mbist`` (``trst_n`` alone, then ``rst_n`` alone, neither starts a run), four-state reset simulation (own
-       script, not yet written)
+     - ``test=mbist`` (``trst_n`` alone, then ``rst_n`` alone, neither starts a run), ``make resetsim`` (all three
+       resets together from unknown state, no run starts)
    * - L1
      - Model counterexample with a non-empty ring. Buffer 0+1000 is in the ring and a post for 1000+1000 waits. Segment
        1000+1000 is looked up first and goes to an anonymous page. The post is then accepted at the ring's last end, and
@@ -197,8 +224,9 @@ Scripts of our own that are not yet written are marked so.
        done with the fail bits still clear, so a failing run could read as a pass.
      - serious
      - Done and the fail bits are loaded into the read register on the same ``hclk`` edge.
-     - ``test=mbist`` (status after done through AHB-Lite and the TAP, fault-free only), MBIST netlist simulation with one
-       injected fault (own script, not yet written)
+     - ``test=mbist`` (status after done through AHB-Lite and the TAP, fault-free), ``test=mbist_traffic`` (descriptors 3
+       stuck at 0, fail bit checked in the first read that shows done), ``make mbistsim`` (each injected fault's fail bit
+       after done through both ports)
    * - L6
      - Interface specification. A frame longer than ceil(len/32) beats was staged until its ``seg_tlast``. One longer than the
        512-beat ring could never reach it and held ``seg_tready`` low for good.

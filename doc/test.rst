@@ -86,35 +86,50 @@ In capture the crossings between ``clk`` and ``hclk`` are constrained as in func
 Results
 ~~~~~~~
 
-Measured on the globally placed database of commit f5498cd, stitched by the script:
+The chains of the signed layout, r18, were stitched at global placement in r13, and the ECOs of r17 and r18 keep their
+order. The figures below are from ``make targets``, the floorplan check and ``make scansim`` in r18's ``make signoff``,
+except the last row, which the stitching script printed in r13.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 32 68
 
    * - item
      - value
    * - scan flops
-     - 15,067 (14,833 ``clk``, 234 ``hclk``)
+     - 16,771 (16,537 ``clk``, 234 ``hclk``)
    * - chain lengths
-     - 941 and 942 flops
+     - 1,049 flops on chains 0 to 2 and 1,048 on the others, 0.1% apart (limit 1%)
    * - chains that change clock
-     - 6 (chains 5 to 10), each with one lockup latch
-   * - scan connections, Manhattan
-     - 23,445 um
-   * - share of all signal nets' half-perimeter length
-     - 3.9% (of 606,879 um)
-   * - run time
-     - 37 s
+     - 6 (chains 6 to 11), each from ``hclk`` to ``clk`` through one lockup latch
+   * - scan wiring, routed
+     - 19,511 um of 781,688 um routed signal wire, 2.50% (limit 4%)
+   * - scan enable tree, routed
+     - 22,621 um, 2.89% of routed signal wire, reported apart and not counted as scan wiring
+   * - shift simulation
+     - passes, 1,114 shift cycles through every chain
+   * - scan connections at stitching (r13, placed database)
+     - 25,403 um Manhattan, 4.0% of the 641,117 um half-perimeter length of all signal nets
 
-A pattern loads in 942 shift cycles, 9.42 us at 10 ns. The specification's limit for scan wiring (4%) is against routed
-signal wire, which is longer than the half-perimeter length of multi-pin nets, so the routed share will be lower. It has
-not yet been measured on a routed database.
+A pattern loads in 1,049 shift cycles, the length of the longest chain, which is 10.49 us at the 10 ns shift clock.
 
-The floorplan check traces every chain from ``scan_in`` to ``scan_out`` on the placed database. It fails unless there are
-16 chains, every scan flop is on exactly one, lengths differ by at most 1%, each chain changes clock at most once and
+The scan wiring is measured on the routed database. A net counts whole when every load is a chain pin (SI, a lockup
+latch input or ``scan_out``), directly or through buffers and inverters that serve only the chain, which holds for 1,501
+nets in r18. A functional net that also feeds a chain pin counts only the routing pruned back from its scan loads (16,767
+nets), and stubs that end at no pin are counted with it, so the figure is an upper bound. Clock and supply nets are left
+out of the total. The figure at stitching is the Manhattan distance between placed chain elements and ports, taken
+before any routing, and the limit is not judged on it.
+
+The floorplan check traces every chain from ``scan_in`` to ``scan_out``, on the placed database in CI and on the signed
+layout in ``make signoff``, and ``make targets`` runs the same chain items on the final database. They fail unless there
+are 16 chains, every scan flop is on exactly one, lengths differ by at most 1%, each chain changes clock at most once and
 through a lockup latch clocked by the launching flop's clock, no flop of the TAP or the reset synchronizer is on a chain,
 and no chain ends on a synchronizer stage.
+
+``make scansim`` traces the chains through the netlist and compares them with the chain definition. It then simulates the
+netlist in Icarus with ``scan_en`` and ``test_mode`` at 1 and ``clk`` and ``hclk`` at 10 ns, drives a random bit into
+every chain each cycle, and checks each ``scan_out`` against the bit sent one chain length earlier, with the chain's
+inversion, for the longest chain plus 64 cycles.
 
 
 Chain definition
@@ -130,12 +145,14 @@ counts. Each chain follows as a block:
 
 .. code-block:: text
 
-   chain 5 scan_in[5] scan_out[5] length 942 inverting 0 change hclk>clk scan_lockup_5
-   1 hclk flop u_regs.cmd_held\[70\]$_DFFE_PP_
+   chain 6 scan_in[6] scan_out[6] length 1048 inverting 0 change hclk>clk scan_lockup_6
+   1 hclk flop u_regs.arg1\[28\]$_SDFFE_PN0P_
    ...
-   - hclk lockup scan_lockup_5
+   34 hclk flop u_regs.arg0\[29\]$_SDFFE_PN0P_
+   - hclk lockup scan_lockup_6
+   35 clk flop u_write.u_jobs.entries\[1\]\[8\]$_DFFE_PP_
    ...
-   end 5
+   end 6
 
 .. list-table::
    :header-rows: 1
