@@ -995,6 +995,18 @@ and each target that ``signoff`` does not measure.
 The flow's results are recorded in ``runs/``, with a table of every run and a short record of each run that decided something.
 
 
+Hand-off
+--------
+
+``make handoff`` writes the views of the signed layout into one folder: GDS, the scan-inserted netlist, the abstract LEF,
+timing models at SS, TT and FF, SPEF, a flat SDC for each of func, shift, capture and mbist, the chain definition and the
+TAP instruction map. Each timing model is written in an OpenROAD session of its own, from the flat functional constraints
+without driving cells, since with several corners loaded a fast view takes slow delays and a driving cell at the clock port
+enters every arc. ``make handoff-check`` then reads each view back as integration will and fails on a wrong one. The
+integration notes give the pin map, clock arrival, port budgets, resets, power grid and bump sites, the chip's share of
+the drop, test access and the MBIST netlist simulation, with what was read of each view and what was not. Release 1.0 is
+the commit and run that the README names, on which ``signoff run --release`` passes.
+
 Protocol models
 ---------------
 
