@@ -201,7 +201,7 @@ sources.VSS = [
 # FAULTS
 # Each of the project's own checks is run on a copy of the build with one fault planted, and must
 # fail on it. Build steps rewrite the copy's files by renaming a new file over them. The netlist
-# simulations take three to five minutes a run, so their faults are planted at a release only.
+# simulations take several minutes each with their builds, so their faults are planted at a release only.
 
 # Scan enable of one flop tied low
 [[fault]]
@@ -277,3 +277,12 @@ build = "python3 tests/faults/raise_ir_drop.py build/signoff/rpe/report.json 2.3
 command = "make targets-power ODB=build/flow/results/asap7/rpe/eco_hold/6_final.odb SPEF=build/flow/results/asap7/rpe/eco_hold/6_final.spef TARGETS_THREADS=2"
 says = "FAIL MBIST load"
 needs = ["build/flow/results/asap7/rpe/eco_hold/6_final.odb", "build/flow/results/asap7/rpe/eco_hold/6_final.spef"]
+
+# Range table fail bit held clear
+[[fault]]
+name = "range_fail_bit_held"
+build = "python3 tests/faults/tie_pin.py build/flow/results/asap7/rpe/eco_hold/6_final.v D 0 --instance 'u_complete.u_ranges.u_collar.fail$_SDFFE_PP0P_'"
+command = "make mbistsim NETLIST=build/flow/results/asap7/rpe/eco_hold/6_final.v"
+says = "expected done with fail bits 800"
+needs = ["build/flow/results/asap7/rpe/eco_hold/6_final.v"]
+release = true
