@@ -31,9 +31,9 @@ Our own scripts are named by their make targets:
 All four passed on the netlist and layout of r18 inside its ``make signoff`` (run record of r18). The make targets are in
 ``netsim/netsim.mk`` and ``flow/targets.mk``. Sign-off's faults check plants a fault in a copy of r18's build for each of
 the following, and each was seen to fail its script: one flop's scan enable tied low and two flops swapped in the chain
-definition (``make scansim``), the TAP's ``tdo`` flop without its asynchronous reset (``make resetsim``), and sign-off's
-drop at the workload raised to 2.38%, inside its own bar (``make targets-power``). No fault is planted for
-``make mbistsim``, so that script has not been seen to fail.
+definition (``make scansim``), the TAP's ``tdo`` flop without its asynchronous reset (``make resetsim``), the range
+table collar's fail bit held clear (``make mbistsim``), and a drop at the workload of 2.38%, inside its own bar, given to
+``flow/check_power_load.py`` with r18's two loads.
 
 .. list-table::
    :header-rows: 1

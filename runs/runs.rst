@@ -3,7 +3,9 @@ Runs
 
 Slow-corner setup and fast-corner hold are for the func mode unless stated. A dash means the stage was not reached.
 Routed layout pictures from r11 on are written by ``make layout-image``; the earlier pictures came from KLayout and
-OpenROAD image commands that were not kept as scripts.
+OpenROAD image commands that were not kept as scripts. From r19 on the picture draws the macros with their names, the
+standard-cell area, the clock trunk and the pin groups; r11 to r18 show the metal layers as drawn by the script's earlier
+version.
 
 .. list-table::
    :header-rows: 1

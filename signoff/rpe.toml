@@ -271,12 +271,13 @@ says = "exception matches no path"
 needs = ["build/flow/results/asap7/rpe/base/3_3_place_gp.odb"]
 
 # Workload drop within its bar, MBIST load above 3%
+# The comparison runs on a fixture of r18's figures (sign-off's drop with the bump array, the
+# workload and MBIST powers), since a full make signoff empties the report that it reads.
 [[fault]]
 name = "mbist_load_over_drop"
-build = "python3 tests/faults/raise_ir_drop.py build/signoff/rpe/report.json 2.38"
-command = "make targets-power ODB=build/flow/results/asap7/rpe/eco_hold/6_final.odb SPEF=build/flow/results/asap7/rpe/eco_hold/6_final.spef TARGETS_THREADS=2"
+build = "python3 tests/faults/raise_ir_drop.py tests/faults/power_load/report.json 2.38"
+command = "python3 flow/check_power_load.py tests/faults/power_load tests/faults/power_load/mbist_power.log"
 says = "FAIL MBIST load"
-needs = ["build/flow/results/asap7/rpe/eco_hold/6_final.odb", "build/flow/results/asap7/rpe/eco_hold/6_final.spef"]
 
 # Range table fail bit held clear
 [[fault]]
