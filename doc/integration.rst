@@ -8,9 +8,9 @@ to the DMA fabric. Each instance is one flat hard block in ASAP7 with twelve SRA
 its own. ``clk`` runs at 1.0625 GHz, ``hclk`` at 500 MHz and ``tck`` at 50 MHz, and the three are asynchronous to each
 other.
 
-The block is signed off on run r18: ``make signoff`` gives SIGNOFF PASS and the project's own scripts pass. The signed
-layout is the hold round on the timing ECO (flow variant ``eco_hold``) of the frozen RTL. Measured figures below name
-their run.
+The block is signed off on run r19, one ``make signoff`` from a fresh clone: it gives SIGNOFF PASS and the project's own
+scripts pass. The signed layout is the hold round on the timing ECO (flow variant ``eco_hold``) of the frozen RTL, and the
+views below were written from it by ``make handoff``. Measured figures below name their run.
 
 The behaviour at the ports and registers is specified in the interface specification, and the design plan derives the
 sizes and budgets used here.
@@ -35,7 +35,7 @@ Signals are routed on M2 to M7 and the supply grid reaches M9. Each group of pin
 its unit, between macro edges that ``flow/pins.tcl`` reads from the placed database, and alternates between the two layers
 of its edge in bit order. Pins are 0.2 um deep, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7.
 
-.. table:: Pin map of r18's abstract
+.. table:: Pin map of r19's abstract
 
    =====  ====================  ===============  ====  ===============================================================
    edge   stretch (um)          layers (pins)    pins  ports
@@ -73,7 +73,7 @@ spread of those arrivals over the 16,563 sinks of ``clk``. The latest sink at al
 descriptor macro 3 (``u_lookup.u_desc3.u_ram``). The specification's limits are 350 ps of insertion and 80 ps of skew at
 each corner.
 
-.. table:: Clock arrival, run r18 (ps)
+.. table:: Clock arrival, run r19 (ps)
 
    =================================================================  ===========  ===========  ===========
    figure                                                             SS           TT           FF
@@ -101,7 +101,7 @@ Port budgets
 The outside delays below are the chip's share of each path, counted from the mean clock arrival at the block's registers.
 Each group's budget covers both directions. Inputs were driven by a ``BUFx4_ASAP7_75t_R`` and outputs loaded with
 5 fF. Minimum delays are 0 in and out, so a path outside the block must take at least the clock skew between its
-register and the block's mean arrival. Hold closed at +4.8 ps at FF (r18).
+register and the block's mean arrival. Hold closed at +4.8 ps at FF (r19).
 
 =====================================  ============  =====  ============  ============================================
 group                                  clock         edge   outside (ps)  left inside (ps)
@@ -119,7 +119,7 @@ constraints take ``trst_n`` as released with ``tms`` high and time it as a ``tck
 ``scan_en`` and ``test_mode`` are static and held by case analysis in all four modes. The tester changes ``scan_en`` only
 between a shift and a capture, one shift period apart.
 
-At r18 the setup slack is +4.7 ps at SS in the func, capture and mbist modes and +589.6 ps in shift. The worst path runs
+At r19 the setup slack is +4.7 ps at SS in the func, capture and mbist modes and +589.6 ps in shift. The worst path runs
 from ``seg_len[5]`` into the intake, so the chip must hold the segment stream's 330 ps exactly.
 
 
@@ -139,7 +139,7 @@ given in the interface specification, section Resets.
    * - ``rst_n``
      - asserted asynchronously. Released through a two-flop synchronizer and twelve registered copies, all on the third
        rising edge of ``clk`` after the pin rises.
-     - the clear walk runs for 2,048 cycles with ``seg_tready`` and ``post_ready`` low. On r18's netlist they rose 2,055
+     - the clear walk runs for 2,048 cycles with ``seg_tready`` and ``post_ready`` low. On r19's netlist they rose 2,055
        cycles after the pin.
    * - ``hresetn``
      - synchronous to ``hclk``, taken from the pin without a synchronizer. ``hclk`` must run while it is low.
@@ -148,7 +148,7 @@ given in the interface specification, section Resets.
      - asynchronous, with ``tck`` running or stopped
      - Test-Logic-Reset with IDCODE selected. The TAP follows ``tms`` from the first rising edge of ``tck``.
 
-No order between the three is required. The four-state netlist simulation (``make resetsim``, passed on r18) starts with
+No order between the three is required. The four-state netlist simulation (``make resetsim``, passed on r19) starts with
 all flops and macro words unknown, releases ``rst_n``, then ``hresetn`` just after the next rising edge of ``hclk``, then
 ``trst_n`` 40 ns later with ``tck`` stopped, and starts ``tck`` 200 ns after that. No control output is unknown.
 
@@ -238,10 +238,10 @@ which is twice the density that the pitch allows, and read 1.29% on VDD and 1.18
 The specification allows a static drop of 3% per rail at 1.25 times the larger of two loads, full-rate placement and
 MBIST on all twelve macros at once, at SS (0.63 V). Sign-off measures the drop at the workload's power. Static drop scales
 with current, so the drop is carried over to 1.25 times the larger load by the ratio of the two loads (108.0 / 105.4 =
-1.025), as ``make targets`` does with sign-off's figure. The figures below come from sign-off's power and IR checks on
-r18's layout with the bump points above.
+1.025), as ``make targets`` does with sign-off's figure. The figures below come from sign-off's power and IR checks of
+r19, fed at the bump points above.
 
-.. table:: Static drop at SS, run r18
+.. table:: Static drop at SS, run r19
 
    ======================================================  ===================
    figure                                                  value
@@ -272,7 +272,7 @@ Scan
 All flops of ``clk`` and ``hclk`` are ``SDFH`` scan flops on 16 chains. The 64 flops of the TAP and the 14 of the
 ``rst_n`` synchronizer stay off the chains. ``SDFH`` has only an inverted output, so each stage inverts.
 
-.. table:: Chains, run r18
+.. table:: Chains, run r19
 
    ============================================  ==========================================================
    figure                                        value
@@ -351,7 +351,7 @@ MBIST_STAT gives the same status. The fail bits are valid only while done reads 
    ======  =========================  =========================================  =======
 
 A run takes 20,631 cycles from the start reaching ``clk`` to done in the testbench, against the specification's
-25,000 (r18).
+25,000 (r19).
 
 MBIST netlist simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -364,7 +364,7 @@ ports, polls until done, and then reads MBIST_STATUS and MBIST_STAT. It passes w
 exactly the fail bit of the faulted macro (none in a clean run), within 25,000 cycles, and the ports open again after the
 clear walk.
 
-.. table:: MBIST netlist simulation, run r18
+.. table:: MBIST netlist simulation, run r19
 
    ===============  ========  =====================================================  ========================  ======
    run              start     injected fault                                         MBIST_STATUS, MBIST_STAT  cycles
@@ -377,7 +377,7 @@ clear walk.
    descriptor-tap   TAP       descriptor 1 (bit 6), word 0, bit 0 stuck at 0         0x00400006, 0x0206        20,651
    ===============  ========  =====================================================  ========================  ======
 
-All six runs pass on r18's netlist. The simulation is handed off with the netlist and runs on it with
+All six runs pass on r19's netlist. The simulation is handed off with the netlist and runs on it with
 ``make mbistsim NETLIST=path/rpe.v``.
 
 
@@ -390,9 +390,9 @@ These figures rest on views that are not the silicon's and are estimates:
   and late against 5% for cells and wires. Timing figures through a macro rest on them.
 - The MBIST load charges the specification's 3 mW for each 256x128 and 2048x39 macro and 2 mW for the 256x64 (35.0 mW)
   on top of 73.0 mW of logic and macro views. The workload's 105.4 mW holds 71.0 mW that the macros' typical views give.
-  The static drop rests on both (r18).
+  The static drop rests on both (r19).
 - The workload's activity comes from a simulation without cell delays, so glitch power is left out.
-- One set of RC rules serves all corners, so the wire capacitance is 138.7 pF at SS, TT and FF (r18).
+- One set of RC rules serves all corners, so the wire capacitance is 138.7 pF at SS, TT and FF (r19).
 - The macros have no layout in the kit. DRC and LVS took them as black boxes from their LEF pins.
 
 
@@ -403,13 +403,13 @@ Known limitations
   between lookup and completion, ``rcv_nxt`` can jump. This is not fixed.
 - The block is built with ``LOOKUP_COMPARATORS`` = 4, so it looks up one segment every four cycles. Posts, edge updates
   and commands share the lookup. The bench measured 32,000 placed bytes a kilocycle with 4,096-byte segments, 30,801 with
-  1,460-byte segments and 14,222 with 64-byte segments and a post after every eighth (r18).
-- The block holds 100,165 standard cells after routing (r18), over twice the planned 50,000.
+  1,460-byte segments and 14,222 with 64-byte segments and a post after every eighth (r19).
+- The block holds 100,165 standard cells after routing (r19), over twice the planned 50,000.
 - An MBIST run waits for the drain. A slave that holds back its responses or a held ``cpl_ready`` holds the run.
 - ``hresetn`` has no synchronizer and must be released synchronously to ``hclk``.
 - The kit has no antenna rules, so antennas were not checked. The DRC deck ran on 135 of the die's 672 windows and counts,
   without judging, 119,260 markers of 19 rules that stock blocks also break. ASAP7 has no LVS deck, so LVS traced the GDS's
-  metal and vias to the cells' pins and extracted no device (r18).
+  metal and vias to the cells' pins and extracted no device (r19).
 - ``make finish`` alone still builds the trunk's third buffer, which the timing ECO takes out. The hand-off views come from
   the ``eco_hold`` layout.
 
@@ -445,7 +445,7 @@ without it, so the chip should read the flat files.
 Views as read
 ~~~~~~~~~~~~~
 
-These are the readings of ``make handoff-check`` and of flat timing on the views built from r18's signed layout. Each
+These are the readings of ``make handoff-check`` and of flat timing on the views built from r19's signed layout. Each
 check was also seen to fail on a bad copy of its view. Views written before the check existed must not be used. Their
 timing models kept the port drivers (the SS model was up to 32 ps off flat timing), and their ``rpe_capture.sdc`` took
 another ``hclk`` reference register.
@@ -514,7 +514,7 @@ may arrive after the edge at the pin, because the block's clock latency lies ins
 In the table below each corner gives the model's figure, then flat timing without derates, then flat timing with
 sign-off's derates (5% on cells and wires, 10% on the macros).
 
-.. table:: Timing model against flat timing on sample ports, run r18 (ps)
+.. table:: Timing model against flat timing on sample ports, run r19 (ps)
 
    =================  =========================  ===================  ===================  ===================
    port               figure                     SS                   TT                   FF

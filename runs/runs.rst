@@ -200,3 +200,14 @@ version.
      - 0 router violations; no routing marker; DRC deck and LVS pass
      - 14,453 (routed)
      - r18_eco_hold.rst
+   * - r19
+     - 07e5ff4
+     - one ``make signoff`` from a fresh clone (430675f, fast-forwarded to 5602baf during the ECO; 8 threads): base,
+       timing ECO and hold round on their own extractions, GDS, sign-off and own scripts
+     - +11.7 after the round's repair (own extraction); +4.7 sign-off
+     - 0 sign-off
+     - +4.8 sign-off (FF)
+     - 0
+     - 0 router violations; no routing marker; DRC deck and LVS pass
+     - 14,453 (routed)
+     - r19_clean_signoff.rst

@@ -7,36 +7,48 @@ buffers, cuts the segment at buffer and 4 KB page edges, translates IO pages to 
 posted buffer go to anonymous pages. It serves 256 connections, places 32 bytes a cycle at 1.0625 GHz (272 Gb/s) in ASAP7,
 and carries scan, March C- memory BIST on its twelve SRAM macros, and an IEEE 1149.1 TAP.
 
-![layout](runs/r18_routed.png)
+![layout](runs/r19_routed.png)
 
-The design is signed off: `make signoff` on run r18 gives `SIGNOFF PASS rpe: 29 passed` (antenna, rebuilt, levels,
-faults and record not applicable), and the project's own target scripts pass. The RTL is frozen at commit 07e5ff4, and the
-outline was set from its measured area after scan: core 304.56 x 203.04 um, die 311.04 x 207.36 um (64,497 um2, 54%
-starting utilization at 3:2, see the plan, section RTL freeze). Run r13 took the frozen RTL on that outline from a clean
-build folder to GDS with `make finish` and the flow of f0f7514 in 2 h 27 min at 8 threads. r17 is the timing ECO on it
-(`make eco` with r13's sign-off parasitics, scripts of ed33825), and r18 the hold round on r17 (`make eco-hold` with r17's
-sign-off parasitics, scripts of 5f595d5), which is the signed-off layout. The picture is r18's GDS, M2 to M6
-(`flow/layout_image.py`).
+## Signed-off state
+
+The design is signed off on run r19: one `make signoff` from a fresh clone with an empty build folder, at 8 threads, built
+every stage to GDS, the timing ECO and the hold round on their own extractions, and then gave
+`SIGNOFF PASS rpe: 30 passed` (lock, antenna, rebuilt and levels not applicable; lock passes in the project checkout), with the project's own scripts passing. The clone was of 430675f and was fast-forwarded to 5602baf while the timing ECO routed, with no change to any file that a flow stage reads, as the stages' input hashes show. r19's layout is r18's exactly, now reached without handing SPEF files between runs (record r19). The picture is r19's layout
+(`make layout-image`): the twelve macros, the standard-cell area, the clock trunk from the southwest corner and the pin
+groups.
+
+To rebuild it from a checkout: `make signoff FLOW_CORES=8 SIGNOFF_ARGS="-j 12"` (r19: 4 h 40 min to the signed GDS, of which the base flow took 2 h 42 min, the timing ECO 1 h 5 min and the hold round 53 min, then 29 min of sign-off and 12 min of own scripts), then `make handoff`
+(11 min), which writes the hand-off views into `build/handoff` and reads each one back. The integration notes
+(`doc/integration.rst`) describe the block for the chip team. The release run, `signoff run signoff/rpe.toml --release` on
+r19's build with an `--out` of its own, has not been run yet, so no release is named.
+
+The RTL is frozen at 07e5ff4, and the outline was set from its measured area after scan: core 304.56 x 203.04 um, die
+311.04 x 207.36 um (64,497 um2, 54% starting utilization at 3:2, see the plan, section RTL freeze).
 
 ## Targets and results
 
-Sign-off figures are from `make signoff` on r18 (flow variant `eco_hold`, checkout of b43349d with the scripts of
-5f595d5); `make targets` and the netlist simulations ran in the same `make signoff`.
+Every figure below is from r19's `make signoff` (sign-off and the own scripts in it), with the specification's corners:
+setup at SS (0.63 V, 100 C), hold at SS, TT and FF, with 5% derates on cells and nets and 10% on the macros. Figures
+marked (estimate) rest on the SRAMs' typical-only views, derated, or on the specification's estimated macro powers.
 
-| target | specification | measured | run, commit |
+| target | specification | measured on r19 | from |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) at SS, 0.63 V, 100 C | sign-off, func, capture and mbist: setup +4.7 ps at SS, +122.6 ps at TT, +174.6 ps at FF; shift +589.6 ps at SS | r18, b43349d |
-| placement rate | 32,000 bytes per 1,000 cycles | 32,000 (4,096-byte segments) | sign-off bench, test=workload, r18 |
-| lookup to first AXI address | at most 10 cycles | 10 | sign-off bench, test=latency, r18 |
-| MBIST time | under 25,000 core cycles | 20,631 in the bench; 20,651 to 20,666 in the MBIST simulations of r18's netlist | sign-off bench and `make mbistsim`, r18 |
-| size | about 50,000 instances (ceiling 100,000) | 96,127 cells after synthesis; 100,165 standard cells routed after the ECO and its hold round, over twice the planned 50,000 (sign-off's size check judges the synthesised netlist, 1.5 times the ceiling) | r18, b43349d |
-| insertion delay, skew | 350 ps, 80 ps at every corner | routed, extracted, with the 5% late derate: SS 340.7 / 71.4 ps (registers alone 338.3 / 69.1), TT 290.7 / 72.2, FF 267.3 / 74.4; the latest sink is descriptor macro 3's clock pin | r18, `make targets` |
-| clock slew | 60 ps at TT | sign-off: 57.7 ps at `u_lookup.slot_offset[0][32]`, no clock pin over, in every mode | r18, b43349d |
-| SLVT share | at most 28% | 1.48% of standard cells (1,486 of 100,165) | r18, `make targets` |
-| static IR drop | 3% at 1.25 times the larger of workload and MBIST | 1.29% on VDD (8.14 mV) and 1.18% on VSS at the workload (105.4 mW, SS); 1.66% at 1.25 times the larger load, the MBIST load of 108.0 mW | r18 sign-off, `make targets` |
-| scan | 16 chains within 1%, lockup latches, wiring under 4% | 16 chains of 1,048 and 1,049 flops, 6 lockup latches, at most one clock change each; scan wiring 2.50% of routed signal wire; shift simulation through every chain of r18's netlist passes | r18, `make targets`, `make scansim` |
-| hold | no violation in any mode | met in every mode: +26.0 ps at SS, +15.8 ps at TT, +4.8 ps at FF | r18, b43349d |
-| DRC, LVS | clean | router: 0 violations; sign-off's routing check: no marker, open or short; LVS passes; the DRC deck passes on the 135 of 672 windows that sign-off checks (119,260 markers of 19 rules that stock blocks also break are counted, not judged) | r18, b43349d |
+| clock | 1.0625 GHz (941 ps) at SS in every mode, setup uncertainty 3% | func, capture and mbist: setup +4.7 ps at SS (`seg_len[5]` to the intake), +122.6 ps at TT, +174.6 ps at FF; shift (100 MHz): +589.6 ps at SS; TNS 0 (paths into and out of the macros: estimate) | sign-off, slack |
+| hold | no violation in any mode at any corner, hold uncertainty 8 ps | +26.0 ps at SS, +15.8 ps at TT, +4.8 ps at FF (mbist +6.8 ps at FF) | sign-off, slack |
+| input budgets | segment stream 330 ps, post port 420 ps, AHB-Lite 900 ps | constrained as given in every mode (sign-off's sdc and constrained checks pass) and met within the setup and hold figures above | sign-off, sdc, constrained, slack |
+| output budgets | AXI4 write 515 ps, completion 420 ps, AHB-Lite 900 ps | the same; worst output +26.1 ps at SS (`axi_wdata[121]`) | sign-off, slack |
+| insertion delay, skew | at most 350 ps and 80 ps at every corner | routed, extracted, with the 5% late derate: SS 340.7 / 71.4 ps (registers alone 338.3 / 69.1), TT 290.7 / 72.2, FF 267.3 / 74.4; the latest sink is descriptor macro 3's clock pin | `make targets` |
+| clock slew | 60 ps at TT (limit of the specification's limits file) | 57.7 ps, no clock pin over, in every mode | sign-off, clocks |
+| SLVT share | at most 28% of instances | 1.48% of standard cells (1,486 of 100,165) | `make targets` |
+| static IR drop | at most 3% per rail at 1.25 times the larger of the workload and MBIST loads (macro powers: estimate) | at the workload (105.4 mW at SS): VDD 1.86% (11.7 mV), VSS 1.65%, fed at 12 bumps a supply at the 50 um pitch; 2.38% at 1.25 times the larger load, the MBIST load of 108.0 mW (estimate) | sign-off, ir; `make targets` |
+| scan | 16 chains within 1%, a lockup latch at each clock change, scan wiring at most 4% of routed signal wire | 16 chains of 1,048 and 1,049 flops, 6 lockup latches, at most one clock change each; chain wiring 2.50% (the scan enable tree, counted apart, is 2.89%); the shift simulation through every chain of the netlist passes | `make targets`, `make scansim` |
+| MBIST | March C- on all twelve macros at speed, within 25,000 cycles, per-macro pass and fail through the TAP and AHB-Lite | 20,631 cycles in the bench; 20,651 to 20,666 in the six netlist simulations, each injected macro fault read as its own fail bit through both ports | sign-off bench; `make mbistsim` |
+| placement rate | 32 bytes a cycle | 32,000 bytes per 1,000 cycles (4,096-byte segments) | sign-off bench, test=workload |
+| lookup to first AXI4 address | at most 10 cycles | 10 | sign-off bench, test=latency |
+| outline, edges, clock entry | 3:2 at 54% starting utilization; intake west, AXI4 east, post and completion north, AHB-Lite, TAP and scan south; clock at the southwest corner | die 311.04 x 207.36 um (64,497 um2); every pin on its edge; the trunk starts at the southwest corner | floorplan check; hand-off LEF check |
+| layers | signals on M1 to M7, power on M8 and M9 from bumps at 50 um pitch | routing on M2 to M7; M8 and M9 straps, 24 bump sites (12 a supply) in a staggered array at the 50 um pitch | sign-off, routing and grid |
+| size | about 50,000 instances (estimate; ceiling 100,000 in the limits) | 96,127 cells after synthesis; 100,165 standard cells routed, over twice the estimate (sign-off's size check judges the synthesized netlist) | sign-off, size |
+| DRC, LVS | clean | router: 0 violations; sign-off's routing check: no marker, open or short; LVS passes; the DRC deck passes on the 135 of 672 windows that sign-off checks (119,260 markers of 19 rules that stock blocks also break are counted, not judged) | sign-off, routing, drc, lvs |
 
 The pending list, `signoff/pending`, is empty.
 
@@ -44,12 +56,13 @@ The pending list, `signoff/pending`, is empty.
 
 | area | closed | open |
 |---|---|---|
-| specification | interface, plan, review table, scan and TAP description, tester conditions; the protocol models' rules are in the plan; RTL freeze and outline | |
+| specification | interface, plan, review table, scan and TAP description, tester conditions, integration notes; the protocol models' rules are in the plan; RTL freeze and outline | |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
-| RTL and bench | RTL frozen at 07e5ff4; twelve bench runs pass; line coverage 99.6% (2,380 of 2,389), branch coverage 99.5% (1,026 of 1,031) (r18's `make signoff`) | sign-off's twelve bench runs take 20 to 22 s on an idle machine (47.5 s were measured under load) against its 40 s guide; the errors run (282,636 cycles) cannot be shorter while the closed-drop counter passes 65,535, because 65,536 lookups take four cycles each with four comparators, and drops back to back lengthen it (348,147 cycles); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
-| mutants | 29 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (r18's `make signoff`) | survivors: 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture taken in every step of a command (its inputs hold from the capture step to the command's last step, so the mutant changes nothing the bench sees; a check that `make bench` binds into the lookup tests this in every run, 155,701 steps over the twelve runs, and fails when the state word is registered every cycle; sign-off's flat mutant runs cannot carry the bind; not proved, and not checked with eight comparators) |
-| flow | every stage to GDS from a clean build folder with `make finish` (r13: 2 h 27 min at 8 threads, 1 h 8 min of it in detailed routing); wide clock trunk, leaf upsizing and cutting, SRAM clock buffers (far ones upsized), scan_in buffers; repair at global route with slew and setup margins; a timing ECO stage (`make eco`, r17: trunk's last buffer taken out, leaves cut, port buffers, slew, setup and hold repair, routed again in 44 min) and a hold round on its layout (`make eco-hold`, r18: 121 hold buffers, routed again in 33 min); r18 is signed off | the base flow still builds the trunk's third buffer, which the ECO takes out; 1,275 ECO hold buffers in all (1,154 in r17, 121 in r18) take the routed cells to 100,165, over twice the planned 50,000; routing the clock tree's nets again in the ECO made them longer and partly lower (r16), so the ECO keeps their wires, and only the branch nets of cut leaves are routed again |
-| own scripts | floorplan, chain and placed-design checks; `make resetsim`, `mbistsim`, `scansim`, `targets`, `handoff`, `signoff`; on r18 `make signoff` ran end to end (SIGNOFF PASS; floorplan check, targets, resetsim, mbistsim and scansim pass) and `make handoff` wrote every view | `make signoff` ran on the built stages, not from a clean checkout in one go (about five hours); the ECO's own extraction, now in a session of its own, gives sign-off's SPEF but no ECO has been routed through it (r16 to r18 were given sign-off's SPEF files) |
+| RTL and bench | RTL frozen at 07e5ff4; twelve bench runs pass; line coverage 99.6% (2,380 of 2,389), branch coverage 99.5% (1,026 of 1,031) (r19's `make signoff`) | sign-off's twelve bench runs take 20 to 22 s on an idle machine (47.5 s were measured under load) against its 40 s guide; the errors run (282,636 cycles) cannot be shorter while the closed-drop counter passes 65,535, because 65,536 lookups take four cycles each with four comparators, and drops back to back lengthen it (348,147 cycles); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
+| mutants | 29 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (r19's `make signoff`) | survivors: 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture taken in every step of a command (its inputs hold from the capture step to the command's last step, so the mutant changes nothing the bench sees; a check that `make bench` binds into the lookup tests this in every run, 155,701 steps over the twelve runs, and fails when the state word is registered every cycle; sign-off's flat mutant runs cannot carry the bind; not proved, and not checked with eight comparators) |
+| flow | `make signoff` from a fresh clone to GDS and sign-off in one run (r19: 4 h 40 min to GDS at 8 threads); wide clock trunk, leaf upsizing and cutting, SRAM clock buffers, scan_in buffers; repair at global route; a timing ECO (`make eco`) and a hold round (`make eco-hold`), each on its own extraction in a session of its own; r19 reproduces r13, r17 and r18 exactly | the base flow still builds the trunk's third buffer, which the ECO takes out; 1,275 ECO hold buffers take the routed cells to 100,165, over twice the estimated 50,000; setup at SS (+4.7 ps) and hold at FF (+4.8 ps) have small margins; the comment in `flow/pdn.tcl` on the bump columns still describes the earlier, denser bump points (the file is a floorplan input, so it changes with the next layout run) |
+| own scripts | floorplan, chain and placed-design checks, `make resetsim`, `mbistsim`, `scansim`, `targets`, all passing in r19's `make signoff`; each seen to fail on a fault planted in a copy (sign-off's faults check: 6 faults in every run, 4 netlist-simulation faults at a release, tried on r18's identical build) | the scan enable tree (2.89% of routed signal wire) is reported apart from the 4% scan wiring figure, which is held to the chains; counted together the two would exceed 4% |
+| hand-off | `make handoff` writes GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, flat SDC for the four modes, the chain definition and the TAP instruction map, and `make handoff-check` reads each back (see the integration notes, section Views as read) | the release run (`signoff run --release`) has not been run; the timing models carry no on-chip variation and only the latest clock-to-output, so hold at the top must be judged flat; the IDCODE manufacturer field is 0 until integration sets it in the RTL; the GDS refers to the SRAM macros without their layouts |
 
 ## Layout of the repository
 
@@ -59,11 +72,12 @@ The pending list, `signoff/pending`, is empty.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | Python reference model and case generator; Murphi models of the protocol and of the lookup pipeline |
 | `tests/cases/` | case files written by `model/gen_cases.py` |
+| `tests/faults/` | the faults that sign-off plants in copies of the project to see the project's own checks fail |
 | `constraints/` | SDC by clock and interface, one top file per mode |
 | `flow/` | ORFS configuration and the block's floorplan, pin, power grid, scan, clock tree, routing, check and target scripts |
 | `netsim/` | netlist simulations of reset, MBIST with an injected fault, and scan shift |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `doc/` | plan (the specification), interface, scan and TAP, review table |
+| `doc/` | plan (the specification), interface, scan and TAP, review table, integration notes |
 | `runs/` | table of runs and a record of each deciding run |
 
 ## Tools
