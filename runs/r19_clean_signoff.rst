@@ -161,6 +161,18 @@ limit. The other figures:
 the abstract's 969 pins on their edges and layers, each mode's SDC equal line for line to what sign-off timed at SS, and the
 timing models within 3 ps of flat timing on the sample ports at each corner.
 
+
+Release run
+-----------
+
+``signoff run signoff/rpe.toml -D variant=eco_hold --release -j 12 --out build/signoff/release`` on r19's build at 5602baf,
+started once ``make signoff``'s own sign-off had ended and run beside its own scripts, with the lock folder reachable from
+the clone, took 40 min 39 s::
+
+    SIGNOFF PASS rpe: 31 passed; not applicable: antenna, rebuilt, levels
+
+It planted all ten faults, the four netlist-simulation faults among them.
+
 Before and after
 ----------------
 

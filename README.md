@@ -9,18 +9,24 @@ and carries scan, March C- memory BIST on its twelve SRAM macros, and an IEEE 11
 
 ![layout](runs/r19_routed.png)
 
-## Signed-off state
+## Release 1.0
 
-The design is signed off on run r19: one `make signoff` from a fresh clone with an empty build folder, at 8 threads, built
-every stage to GDS, the timing ECO and the hold round on their own extractions, and then gave
-`SIGNOFF PASS rpe: 30 passed` (lock, antenna, rebuilt and levels not applicable; lock passes in the project checkout), with the project's own scripts passing. The clone was of 430675f and was fast-forwarded to 5602baf while the timing ECO routed, with no change to any file that a flow stage reads, as the stages' input hashes show. r19's layout is r18's exactly, now reached without handing SPEF files between runs (record r19). The picture is r19's layout
-(`make layout-image`): the twelve macros, the standard-cell area, the clock trunk from the southwest corner and the pin
-groups.
+Release 1.0 is commit 5602baf with run r19. `signoff run signoff/rpe.toml --release` on r19's build at that commit, with an
+`--out` of its own, gives `SIGNOFF PASS rpe: 31 passed; not applicable: antenna, rebuilt, levels`. The commits after it change the README, the run records and the integration
+notes only.
 
-To rebuild it from a checkout: `make signoff FLOW_CORES=8 SIGNOFF_ARGS="-j 12"` (r19: 4 h 40 min to the signed GDS, of which the base flow took 2 h 42 min, the timing ECO 1 h 5 min and the hold round 53 min, then 29 min of sign-off and 12 min of own scripts), then `make handoff`
-(11 min), which writes the hand-off views into `build/handoff` and reads each one back. The integration notes
-(`doc/integration.rst`) describe the block for the chip team. The release run, `signoff run signoff/rpe.toml --release` on
-r19's build with an `--out` of its own, has not been run yet, so no release is named.
+r19 is one `make signoff` from a fresh clone with an empty build folder, at 8 threads: every stage to GDS, the timing ECO
+and the hold round on their own extractions, then `SIGNOFF PASS rpe: 30 passed` (lock, antenna, rebuilt and levels not
+applicable; lock passes in the project checkout), with the project's own scripts passing. The clone was of 430675f and was
+fast-forwarded to 5602baf while the timing ECO routed, with no change to any file that a flow stage reads, as the stages'
+input hashes show. r19's layout is r18's exactly, now reached without handing SPEF files between runs (record r19). The
+picture is r19's layout (`make layout-image`): the twelve macros, the standard-cell area, the clock trunk from the
+southwest corner and the pin groups.
+
+To rebuild it from a checkout: `make signoff FLOW_CORES=8 SIGNOFF_ARGS="-j 12"` (r19: 4 h 40 min to the signed GDS, of
+which the base flow took 2 h 42 min, the timing ECO 1 h 5 min and the hold round 53 min, then 29 min of sign-off and
+12 min of own scripts), then `make handoff` (11 min), which writes the hand-off views into `build/handoff` and reads each
+one back. The integration notes (`doc/integration.rst`) describe the block for the chip team.
 
 The RTL is frozen at 07e5ff4, and the outline was set from its measured area after scan: core 304.56 x 203.04 um, die
 311.04 x 207.36 um (64,497 um2, 54% starting utilization at 3:2, see the plan, section RTL freeze).
@@ -62,7 +68,7 @@ The pending list, `signoff/pending`, is empty.
 | mutants | 29 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (r19's `make signoff`) | survivors: 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture taken in every step of a command (its inputs hold from the capture step to the command's last step, so the mutant changes nothing the bench sees; a check that `make bench` binds into the lookup tests this in every run, 155,701 steps over the twelve runs, and fails when the state word is registered every cycle; sign-off's flat mutant runs cannot carry the bind; not proved, and not checked with eight comparators) |
 | flow | `make signoff` from a fresh clone to GDS and sign-off in one run (r19: 4 h 40 min to GDS at 8 threads); wide clock trunk, leaf upsizing and cutting, SRAM clock buffers, scan_in buffers; repair at global route; a timing ECO (`make eco`) and a hold round (`make eco-hold`), each on its own extraction in a session of its own; r19 reproduces r13, r17 and r18 exactly | the base flow still builds the trunk's third buffer, which the ECO takes out; 1,275 ECO hold buffers take the routed cells to 100,165, over twice the estimated 50,000; setup at SS (+4.7 ps) and hold at FF (+4.8 ps) have small margins; the comment in `flow/pdn.tcl` on the bump columns still describes the earlier, denser bump points (the file is a floorplan input, so it changes with the next layout run) |
 | own scripts | floorplan, chain and placed-design checks, `make resetsim`, `mbistsim`, `scansim`, `targets`, all passing in r19's `make signoff`; each seen to fail on a fault planted in a copy (sign-off's faults check: 6 faults in every run, 4 netlist-simulation faults at a release, tried on r18's identical build) | the scan enable tree (2.89% of routed signal wire) is reported apart from the 4% scan wiring figure, which is held to the chains; counted together the two would exceed 4% |
-| hand-off | `make handoff` writes GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, flat SDC for the four modes, the chain definition and the TAP instruction map, and `make handoff-check` reads each back (see the integration notes, section Views as read) | the release run (`signoff run --release`) has not been run; the timing models carry no on-chip variation and only the latest clock-to-output, so hold at the top must be judged flat; the IDCODE manufacturer field is 0 until integration sets it in the RTL; the GDS refers to the SRAM macros without their layouts |
+| hand-off | release 1.0 (5602baf, r19): `signoff run --release` passes; `make handoff` writes GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, flat SDC for the four modes, the chain definition and the TAP instruction map, and `make handoff-check` reads each back (see the integration notes, section Views as read) | the timing models carry no on-chip variation and only the latest clock-to-output, so hold at the top must be judged flat; the IDCODE manufacturer field is 0 until integration sets it in the RTL; the GDS refers to the SRAM macros without their layouts |
 
 ## Layout of the repository
 
