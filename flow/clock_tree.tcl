@@ -110,8 +110,9 @@ global_connect
 # end of the trunk from 139.5 to 106.6 ps at SS (global-route estimate), against 32 nm wires
 # at twice the spacing. Sign-off's extraction gives such a wire a narrow one's resistance (see the
 # plan, section Clock tree). With two buffers, the end net that runs from the second buffer to the
-# root keeps the default rule, as the timing ECO's net to the root has on the signed layout of
-# release 1.0: r16 gave that net the wide rule, and the global router found no straight path for it.
+# root is left to the tree builder here, which gives a root net its own double-spacing rule;
+# post_cts.tcl then gives it the wide rule for the first global routing (r16 gave it the wide rule
+# only in release 1.0's ECO, and the global router found no straight path for it there).
 create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M4 0.048 M5 0.048 M6 0.072 M7 0.072}
 foreach net $trunk_nets {
   if {$built == $stages || [$net getName] ne "clk_trunk_end"} {

@@ -17,11 +17,14 @@ export RPE_INPUT_HOLD_MARGIN = 20
 # The global-route step mends the leaves and repairs timing in closure_route.tcl, in place of the
 # stock incremental repair. On r13 the stock repair at global route left, after detailed routing,
 # setup 12.2 ps short at SS (repaired to 30 ps, on 8 endpoints) and 43 pins over the slew limit at
-# SS (repaired with a slew margin of 35%, worst 0.353 ns against 0.32): the margins are raised.
+# SS (repaired with a slew margin of 35%, worst 0.353 ns against 0.32): the setup margin is
+# raised. r20's slew margin of 45% added 2,237 buffers at global route and still left 11 pins
+# over the limit; 35% leaves the few that it misses to the ECO's slew buffers, and keeps the
+# routed block nearer release 1.0's cell count.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = flow/closure_route.tcl
 export RPE_LEAF_SLEW_GRT = 50
-export RPE_SLEW_MARGIN_GRT = 45
+export RPE_SLEW_MARGIN_GRT = 35
 export RPE_SETUP_MARGIN_GRT = 45
 
 # The stock metric reports of each stage are read by no check here, and took about 4 minutes a

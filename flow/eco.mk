@@ -12,7 +12,7 @@ ECO_LOGS := $(FLOW_WORK)/logs/asap7/rpe/$(ECO_VARIANT)
 # changing between the two reruns the ECO.
 ECO_SPEF ?=
 ECO_SPEF_FILES = $(if $(ECO_SPEF),$(subst %,SS,$(ECO_SPEF)) $(subst %,FF,$(ECO_SPEF)))
-ECO_RUN = $(CLOSURE_ORFS) $(if $(filter flow,$(CLOSURE)),ECO_TIMING_HOLD_MARGIN=$(ECO_HOLD_MARGIN)) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(ECO_SPEF) \
+ECO_RUN = $(CLOSURE_ORFS) $(if $(filter flow,$(CLOSURE)),ECO_TIMING_HOLD_MARGIN=$(ECO_FLOW_HOLD_MARGIN)) FLOW_VARIANT=$(ECO_VARIANT) ECO_SOURCE=$(FLOW_RESULTS)/6_final.odb ECO_SPEF=$(ECO_SPEF) \
   ECO_CLOCK_TCL=flow/eco_clock.tcl \
   RUN_SCRIPT=flow/eco.tcl
 ECO_ROUTE = $(ECO_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=eco_route run
@@ -51,6 +51,10 @@ ECO_HOLD_LOGS := $(FLOW_WORK)/logs/asap7/rpe/$(ECO_HOLD_VARIANT)
 ECO_HOLD_SPEF ?=
 ECO_HOLD_SPEF_FILES = $(if $(ECO_HOLD_SPEF),$(subst %,SS,$(ECO_HOLD_SPEF)) $(subst %,FF,$(ECO_HOLD_SPEF)))
 ECO_HOLD_MARGIN = 5
+# The timing round after the flow closure (make CLOSURE=flow) repairs hold to 7 ps on its own
+# extraction: r20's round repaired to 5 ps and sign-off read +3.4 ps at FF, with the new nets
+# estimated before they were routed.
+ECO_FLOW_HOLD_MARGIN = 7
 ECO_HOLD_RUN = $(CLOSURE_ORFS) FLOW_VARIANT=$(ECO_HOLD_VARIANT) ECO_SOURCE=$(ECO_HOLD_FROM_ODB) ECO_SPEF=$(ECO_HOLD_SPEF) \
   ECO_ROUND=hold ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CLOCK_TCL=flow/eco_clock.tcl RUN_SCRIPT=flow/eco.tcl
 ECO_HOLD_ROUTE = $(ECO_HOLD_RUN) ECO_STEP=route RUN_LOG_NAME_STEM=eco_route run

@@ -140,7 +140,7 @@ if {$step eq "repair"} {
     # The hold margin of the timing round is the flow's, or ECO_TIMING_HOLD_MARGIN where given: after
     # the flow that closes timing in its own stages (make CLOSURE=flow), many endpoints stand just
     # above the flow's margin on the estimate, and the round repairs only what the extraction puts
-    # under the hold round's 5 ps.
+    # under the margin that eco.mk gives it.
     set timing_hold_margin [expr {[env_var_exists_and_non_empty ECO_TIMING_HOLD_MARGIN]
       ? $::env(ECO_TIMING_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
 

@@ -51,6 +51,17 @@ set rpe_closure_flow [expr {[info exists ::env(RPE_CLOSURE)] && $::env(RPE_CLOSU
 if {$rpe_closure_flow} {
   source flow/port_buffers.tcl
   utl::info FLW 936 "[rpe_buffer_output_ports $block port] output ports buffered"
+
+  # The trunk's end net, from its second buffer to the tree's root, takes the trunk's wide rule in
+  # place of the double-spacing rule that the tree builder gives a root net (CTS_NDR_0). On r20's
+  # layout that net ran 115 um on M6 and 28 um on M7 at the default width after the first
+  # routing; the ECO's detailed routing took 50 um of it onto M4, its resistance rose from 2.0 to
+  # 3.4 kOhm and every sink's clock came 17 ps later (357.9 ps at SS against 350). The wide rule
+  # lowers its resistance on M6 and M7, and the first global routing of the block, which
+  # routes it with every other net, can give it the straight path that release 1.0's ECO could
+  # not find among the wires already laid (r16).
+  assign_ndr -ndr clock_trunk -net clk_trunk_end
+  utl::info FLW 937 "clk_trunk_end: non-default rule [[[$block findNet clk_trunk_end] getNonDefaultRule] getName]"
 }
 
 # TIMING REPAIR
