@@ -115,7 +115,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Verilator, Icarus
 | `make targets` | the specification's targets that `signoff` does not measure: clock insertion and skew at each corner, SLVT share, outline, chains, scan wiring, the MBIST load against the workload |
 | `make handoff` | GDS, scan-inserted netlist, LEF, Liberty for each corner (one session a corner, no driving cells), SPEF, flat SDC for each mode, chain definition and TAP instruction map, then `make handoff-check`, which reads each view back against the signed layout and flat timing |
 | `make signoff` | every stage to GDS, the `signoff` command with the own scripts that read only the layout beside it, then `make targets`, with a verdict for each (hours, outside CI); `CLOSURE=eco` (the default) builds release 1.0 (two ECO rounds), `CLOSURE=flow` closes timing before detailed routing and signs the layout of one timing ECO round |
-| `make eco` | the timing ECO on the final database against its own extraction in a session of its own (or `ECO_SPEF=path/%.spef`): slow leaves cut, far SRAM clock buffers upsized, the leaf buffers of the earliest registers made smaller while the clock spread at FF is over 78 ps, unbuffered output ports buffered, then design, setup and hold repair (hold to 5 ps with `CLOSURE=flow`), routed again on the routed block in the flow variant `eco`; it takes out the trunk's last buffer where it stands beside the tree's root (release 1.0's trunk of three) |
+| `make eco` | the timing ECO on the final database against its own extraction in a session of its own (or `ECO_SPEF=path/%.spef`): slow leaves cut, far SRAM clock buffers upsized, the leaf buffers of the earliest registers made smaller while the clock spread at FF is over 78 ps, unbuffered output ports buffered, then design, setup and hold repair (hold to 7 ps with `CLOSURE=flow`), routed again on the routed block in the flow variant `eco`; it takes out the trunk's last buffer where it stands beside the tree's root (release 1.0's trunk of three) |
 | `make eco-hold` | release 1.0's hold round on the timing ECO's routed layout (`ECO_HOLD_SPEF=path/%.spef` or its own extraction): hold repair alone to a 5 ps margin, in the flow variant `eco_hold` (`SIGNED_VARIANT` chooses the layout that `make signoff` and `make handoff` take) |
 | `make compare-estimates` | the slack of the tree step's placement estimate and of the global-route estimate against the routed layout's own extraction, endpoint by endpoint (setup at SS, hold at FF) |
 | `make ci` | the test command: the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan and chain check, `signoff run` of lock, design, bench, coverage and mutants, and `make bench` with the lookup's capture check bound in |
