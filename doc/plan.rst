@@ -857,8 +857,9 @@ within 5% of the period (47 ps) of the mean.
   r14's SPEF a straight 72.7 um M6 segment of the trunk has 865.6 ohm, 11.9 ohm/um, which is the minimum-width wire's
   value; the net's 21.0 fF over about 130 um is near the minimum-width wire's capacitance too. At sign-off the wide trunk is therefore timed as a narrow one,
   and the trunk's delay is cut by fewer buffers, not by wider wires (see the timing ECO below). The flow closure builds the
-  trunk with the first two buffers only, and the tree's root buffer at the centre is fed from the second over a net of
-  the default rule (section Closure in the flow).
+  trunk with the first two buffers only, and the tree's root buffer at the centre is fed from the second over a net that
+  takes the trunk's wide rule after the tree is built (from r21; r20 left it on the tree builder's root rule), section
+  Closure in the flow.
 - The tree of ``clk`` grows from the end of the trunk with SLVT ``BUFx16f`` and ``BUFx12``, in clusters of up to 50
   registers within 50 um and with at least 100 um between buffers along a branch, so that four buffers stand between the
   trunk and a register. With clusters of 30 and the tree builder's default spacing there were eight, and the insertion
@@ -948,8 +949,8 @@ block again. ``make CLOSURE=flow`` keeps the stages up to placement and closes t
 (``flow/closure_flow.mk``):
 
 #. The tree step builds the tree that release 1.0's timing ECO left on the signed layout: the trunk without its third
-   buffer, so the tree's root buffer is fed from the second buffer's net, which keeps the default rule (section Clock
-   tree); the far SRAM clock buffers upsized as before; and each output port whose driver is neither a buffer nor a tie
+   buffer, so the tree's root buffer is fed from the second buffer's net, which takes the trunk's wide rule once the
+   tree is built (section Clock tree; r20 kept the tree builder's root rule); the far SRAM clock buffers upsized as before; and each output port whose driver is neither a buffer nor a tie
    cell buffered (``flow/port_buffers.tcl``, seven ports on the frozen netlist, where the ECO found three on the routed
    layout). On the placement estimate the trunk change takes the latest sink from 365.6 to 338.0 ps at SS (r20, against
    release 1.0's tree step on the same placement), the ECO's 27.6 ps.
@@ -965,12 +966,12 @@ block again. ``make CLOSURE=flow`` keeps the stages up to placement and closes t
    (-19.2 ps at FF on r13). What is left is covered by lowering every minimum input delay of ``clk`` by 20 ps in the flow
    from the tree on (``flow/closure_procs.tcl``); sign-off reads the constraints unchanged.
 #. Timing is repaired at global route at the slow, typical and fast corners (``CORNERS = slow typ fast``): design repair
-   with a 45% slew margin (release 1.0: 35%, which left 43 pins over the limit at SS after routing), then setup to a
-   45 ps margin (release 1.0: 30 ps, which left -12.2 ps after routing) and hold to 10 ps, in two passes, each followed
+   with a 35% slew margin (r20's 45% added 2,237 buffers and still left 11 pins over the limit, which the ECO's slew
+   buffers take), then setup to a 45 ps margin (release 1.0: 30 ps, which left -12.2 ps after routing) and hold to 10 ps, in two passes, each followed
    by legalization and incremental global routing.
 
 After detailed routing, one timing ECO round (``make eco``, section Timing ECO) mends what the extraction still finds,
-with hold repaired to the hold round's 5 ps margin, and its changed nets are routed again on the routed block. On r20 it
+with hold repaired to 7 ps (r20 repaired to the hold round's 5 ps and sign-off read +3.4 ps at FF), and its changed nets are routed again on the routed block. On r20 it
 found one net over the slew limit that design repair at global route had left (a ``NAND2x1`` driving eleven gates), five
 endpoints short of hold at FF (scan inputs, up to 16 ps worse than the global-route estimate), two leaves over 55 ps of
 clock slew at SS, and a clock spread of 80.5 ps at FF. Against the last, the round now also makes the leaf buffers of the
@@ -981,13 +982,22 @@ The ECO's detailed routing on the routed block also reworks nets whose pins did 
 from the trunk's second buffer to the tree's root (2,016 ohm before, 3,408 ohm after, on the same extraction), and every
 sink of ``clk`` arrived about 17 ps later, 357.9 ps at SS at descriptor macro 3 against the 350 ps limit (340.6 ps
 before the ECO). Release 1.0's r16 met the same on the tree's root nets. Until that net is held, or the round needs no
-routing of the block, the flow closure is not the default.
+routing of the block, the flow closure is not the default. The wide rule given to that net from r21 on keeps it on M6
+and M7 at the first global routing, but the extraction gives it a narrow wire's resistance (2,137 ohm on r21's routed
+layout), so it does not by itself take back the 17 ps.
+
+r21 found a second weakness of the tree in this flow: an SRAM clock buffer is fed from the net of the leaf buffer nearest
+its macro, and for descriptor macro 1, at the north edge of the lookup's macro column, that net's driver stands 128 um
+away. The first global routing puts the net on M7; the global-route step's incremental routings left it on M3 to M5
+(6,040 ohm on the extraction), and the macro's clock pin arrived at 366.0 ps at SS with 101.4 ps of spread on the routed
+layout (record r21). The global-route estimate already showed 345.3 / 91.0 ps. The SRAM feeds need a bounded length, and
+the upper clock nets' layers a check after each incremental routing, before the flow closure can be judged again.
 
 The global-route estimate read setup 25 to 38 ps optimistic on the 19 endpoints that the extraction puts closest (mean
 25.5 ps), which the 45 ps setup margin covers, and hold within 5 ps on 95% of the endpoints under 20 ps at FF, up to
 16 ps optimistic on a few scan inputs (record r20, ``make compare-estimates``). The cost is in cells and time: design
-repair at the 45% slew margin added 2,237 buffers where release 1.0's 35% added 656, and the global-route step took
-53 min against release 1.0's 32 min.
+repair at r20's 45% slew margin added 2,237 buffers where release 1.0's 35% added 656 (r21, at 35%: 732), and the
+global-route step took 53 min against release 1.0's 32 min.
 
 Power
 -----

@@ -223,3 +223,15 @@ version.
      - 0 router violations; no routing marker; DRC deck and LVS pass
      - 14,786 (routed)
      - r20_flow_closure.rst
+   * - r21
+     - 07e5ff4
+     - ``make signoff CLOSURE=flow`` from a fresh clone (4230cdb; 8 threads): trunk end on the wide rule, 35% slew
+       margin at global route, one timing ECO round of 161 added and 10 resized cells, ``signoff run`` and own scripts;
+       ``make targets`` fails (insertion and skew at every corner, descriptor macro 1's clock feed)
+     - +45.0 global-route estimate; +22.3 on the routed layout's extraction; +20.8 sign-off after the ECO
+     - 0 sign-off
+     - +0.9 sign-off (FF)
+     - 0
+     - 0 router violations; no routing marker; DRC deck and LVS pass
+     - 14,518 (routed)
+     - r21_flow_tree_feed.rst
