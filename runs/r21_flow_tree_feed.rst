@@ -121,7 +121,9 @@ register printed after each step (guide spans over 6 um below M6), shows where i
 
 Three other such nets read below M6 from the first global routing on: ``clknet_2_0_0_clk_trunk_end`` (104 um below,
 83 on M6 and M7), ``clknet_2_2_0_clk_trunk_end`` (34 and 174 um) and descriptor macro 3's own SRAM clock net
-(30 um, under a macro's edge).
+(30 um, under a macro's edge). At the end of that probe run, disconnecting and reconnecting the driver of each of the
+four nets inside one more incremental routing left their guides exactly as they were, so that is no way to route them
+again; a route that keeps them on M6 and M7 is still to be found.
 
 Timing ECO
 ----------
