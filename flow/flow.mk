@@ -131,11 +131,13 @@ ci-flow: global-place
 	$(flow_check)
 
 # LAYOUT PICTURE
-# IMAGE names the PNG, for a run record under runs/.
+# IMAGE names the PNG, for a run record under runs/. The picture is drawn from the signed layout's
+# GDS (SIGNED_VARIANT, Makefile); LAYOUT_GDS names another.
 IMAGE ?= $(BUILD)/layout.png
+LAYOUT_GDS ?= $(SIGNED_RESULTS)/6_final.gds
 PYTHON_EXE ?= python3
 
 .PHONY: layout-image
 
 layout-image:
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $(FLOW_RESULTS)/6_final.gds $(IMAGE)
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $(LAYOUT_GDS) $(IMAGE)
