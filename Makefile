@@ -58,9 +58,9 @@ HANDOFF_STA = sta -no_init -no_splash -threads $(THREADS) -exit
 # its clock-to-output up to 2.2 ps early on r18; setup and hold matched to 0.1 ps.
 HANDOFF_TOLERANCE ?= 3.0
 
-# With CLOSURE=eco (release 1.0, the default) the signed-off layout is the hold round's on the timing
-# ECO (flow variant eco_hold); with CLOSURE=flow it is that of the one timing ECO round on make
-# finish's layout (eco). SIGNED_VARIANT=base takes make finish's layout. The scan chains are
+# With CLOSURE=flow (release 1.1, the default) the signed-off layout is that of the one timing ECO
+# round on make finish's layout (flow variant eco); with CLOSURE=eco (release 1.0) it is the hold
+# round's on the timing ECO (eco_hold). SIGNED_VARIANT=base takes make finish's layout. The scan chains are
 # stitched before the tree, and every later stage keeps them.
 SIGNED_VARIANT ?= $(if $(filter flow,$(CLOSURE)),eco,eco_hold)
 # The database that sign-off's frozen check holds the signed layout to: the layout that the ECO

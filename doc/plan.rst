@@ -1002,8 +1002,8 @@ by a late SRAM pin. It added 33 cells and resized 5.
 The ECO's detailed routing on the routed block also reworks nets whose pins did not change: on r20 it rerouted the net
 from the trunk's second buffer to the tree's root (2,016 ohm before, 3,408 ohm after, on the same extraction), and every
 sink of ``clk`` arrived about 17 ps later, 357.9 ps at SS at descriptor macro 3 against the 350 ps limit (340.6 ps
-before the ECO). Release 1.0's r16 met the same on the tree's root nets. Until that net is held, or the round needs no
-routing of the block, the flow closure is not the default. The wide rule given to that net from r21 on keeps it on M6
+before the ECO). Release 1.0's r16 met the same on the tree's root nets. Until r23 this kept the flow closure from being
+the default. The wide rule given to that net from r21 on keeps it on M6
 and M7 at the first global routing, but the extraction gives it a narrow wire's resistance (2,137 ohm on r21's routed
 layout), so it does not by itself take back the 17 ps.
 
@@ -1020,6 +1020,15 @@ The global-route estimate read setup 25 to 38 ps optimistic on the 19 endpoints 
 16 ps optimistic on a few scan inputs (record r20, ``make compare-estimates``). The cost is in cells and time: design
 repair at r20's 45% slew margin added 2,237 buffers where release 1.0's 35% added 656 (r21, at 35%: 732), and the
 global-route step took 53 min against release 1.0's 32 min.
+
+r23 built this flow from a clean checkout and signed it (record r23): after the ECO's routing the clock read 322.7 /
+67.5 ps at SS on sign-off's SPEF (limits 350 and 80 ps), and setup and hold closed at +2.2 and +5.3 ps. The flow
+closure is therefore the default of ``make signoff`` from release 1.1 on. The global-route estimate there read setup
+46.6 ps optimistic on average on the 230 endpoints under 30 ps extracted (76.1 ps at worst), more than the 45 ps
+margin; on r22's identical layout the routed nets' resistance matched the platform's layer values per micron of
+routed wire (0.94 on 11,648 nets over 20 um), but a third of it lay in vias (median 28 a net), and a global-route
+estimate with the V1 to V3 via resistance tripled read 28.9 ps optimistic on average, so the missing vias account for
+about 18 ps of the mean. The ECO round mends the rest, at the cost of its routing.
 
 Power
 -----

@@ -66,11 +66,12 @@ global-place: floorplan
 place: global-place
 	$(call flow_stage,place,$(PLACE_INPUTS),global-place,$(FLOW_RESULTS)/3_place.odb,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,,,CLOCK TREE)
 
-# CLOSURE: eco (release 1.0) builds the trunk with three buffers and closes timing on the routed
-# layout in the ECO rounds of eco.mk; flow builds the tree that release 1.0's ECO left and closes
-# timing before detailed routing (closure_flow.mk). The stages from the tree on get RPE_CLOSURE,
-# and with flow their hashes count the closure's own files.
-CLOSURE ?= eco
+# CLOSURE: flow (release 1.1, the default since r23 signed it from a clean checkout) builds the
+# tree that release 1.0's ECO left and closes timing before detailed routing (closure_flow.mk),
+# then one timing ECO round; eco (release 1.0) builds the trunk with three buffers and closes
+# timing on the routed layout in the ECO rounds of eco.mk. The stages from the tree on get
+# RPE_CLOSURE, and with flow their hashes count the closure's own files.
+CLOSURE ?= flow
 ifeq ($(filter eco flow,$(CLOSURE)),)
 $(error CLOSURE must be eco or flow, not '$(CLOSURE)')
 endif

@@ -249,3 +249,16 @@ version.
      - 0 router violations (detailed routing of the block)
      - \-
      - r22_flow_clock_routes.rst
+   * - r23
+     - 07e5ff4
+     - ``make signoff CLOSURE=flow`` from a fresh clone with an empty build folder (a6a64e2; 8 threads; release 1.1):
+       every stage to GDS, one detailed routing, one timing ECO round of 697 added and 5 resized cells (its routing
+       met DRT-1231 once; the second attempt passed), ``signoff run``, own scripts and ``make targets`` pass
+     - +45.0 global-route estimate; -11.0 on the routed layout's extraction; +10.7 after the ECO's repair (own
+       extraction); +2.2 sign-off
+     - 0 sign-off
+     - +5.3 sign-off (FF)
+     - 0
+     - 0 router violations; no routing marker; DRC deck and LVS pass
+     - 14,529 (routed)
+     - r23_release_1_1.rst

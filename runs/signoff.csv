@@ -8,16 +8,16 @@ rpe,bench_placed_bytes_per_kcycle_64,14222
 rpe,bench_tlast_to_aw_cycles,14
 rpe,bench_workload_from_ns,6107
 rpe,bench_workload_to_ns,8516
-rpe,cell_area_um2,14452.6
+rpe,cell_area_um2,14529.1
 rpe,core_area_um2,61837.9
 rpe,die_area_um2,64497.3
 rpe,excepted_endpoints,1504
 rpe,exceptions,25
-rpe,hold_slack_ns,0.004804
+rpe,hold_slack_ns,0.005297
 rpe,max_delays_ns,0.941
 rpe,period_ns,0.941
-rpe,power_mw,105.393
-rpe,setup_slack_ns,0.00467
+rpe,power_mw,106.247
+rpe,setup_slack_ns,0.002172
 rpe,synth_cells,96127
 rpe,timed_endpoints,142345
-rpe,wire_length_um,805238
+rpe,wire_length_um,806735
