@@ -187,26 +187,25 @@ module rpe_command
     end
   end
 
+  // The result has no reset: rst_n clears the acknowledge but leaves the result, so that an hclk reader
+  // that still sees the acknowledge from before the reset takes the result of that command. A new command
+  // can start only after the clear walk, long after that acknowledge has been seen to fall.
   always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      result <= '0;
-    end else begin
-      if (start) begin
-        result.fail <= 1'b1;
-        result.result0 <= '0;
-        result.result1 <= '0;
-      end
-      if ((state == CMD_WAIT) && result_seen) begin
-        case (target)
-          TARGET_LOOKUP: result <= lookup_result;
-          TARGET_XLATE:  result <= xlate_result;
-          default:       result <= '0;
-        endcase
-      end
-      if (state == CMD_COUNTER) begin
-        result.fail <= counter_index_bad;
-        result.result0 <= counter_index_bad ? '0 : counter_value;
-      end
+    if (start) begin
+      result.fail <= 1'b1;
+      result.result0 <= '0;
+      result.result1 <= '0;
+    end
+    if ((state == CMD_WAIT) && result_seen) begin
+      case (target)
+        TARGET_LOOKUP: result <= lookup_result;
+        TARGET_XLATE:  result <= xlate_result;
+        default:       result <= '0;
+      endcase
+    end
+    if (state == CMD_COUNTER) begin
+      result.fail <= counter_index_bad;
+      result.result0 <= counter_index_bad ? '0 : counter_value;
     end
   end
 

@@ -57,6 +57,7 @@ module rpe_complete
     range_op_t   kind;
     logic [7:0]  conn;
     logic [15:0] edge_low;
+    logic [15:0] edge_high;
     logic        from_update;
     logic        range_valid;
     logic [15:0] range_start;
@@ -189,16 +190,21 @@ module rpe_complete
   logic         c1_valid;
   job_t         c1_job;
   logic [127:0] c1_row;
+  logic         c1_pend;                 // slot 0 of c1_row holds a pending update's high half
+  logic [127:0] c1_row_eff;              // c1_row with slot 0's start as a range below the end
   logic         c2_valid;
   job_t         c2_job;
   logic [127:0] c2_row;
+  logic [15:0]  c2_high;                 // high half of a pending update's end, from slot 0
   logic         c2_write;
   logic [SLOTS-1:0] c2_keep;
   logic [SLOTS-1:0] c2_touch;
   logic [SLOTS-1:0] c2_low;              // start at or below the edge
   logic [SLOTS-1:0] c2_before;           // start before the new range
   logic [SLOTS-1:0] c2_beyond;           // end beyond the new range
-  logic [127:0] new_row;                 // row that C2 hands to W
+  logic [127:0] new_row;                 // row after C2's merge
+  logic [127:0] row_out;                 // row that C2 hands to W
+  logic         pend_set;                // C2 leaves its connection's update pending
   logic         w_valid;
   logic         w_write;
   logic         w_close;
@@ -312,6 +318,7 @@ module rpe_complete
       end
       job_in.conn = input_rec.conn;
       job_in.edge_low = input_rec.seq[15:0];
+      job_in.edge_high = input_rec.seq[31:16];
       job_in.from_update = input_rec.from_update;
       job_in.range_valid = input_rec.range_valid && input_rec.edge_kind;
       job_in.range_start = input_rec.range_start;
@@ -413,10 +420,37 @@ module rpe_complete
     if (r_valid) begin
       c1_job <= r_job;
       if (c1_forward) begin
-        c1_row <= new_row;
+        c1_row <= row_out;
       end else begin
         c1_row <= r_bypass ? w_row : ram_rdata;
       end
+    end
+  end
+
+  // PENDING ROW FORM
+  // While a connection's edge update is pending, the start field of slot 0, which holds the range at the
+  // edge, carries the high half of that range's end instead, so that the update posted later carries the
+  // whole edge. Such a start is needed only as at or below the edge, which any value from 32 KB below the
+  // end up to the edge is, so C1 reads it as the end minus 32 KB. R reads the pending flag of its
+  // connection for C1, with the values that C2 and W are about to write forwarded.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n || flag_clear) begin
+      c1_pend <= 1'b0;
+    end else if (r_valid) begin
+      if (c2_valid && (c2_job.conn == r_job.conn)) begin
+        c1_pend <= pend_set;
+      end else if (w_flag_write && (w_conn == r_job.conn)) begin
+        c1_pend <= w_pending;
+      end else begin
+        c1_pend <= pending[r_job.conn];
+      end
+    end
+  end
+
+  always_comb begin
+    c1_row_eff = c1_row;
+    if (c1_pend) begin
+      c1_row_eff[15:0] = c1_row[31:16] ^ 16'h8000;
     end
   end
 
@@ -470,8 +504,8 @@ module rpe_complete
     logic [15:0] end_to_new_end;
     logic        end_above;
     for (int i = 0; i < SLOTS; i++) begin
-      start_value = slot_start(c1_row, i);
-      end_value = slot_end(c1_row, i);
+      start_value = slot_start(c1_row_eff, i);
+      end_value = slot_end(c1_row_eff, i);
       start_offset = start_value - c1_job.edge_low;
       end_past = end_value + ~c1_job.edge_low;
       start_to_new_end = c1_job.range_end - start_value;
@@ -494,6 +528,7 @@ module rpe_complete
     case (c1_job.kind)
       RANGE_EDGE:  row_write = c1_job.range_valid || (|slot_live);
       RANGE_CLOSE: row_write = 1'b1;
+      RANGE_SCAN:  row_write = c1_pend;
       default:   row_write = 1'b0;
     endcase
   end
@@ -512,7 +547,8 @@ module rpe_complete
   always_ff @(posedge clk) begin
     if (c1_valid) begin
       c2_job <= c1_job;
-      c2_row <= c1_row;
+      c2_row <= c1_row_eff;
+      c2_high <= c1_row[15:0];
       c2_keep <= slot_keep;
       c2_touch <= slot_touch;
       c2_low <= slot_low;
@@ -529,6 +565,7 @@ module rpe_complete
   logic             range_drop;
   logic             straddle;
   logic [15:0]      straddle_end;
+  logic [15:0]      straddle_high;        // high half of the whole straddle end
 
   always_comb begin
     logic [15:0] union_start;
@@ -631,6 +668,21 @@ module rpe_complete
   assign still_outstanding = c2_outstanding && !((c2_job.kind == RANGE_EDGE) && c2_job.from_update);
   assign post_wanted = c2_valid && core_ready && straddle && !still_outstanding;
   assign post = post_wanted && !update_full;
+  assign pend_set = post_wanted && update_full;
+
+  // The straddle end lies at most 32 KB above the edge of an EDGE job, so its high half is the edge's,
+  // plus one where the low half wrapped. A scan takes the half that the pending row kept.
+  always_comb begin
+    if (c2_job.kind == RANGE_SCAN) begin
+      straddle_high = c2_high;
+    end else begin
+      straddle_high = c2_job.edge_high + {15'd0, straddle_end < c2_job.edge_low};
+    end
+    row_out = new_row;
+    if (pend_set) begin
+      row_out[15:0] = straddle_high;
+    end
+  end
 
   logic [15:0] w_flag_high;               // connection bits 7:4, one-hot
   logic [15:0] w_flag_low;                // connection bits 3:0, one-hot
@@ -677,7 +729,7 @@ module rpe_complete
   localparam int UPDATE_POINTER_BITS = $clog2(UPDATE_DEPTH);
 
   logic [7:0]                     update_conn [UPDATE_DEPTH];
-  logic [15:0]                    update_edge [UPDATE_DEPTH];
+  logic [31:0]                    update_edge [UPDATE_DEPTH];
   logic [UPDATE_DEPTH-1:0]        update_live;
   logic [UPDATE_POINTER_BITS-1:0] update_read;
   logic [UPDATE_POINTER_BITS-1:0] update_write;
@@ -691,7 +743,7 @@ module rpe_complete
 
   assign edge_update_valid = update_offered;
   assign edge_update.conn = update_conn[update_read];
-  assign edge_update.edge_low = update_edge[update_read];
+  assign edge_update.edge_seq = update_edge[update_read];
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || flag_clear) begin
@@ -728,7 +780,7 @@ module rpe_complete
   always_ff @(posedge clk) begin
     if (post) begin
       update_conn[update_write] <= c2_job.conn;
-      update_edge[update_write] <= straddle_end;
+      update_edge[update_write] <= {straddle_high, straddle_end};
     end
   end
 
@@ -748,7 +800,7 @@ module rpe_complete
   always_ff @(posedge clk) begin
     if (c2_valid) begin
       w_conn <= c2_job.conn;
-      w_row <= new_row;
+      w_row <= row_out;
     end
   end
 
@@ -940,7 +992,9 @@ module rpe_complete
           end
         end
       end else begin
-        for (int i = 0; i < REPORT_DEPTH; i++) begin
+        // With every entry held, a push is taken only in a cycle in which entry 0 leaves, so it goes to
+        // the staged entry past the last one and moves into the last entry with the shift.
+        for (int i = 0; i <= REPORT_DEPTH; i++) begin
           if (now.count == REPORT_COUNT_BITS'(i)) begin
             staged_conn[i] = push_conn;
             staged_edge[i] = push_edge;

@@ -153,7 +153,7 @@ module rpe_lookup
   logic        x_post_anon;
   logic [15:0] x_post_len;
   logic [15:0] x_post_addr;
-  logic [15:0] x_edge_low;
+  logic [31:0] x_edge;
   logic [31:0] x_arg;
   logic        x_final;                 // registered from the step and last values of the cycle before
   logic        edge_deciding;           // x_final of an edge update, in a flop of its own
@@ -312,7 +312,7 @@ module rpe_lookup
     logic        post_anon;
     logic [15:0] post_len;
     logic [15:0] post_addr;
-    logic [15:0] edge_low;
+    logic [31:0] edge_seq;
     logic [31:0] arg;
   } context_t;
 
@@ -330,7 +330,7 @@ module rpe_lookup
     sel_context.post_anon = post_head.anon;
     sel_context.post_len = post_head.len;
     sel_context.post_addr = post_head.addr;
-    sel_context.edge_low = edge_update.edge_low;
+    sel_context.edge_seq = edge_update.edge_seq;
     sel_context.arg = cmd.arg0;
   end
 
@@ -399,7 +399,7 @@ module rpe_lookup
       x_post_anon <= load_context.post_anon;
       x_post_len <= load_context.post_len;
       x_post_addr <= load_context.post_addr;
-      x_edge_low <= load_context.edge_low;
+      x_edge <= load_context.edge_seq;
       x_arg <= load_context.arg;
     end
   end
@@ -593,9 +593,8 @@ module rpe_lookup
   logic [31:0] rcv;
   logic [31:0] ahead;
   logic [31:0] behind;
-  logic [16:0] edge_diff;
+  logic [31:0] edge_diff;
   logic [15:0] edge_delta;
-  logic [15:0] rcv_high_next;
   logic [31:0] edge_to;
   logic [13:0] last_byte;
 
@@ -603,10 +602,10 @@ module rpe_lookup
   // keep the wide bypass select off the carry chains.
   logic [31:0] rcv_read;
   logic [31:0] rcv_ahead;
-  logic [16:0] edge_diff_read;
-  logic [16:0] edge_diff_ahead;
-  logic [15:0] rcv_high_read;
-  logic [15:0] rcv_high_ahead;
+  logic [16:0] edge_low_read;
+  logic [16:0] edge_low_ahead;
+  logic [31:0] edge_diff_read;
+  logic [31:0] edge_diff_ahead;
 
   assign rcv = state_now.rcv_nxt;
   assign rcv_read = state_word[31:0];
@@ -615,15 +614,19 @@ module rpe_lookup
   assign behind = bypass_state ? (x_seq - rcv_ahead) : (x_seq - rcv_read);
   assign last_byte = x_end[13:0] - 14'd1;
 
-  // The borrow of the low half picks one of two upper halves, so no carry runs through all 32 bits.
-  assign edge_diff_read = {1'b0, x_edge_low} - {1'b0, rcv_read[15:0]};
-  assign edge_diff_ahead = {1'b0, x_edge_low} - {1'b0, rcv_ahead[15:0]};
-  assign rcv_high_read = edge_diff_read[16] ? (rcv_read[31:16] + 16'd1) : rcv_read[31:16];
-  assign rcv_high_ahead = edge_diff_ahead[16] ? (rcv_ahead[31:16] + 16'd1) : rcv_ahead[31:16];
+  // An edge update carries the whole edge, and its distance from rcv_nxt is taken in sequence space: an edge 1
+  // to 2^31 - 1 above rcv_nxt advances it, and any other, however far behind, changes nothing. The borrow of
+  // the low half picks one of two upper differences, so no carry runs through all 32 bits.
+  assign edge_low_read = {1'b0, x_edge[15:0]} - {1'b0, rcv_read[15:0]};
+  assign edge_low_ahead = {1'b0, x_edge[15:0]} - {1'b0, rcv_ahead[15:0]};
+  assign edge_diff_read = {edge_low_read[16] ? (x_edge[31:16] + ~rcv_read[31:16]) : (x_edge[31:16] - rcv_read[31:16]),
+                           edge_low_read[15:0]};
+  assign edge_diff_ahead = {edge_low_ahead[16] ? (x_edge[31:16] + ~rcv_ahead[31:16]) : (x_edge[31:16] - rcv_ahead[31:16]),
+                            edge_low_ahead[15:0]};
   assign edge_diff = bypass_state ? edge_diff_ahead : edge_diff_read;
-  assign edge_delta = edge_diff[15:0];
-  assign rcv_high_next = bypass_state ? rcv_high_ahead : rcv_high_read;
-  assign edge_to = {rcv_high_next, x_edge_low};
+  // The advance as it lowers anon_off, which holds at most FFFFh.
+  assign edge_delta = (edge_diff[31:16] != '0) ? 16'hFFFF : edge_diff[15:0];
+  assign edge_to = x_edge;
 
   // CAPTURE
   state_t      c_state;
@@ -681,7 +684,7 @@ module rpe_lookup
       c_advance <= ahead[15:0];
       c_lead <= behind[15:0];
 
-      c_edge_ok <= (edge_delta != '0) && (edge_delta <= 16'h8000);
+      c_edge_ok <= (edge_diff != '0) && !edge_diff[31];
       c_edge_delta <= edge_delta;
       c_edge_to <= edge_to;
 

@@ -191,23 +191,28 @@ module rpe_mbist
   end
 
   // RUN STATUS
+  // The fail bits are set one cycle before done rises and cleared only in the clear step of the next run,
+  // after its drain. rst_n clears done but leaves them, so that an hclk or tck reader that still sees
+  // done from before the reset takes the fail bits of that run. They are read only while done is seen.
+  always_ff @(posedge clk) begin
+    if (state == S_CLEAR) begin
+      fail <= '0;
+    end
+    if ((state == S_FINISH) && (step_count == 3'(FINISH_CYCLES - 2))) begin
+      fail <= collar_fail;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      fail <= '0;
       page_queue_clear <= 1'b0;
     end else begin
       page_queue_clear <= 1'b0;
       if (start && !busy) begin
         busy <= 1'b1;
         done <= 1'b0;
-      end
-      if (state == S_CLEAR) begin
-        fail <= '0;
-      end
-      if ((state == S_FINISH) && (step_count == 3'(FINISH_CYCLES - 2))) begin
-        fail <= collar_fail;
       end
       if ((state == S_FINISH) && (step_count == 3'(FINISH_CYCLES - 1))) begin
         busy <= 1'b0;

@@ -71,7 +71,7 @@ package rpe_pkg;
   // EDGE UPDATE, COMPLETION TO LOOKUP
   typedef struct packed {
     logic [7:0]  conn;
-    logic [15:0] edge_low;
+    logic [31:0] edge_seq;              // end of the range that holds completion's edge
   } edge_update_t;
 
   // STATE WORD AND DESCRIPTOR

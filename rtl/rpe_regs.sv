@@ -92,25 +92,46 @@ module rpe_regs
     .q   (done_sync)
   );
 
-  // DONE AND FAIL BITS
-  // The fail bits hold still while done is high, so they are sampled only then. Done and the
-  // fail bits are loaded at the same edge, so that one read never shows done without its fail
-  // bits. Done is also hidden while a start from this side is in its handshake, because the
-  // core clears it only once the request has crossed.
+  // MBIST BUSY, DONE AND FAIL BITS
+  // Busy falls and done rises on one clk edge, and done falls and busy rises on another. Their two
+  // synchronizers can resolve such an edge on neighbouring hclk edges, so the pair is passed on only once
+  // it has read the same on two edges in a row, which shows one edge's change whole and never half of it.
+  // The views of busy and done are then loaded together. The fail bits are taken while the synchronized
+  // done is high and kept after it falls. They hold still from the end of a run until the next run has
+  // drained, whatever rst_n does, and done reaches the views two edges after the fail bits are taken, so a
+  // read never shows done without the fail bits of its run. Done is also hidden while a start from this
+  // side is in its handshake, because the core clears it only once the request has crossed.
   logic        mbist_pending;
-  logic        done_next;
+  logic [1:0]  pair_sync;
+  logic [1:0]  pair_last;
+  logic [1:0]  pair_stable;                    // {busy, done}
+  logic        busy_view;
   logic        done_view;
   logic [11:0] fail_bits;
 
-  assign done_next = done_sync && !mbist_pending;
+  assign pair_sync = {busy_sync, done_sync};
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
+      pair_last <= '0;
+      pair_stable <= '0;
+      busy_view <= 1'b0;
       done_view <= 1'b0;
-      fail_bits <= '0;
     end else begin
-      done_view <= done_next;
-      fail_bits <= done_next ? mbist_fail : '0;
+      pair_last <= pair_sync;
+      if (pair_sync == pair_last) begin
+        pair_stable <= pair_sync;
+      end
+      busy_view <= pair_stable[1];
+      done_view <= pair_stable[0];
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      fail_bits <= '0;
+    end else if (done_sync) begin
+      fail_bits <= mbist_fail;
     end
   end
 
@@ -271,23 +292,31 @@ module rpe_regs
   end
 
   // READ DATA
-  // Busy includes the start handshake, so that a poll right after the start does not see idle.
-  logic mbist_busy_view;
+  // Busy includes the start handshake, so that a poll right after the start does not see idle, and done
+  // and the fail bits are hidden for as long. Core ready is hidden while MBIST is busy, because the core
+  // clears its ready only once the drain has ended.
+  logic        mbist_busy_view;
+  logic        mbist_done_view;
+  logic [11:0] mbist_fail_view;
+  logic        core_ready_view;
 
-  assign mbist_busy_view = busy_sync || mbist_pending;
+  assign mbist_busy_view = busy_view || mbist_pending;
+  assign mbist_done_view = done_view && !mbist_pending;
+  assign mbist_fail_view = mbist_done_view ? fail_bits : '0;
+  assign core_ready_view = ready_sync && !mbist_busy_view;
 
   always_comb begin
     ahb_hrdata = '0;
     if (data_phase && !data_write) begin
       case (data_addr)
         ADDR_ID:           ahb_hrdata = ID_VALUE;
-        ADDR_STATUS:       ahb_hrdata = {28'd0, done_view, mbist_busy_view, cmd_busy, ready_sync};
+        ADDR_STATUS:       ahb_hrdata = {28'd0, mbist_done_view, mbist_busy_view, cmd_busy, core_ready_view};
         ADDR_CMD_ARG0:     ahb_hrdata = arg0;
         ADDR_CMD_ARG1:     ahb_hrdata = arg1;
         ADDR_CMD_STATUS:   ahb_hrdata = {29'd0, cmd_overrun, cmd_fail, cmd_busy};
         ADDR_CMD_RESULT0:  ahb_hrdata = result0;
         ADDR_CMD_RESULT1:  ahb_hrdata = result1;
-        ADDR_MBIST_STATUS: ahb_hrdata = {4'd0, fail_bits, 13'd0, |fail_bits, done_view, mbist_busy_view};
+        ADDR_MBIST_STATUS: ahb_hrdata = {4'd0, mbist_fail_view, 13'd0, |mbist_fail_view, mbist_done_view, mbist_busy_view};
         default:           ahb_hrdata = '0;
       endcase
     end

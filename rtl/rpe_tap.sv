@@ -106,10 +106,17 @@ module rpe_tap (
   assign select_stat = ir == IR_MBIST_STAT;
 
   // STATUS FROM CLK
-  // Fail bits are sampled only while the synchronized done is high, when they no longer change.
+  // Busy falls and done rises on one clk edge, and their two synchronizers can resolve that edge on
+  // neighbouring tck edges. The pair is therefore passed on only once it has read the same on two edges in
+  // a row, so a capture shows one edge's change whole and never half of it. The fail bits are taken while
+  // the synchronized done is high and kept after it falls. They hold still from the end of a run until the
+  // next run has drained, whatever rst_n does, and reach the status ahead of the done they belong to.
   logic busy_sync;
   logic done_sync;
   logic ack_sync;
+  logic [1:0] pair_last;
+  logic [1:0] pair_stable;                   // {busy, done}
+  logic [11:0] fail_bits;
   logic [14:0] status;
 
   rpe_sync u_busy_sync (
@@ -130,11 +137,31 @@ module rpe_tap (
     .q   (ack_sync)
   );
 
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      pair_last <= '0;
+      pair_stable <= '0;
+    end else begin
+      pair_last <= {busy_sync, done_sync};
+      if ({busy_sync, done_sync} == pair_last) begin
+        pair_stable <= pair_last;
+      end
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      fail_bits <= '0;
+    end else if (done_sync) begin
+      fail_bits <= mbist_fail;
+    end
+  end
+
   always_comb begin
-    status = {12'd0, 1'b0, done_sync, busy_sync};
-    if (done_sync) begin
-      status[14:3] = mbist_fail;
-      status[2] = |mbist_fail;
+    status = {12'd0, 1'b0, pair_stable[0], pair_stable[1]};
+    if (pair_stable[0]) begin
+      status[14:3] = fail_bits;
+      status[2] = |fail_bits;
     end
   end
 

@@ -112,13 +112,13 @@ reason = "command word, held in hclk while the request is high and taken in clk 
 scheme = "qualified"
 from = ["u_command.cmd_result"]
 to = ["u_regs.cmd_fail", "u_regs.result0", "u_regs.result1"]
-reason = "command result, held in clk while the acknowledge is high and taken in hclk on the synchronized acknowledge"
+reason = "command result, held in clk while the acknowledge is high and after it falls, through rst_n too, until the next command starts, and taken in hclk on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail"]
-to = ["u_regs.fail_bits", "u_tap.dr_shift"]
-reason = "MBIST fail bits, static once done is set and sampled only while the synchronized done is 1"
+to = ["u_regs.fail_bits", "u_tap.fail_bits"]
+reason = "MBIST fail bits, set before done rises and held through rst_n until the clear step of the next run, at least 128 clk cycles after done falls, and taken only while the synchronized done is 1"
 
 # POWER
 # Each bump is fed over its 16 um pad: three points on each of the four M9 straps under it.
