@@ -156,7 +156,7 @@ all flops and macro words unknown, releases ``rst_n``, then ``hresetn`` just aft
 
 The AXI4 slave and the segment source must be reset with ``rst_n``, because a burst or a segment cannot be finished across
 it. A core command issued during the reset or the clear walk waits and is carried out afterwards. STATUS.core_ready
-(bit 0 at 0x0004) reads 1 once the walk has ended. Under ``test_mode`` the copies of the core reset follow ``rst_n``
+(bit 0 at 0x0004) reads 1 once the walk has ended, and 0 while MBIST is busy. Under ``test_mode`` the copies of the core reset follow ``rst_n``
 directly, so the tester controls them.
 
 
@@ -334,8 +334,8 @@ has drained, which needs the AXI4 slave to answer and ``cpl_ready`` to be given.
 
 Through AHB-Lite a run is started by writing 1 to MBIST_CONTROL (0x0030) bit 0, and MBIST_STATUS (0x0034) gives busy in
 bit 0, done in bit 1, any fail in bit 2 and fail[11:0] in bits 27:16. Through the TAP, MBIST_CTRL starts a run and
-MBIST_STAT gives the same status. The fail bits are valid only while done reads 1, and they stay until the next start or
-``rst_n``.
+MBIST_STAT gives the same status. The fail bits are valid only while done reads 1. A read or capture that shows done
+shows the fail bits of that run, also while ``rst_n`` is clearing done, and after a start busy or done always reads 1.
 
 .. table:: Fail bit of each macro
 
@@ -402,8 +402,6 @@ These figures rest on views that are not the silicon's and are estimates:
 Known limitations
 -----------------
 
-- An edge update carries only the low 16 bits of the edge. With more than 32 KB of one connection's retransmitted data
-  between lookup and completion, ``rcv_nxt`` can jump. This is not fixed.
 - The block is built with ``LOOKUP_COMPARATORS`` = 4, so it looks up one segment every four cycles. Posts, edge updates
   and commands share the lookup. The bench measured 32,000 placed bytes a kilocycle with 4,096-byte segments, 30,801 with
   1,460-byte segments and 14,222 with 64-byte segments and a post after every eighth (r23).

@@ -487,7 +487,9 @@ draining or running. With nothing else waiting, a good segment is selected for l
 beat. The lookup selects in every second cycle, and the figure is 4 when the ``seg_tlast`` transfer falls in a selection
 cycle and 5 otherwise. The ports do not show this phase, so a testbench accepts either value. The first burst of the
 segment is then presented on ``axi_awvalid`` 10 cycles after its selection at ``LOOKUP_COMPARATORS`` = 4 and 8 cycles
-after it at 8, so 14 or 15 cycles after the ``seg_tlast`` beat in the built block.
+after it at 8, so 14 or 15 cycles after the ``seg_tlast`` beat in the built block. Each of these figures is counted in
+rising edges of ``clk`` from the one that takes the ``seg_tlast`` beat to the first one at which ``axi_awvalid`` is high
+(or at which the segment is selected).
 
 
 Connections
@@ -547,7 +549,8 @@ space.
 
 A page post (``post_anon`` 1) gives one 4 KB anonymous page at IO address ``post_addr[15:4]`` (bits 23 to 12). Bits 3 to 0
 of ``post_addr`` and the other fields are not used. The page joins a queue of 32 pages shared by
-all connections, and the post is refused when the queue is full. Pages are used in the order posted.
+all connections, and the post is refused when the queue is full. The queue holds the pages posted and not yet taken by a
+segment looked up before the post. Pages are used in the order posted.
 
 A refusal echoes every field of the post on ``cpl_conn``, ``cpl_seq``, ``cpl_len``, ``cpl_addr`` and ``cpl_anon``, for
 buffer and page posts alike.
@@ -608,25 +611,25 @@ Out-of-order data and the in-order edge
 ---------------------------------------
 
 Out-of-order bytes are written at once. The block keeps up to four ranges for each connection, within 32,768 bytes above
-the edge. A range is joined with every range it overlaps or touches. A range that finds no free slot is dropped and counted
-(counter 12), and the edge then waits for the retransmission of those bytes.
+the edge. A range is joined with every range it overlaps or touches. A range keeps its slot until its edge update has moved
+the edge past it. A range that finds no free slot is dropped and counted (counter 12), and the edge then waits for the
+retransmission of those bytes.
 
 When the written edge reaches a range, the block moves ``rcv_nxt`` to the range's end by an internal edge update, which
-takes a lookup slot like any command and completes the buffers it passes. An edge update carries the low 16 bits of the
-new edge, and it changes nothing unless that edge is 1 to 32,768 bytes above the current ``rcv_nxt``. Up to 4 edge updates
-wait for the lookup. An update that finds the queue full is kept for its connection and sent later, and a connection has
-at most one update waiting or in the lookup. Edge updates are never lost while the connection stays open.
-
-The 16-bit edge is a known limitation. If the lookup's ``rcv_nxt`` of a connection is more than 32 KB ahead of a range end
-that completion posts, the update is taken as an advance and ``rcv_nxt`` jumps. This needs more than 32 KB of that
-connection's retransmitted data between lookup and completion, and it is not handled.
+takes a lookup slot like any command and completes the buffers it passes. An edge update carries the whole new edge, and it
+changes nothing unless that edge is 1 to 2\ :sup:`31` − 1 above the current ``rcv_nxt`` in sequence space, so an update
+whose edge the lookup has already passed, however far, changes nothing. Up to 4 edge updates wait for the lookup. An update
+that finds the queue full is kept for its connection and sent later, and a connection has at most one update waiting or in
+the lookup. A kept update carries its range's end as it stands when the update is sent. Edge updates are never lost while
+the connection stays open.
 
 Each time the in-order edge of a connection advances, an EDGE completion reports it. Every byte from the edge given at OPEN
 up to the reported edge has had its write response, or belongs to a piece that failed and was counted. Reports of one
 connection that wait in the merge buffer are merged and the newest edge wins, so while the connection stays open a report can
-skip values but never goes backwards. A report that has already entered the two-entry port stage is sent as it is, so a
-connection can have one report in the stage and a newer one in the merge buffer. A report waits while a DONE, REFUSED or
-ABORTED completion waits, unless the merge buffer, which holds the reports of 4 connections, is full.
+skip values but never goes backwards. A report that has already entered the two-entry port stage is sent as it is. While
+the port is held, a connection has at most 3 reports waiting: up to two in the port stage and one in the merge buffer. A
+report waits while a DONE, REFUSED or ABORTED completion waits, unless the merge buffer, which holds the reports of 4
+connections, is full.
 
 
 AXI4 writes
@@ -651,7 +654,7 @@ response is 2 or 3 is counted (counter 9). Both are failed pieces. A failed anon
 A failed buffer piece produces no completion of its own. It sets an error flag of its connection, and from then on every
 buffer of that connection completes as ABORTED, the buffer of the failed piece included, until the connection is closed.
 CLOSE, ``rst_n`` and the end of an MBIST run clear the flag. The connection and first byte of the first failed buffer piece
-after ``rst_n`` are kept in counters 14 and 15. Failed anonymous pieces are not recorded there.
+after ``rst_n``, first in lookup order, are kept in counters 14 and 15. Failed anonymous pieces are not recorded there.
 
 
 Completions
@@ -941,7 +944,8 @@ MBIST drains or runs, and are carried out afterwards.
    * - 3
      - READ_STATE
      - conn
-     - RESULT0 = ``rcv_nxt``. RESULT1 = {open in bit 31, count in 27:24, head in 22:20, ``anon_off`` in 15:0}.
+     - RESULT0 = ``rcv_nxt``. RESULT1 = {open in bit 31, count in 27:24, head in 22:20, ``anon_off`` in 15:0}. For a
+       closed connection only open is specified.
    * - 4
      - XLATE_WRITE
      - ARG0 = host_page[31:0], ARG1 = {valid in bit 31, io_page in 27:16, host_page[37:32] in 5:0}
@@ -949,7 +953,7 @@ MBIST drains or runs, and are carried out afterwards.
    * - 5
      - XLATE_READ
      - ARG1[27:16] = io_page
-     - RESULT0 and RESULT1 in the layout of ARG0 and ARG1
+     - RESULT0 = host_page[31:0]. RESULT1 = {valid in bit 31, io_page in 27:16, host_page[37:32] in 5:0}, other bits 0.
    * - 6
      - READ_COUNTER
      - ARG0 = index 0 to 15
@@ -957,7 +961,7 @@ MBIST drains or runs, and are carried out afterwards.
    * - others
      -
      -
-     - finish at once with fail
+     - finish at once with fail. An undefined opcode never sets busy, and fail reads 1 from the next transfer.
 
 A CLOSE finishes only after every completion made before it has been taken from the completion port, so it waits for the
 write responses of every command looked up before it and for ``cpl_ready``.
@@ -1018,8 +1022,8 @@ Counters are 32 bits, wrap, and are cleared by ``rst_n`` only.
      - segments dropped because MBIST started while they were part received
    * - 14
      - first error connection
-     - bit 31 is set once a buffer piece has failed since ``rst_n``, and bits 7:0 give the connection of the first one. 0
-       before one.
+     - bit 31 is set once a buffer piece has failed since ``rst_n``, and bits 7:0 give the connection of the first one in
+       lookup order. 0 before one.
    * - 15
      - first error sequence
      - first byte of that piece, 0 before one
@@ -1034,8 +1038,9 @@ MBIST_CONTROL.start or through the TAP. The first start wins, and a start while 
 A start clears done and the fail bits and sets busy. The segment stream and post port are closed (``seg_tready`` and
 ``post_ready`` low) and core commands are held. A segment that is part received is marked bad. The block then waits until
 every complete segment that was waiting has been looked up and written, every write response has arrived and every
-completion has been taken. The drain therefore needs the AXI4 slave to answer and ``cpl_ready`` to be given. No burst is
-issued after the drain has ended.
+completion has been taken. Posts and edge updates that wait for lookup at the start are looked up during the drain, and a
+refused post completes as REFUSED. The drain therefore needs the AXI4 slave to answer and ``cpl_ready`` to be given. No
+burst is issued after the drain has ended.
 
 The test runs over 2,048 addresses: up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0), up(r0), with a solid background.
 The 256-word macros act on addresses below 256 and wait at the others. Then done is set, busy is cleared and the clear walk
@@ -1047,10 +1052,11 @@ flag is clear. Buffers and pages posted before the run are not completed. Softwa
 translations and posts again. The rest of a segment marked bad is accepted when the ports open and the segment is dropped
 at its ``seg_tlast`` (counter 13).
 
-Done and the fail bits stay until the next start or ``rst_n``. The fail bits seen through AHB-Lite and the TAP are valid only
-while done reads 1. An AHB-Lite read that shows done 1 always shows the fail bits of that run, because both are loaded into
-the read register on the same ``hclk`` edge. MBIST_STATUS.busy reads 1 from the write of MBIST_CONTROL.start until the run
-has finished. Software starts a run and polls until busy reads 0 and done reads 1.
+Done stays until the next start or ``rst_n``. The fail bits seen through AHB-Lite and the TAP are valid only while done reads
+1, and an AHB-Lite read or a Capture-DR of MBIST_STAT that shows done 1 always shows the fail bits of that run, also while
+``rst_n`` is clearing done. MBIST_STATUS.busy reads 1 from the write of MBIST_CONTROL.start until the run has finished, and
+done reads 1 from the next read on, so after a start one of the two always reads 1 and a read never shows both. Software
+starts a run and polls until busy reads 0 and done reads 1.
 
 .. list-table:: Macro index (fail bit)
    :header-rows: 1

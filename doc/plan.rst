@@ -235,8 +235,8 @@ Completion
 ~~~~~~~~~~
 
 Completion takes retired records in order. It keeps four out-of-order ranges a connection in the range table (the low 16 bits
-of each start and end, so a window of 32 KB above the edge), sends edge updates to the lookup through a 4-entry queue, merges
-edge reports of up to 4 connections, and drives the completion port from a 4-entry queue of buffer, page and refusal
+of each start and end, so a window of 32 KB above the edge), sends edge updates with the whole 32-bit edge to the lookup
+through a 4-entry queue, merges edge reports of up to 4 connections, and drives the completion port from a 4-entry queue of buffer, page and refusal
 completions. A retired buffer piece with an error sets its connection's error flag, and every later buffer of that
 connection completes as ABORTED until CLOSE, ``rst_n`` or the end of an MBIST run clears the flag.
 
@@ -245,6 +245,11 @@ register. A record's kind and its connection compares against the edge report bu
 are registered before the record is judged. This costs one cycle between a write response and the completion that it
 allows. The idle-time scan reads one connection's pending flag a cycle into a register and issues the update from that
 register in a later cycle.
+
+An update's high half comes from the edge of the EDGE record that posts it, plus one where the range end's low half wrapped.
+While an update is pending, the start field of slot 0, which holds the range at the edge, keeps the high half of that range's
+end instead, and the scan takes it from there. That start is needed only as at or below the edge, so while the pending flag
+is set the range pipeline reads it as the end minus 32 KB, which always is.
 
 The completion port is driven from a two-entry stage of registers with a read pointer, so ``cpl_ready`` only moves the
 pointer and the stage's fill state, and the report buffer and the queue pop on a registered ready. A report enters a busy
@@ -269,8 +274,8 @@ Ownership and order
    then its pops, so a buffer's completion follows every piece of every command looked up before the pop and every piece of
    the popping command itself. The application never receives a buffer with a write still in flight.
 #. Out-of-order bytes are placed at once and their range travels in the EDGE record, with the connection's new edge. When the
-   written edge reaches a range, completion merges it and sends an edge update to the lookup. The lookup applies it, pops
-   what it passes and returns it as an EDGE record with the new edge, so completion checks its ranges again against that edge.
+   written edge reaches a range, completion merges it and sends an edge update to the lookup. The lookup applies it only if
+   its edge is above ``rcv_nxt`` in sequence space, pops what it passes and returns it as an EDGE record with the new edge, so completion checks its ranges again against that edge.
    A range that finds no slot is dropped, since its bytes are in place and the retransmission rewrites them before the buffer
    completes. An EDGE record that advances the edge becomes an edge report on the completion port (status EDGE), merged per
    connection while the port is busy, so a peer that acknowledges on the written edge never waits for a buffer to fill.
@@ -352,7 +357,8 @@ AHB-Lite slave and its registers, and ``tck`` the TAP. They are asynchronous to 
      - scheme
    * - core commands, ``hclk`` to ``clk``
      - 4-phase request and acknowledge, each level through ``rpe_sync``. Opcode and arguments are held in ``hclk`` while the
-       request is high, the result in ``clk`` while the acknowledge is high.
+       request is high. The result is held in ``clk`` while the acknowledge is high and after it falls until the next command
+       starts, so ``rst_n``, which clears the acknowledge, leaves it for a reader that still sees the acknowledge.
    * - MBIST start, ``tck`` to ``clk``
      - 4-phase level request and acknowledge. Update-DR raises the request, which falls when the synchronized acknowledge is
        seen. The ``clk`` side starts a run on the rising edge of its synchronized request only. The flop that holds the
@@ -360,9 +366,12 @@ AHB-Lite slave and its registers, and ``tck`` the TAP. They are asynchronous to 
    * - MBIST start, ``hclk`` to ``clk``
      - its own handshake of the same kind
    * - MBIST status to ``hclk`` and ``tck``
-     - busy and done through ``rpe_sync``. The fail bits are static while done is 1 and are sampled only then.
+     - busy and done each through ``rpe_sync``, then a filter that passes the pair only once it has read the same on two
+       edges, so a reader sees the change of one ``clk`` edge whole. The fail bits are set before done rises and held through
+       ``rst_n`` until the clear step of the next run, at least 128 cycles after done falls. Each reader takes them into its
+       own register while its synchronized done is 1 and shows them only with its filtered done.
    * - ``core_ready`` and command status to ``hclk``
-     - through ``rpe_sync``
+     - through ``rpe_sync``. STATUS hides core ready while MBIST is busy, since the core clears it only after the drain.
 
 Only ``rst_n`` has a reset synchronizer (``rpe_reset_sync``). The synchronized reset is distributed as twelve registered
 copies, one for each ``clk`` unit (intake, staging, lookup, split, translation, write engine, completion, command side and
@@ -1176,10 +1185,3 @@ Two points were left open by the plan and were decided while writing the models:
 - Completion holds at most one edge update for a connection, outstanding or pending, and the pending flag is cleared as
   above.
 
-
-Known limitations
------------------
-
-- An edge update carries only the low 16 bits of the edge. If the lookup's ``rcv_nxt`` of a connection is more than 32 KB
-  ahead of a range end that completion posts, the update is taken as an advance and ``rcv_nxt`` jumps. This needs more than
-  32 KB of that connection's retransmitted data between lookup and completion. It is not fixed.
