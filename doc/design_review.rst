@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed before any design work against the specification's targets alone. Concrete cases were worked through
 it and its budgets recomputed, and only faults shown by a failing case were kept (R1 to R13). The extensions of the plan
-(connection reuse, anonymous placement, edge reporting, MBIST start) were then checked the same way (S1 to S6). L1 to L7 came
-after the RTL, from the protocol models, the testbench, a top-level simulation and a reading of the interface specification
-against the RTL. Every fix below is now in the design plan or the interface specification. Later changes to the
+(connection reuse, anonymous placement, edge reporting, MBIST start) were then checked the same way (S1 to S6). L1 to L11 came
+after the RTL, from the protocol models, the testbench, a top-level simulation, a reading of the interface specification
+against the RTL and directed cases at the block's ports. Every fix below is now in the design plan or the interface specification. Later changes to the
 architecture are reviewed the same way and added here.
 
 Bench runs are named as the testbench takes them (``test=NAME``, each with its case file in ``tests/cases``), and the text in
@@ -223,7 +223,8 @@ table collar's fail bit held clear (``make mbistsim``), and a drop at the worklo
      - Top-level simulation. MBIST_STATUS read in the ``hclk`` cycle in which done arrived through its synchronizer showed
        done with the fail bits still clear, so a failing run could read as a pass.
      - serious
-     - Done and the fail bits are loaded into the read register on the same ``hclk`` edge.
+     - The fail bits are taken into the read register while the synchronized done is 1, and done reaches the read view two
+       ``hclk`` edges later (see L9 and L10).
      - ``test=mbist`` (status after done through AHB-Lite and the TAP, fault-free), ``test=mbist_traffic`` (descriptors 3
        stuck at 0, fail bit checked in the first read that shows done), ``make mbistsim`` (each injected fault's fail bit
        after done through both ports)
@@ -235,9 +236,40 @@ table collar's fail bit held clear (``make mbistsim``), and a drop at the worklo
        one framing error.
      - ``test=errors`` (``seg_tlast`` one beat late, length 9,001 over 282 beats). No run sends a frame longer than the ring.
    * - L7
-     - An edge update carries the low 16 bits of the edge. With more than 32 KB of one connection's retransmitted data between
-       lookup and completion, the lookup's ``rcv_nxt`` can be more than 32 KB past a range end that completion posts, and
-       the update is taken as an advance.
+     - An edge update carried the low 16 bits of the edge, and the lookup rebuilt the rest from its own ``rcv_nxt``. With write
+       responses held and more than 32 KB of one connection's data sent again, the lookup's ``rcv_nxt`` passed a held
+       range's end by more than 32 KB, the update wrapped into an advance, and ``rcv_nxt`` and the EDGE report jumped past
+       bytes not yet written.
      - serious
-     - None yet. Listed as a known limitation in the design plan and the interface specification.
-     - none
+     - Edge updates carry the whole edge, and the lookup applies one only if its edge is above ``rcv_nxt`` in sequence space.
+       While an update is pending, the range row keeps its end's high half in slot 0's start field.
+     - ``test=sequence`` (connection 54, retransmission over a held range with responses held), ``test=reorder`` (the
+       pending edge update cases)
+   * - L8
+     - With the edge report buffer full, a newer EDGE record of the connection whose report was leaving for the port stage in
+       that cycle was dropped, and the shift filled the last entry with an empty report of connection 0 at edge 0.
+     - serious
+     - The push goes to the entry past the last one and moves into the last entry with the shift.
+     - ``test=reorder`` (edge reports with the merge buffer full, 16 rounds of 40 segments on 12 connections)
+   * - L9
+     - MBIST_STATUS read neither busy nor done for one ``hclk`` cycle at the end of a run, because the done view was
+       registered once more than the busy view. The TAP took busy and done through two synchronizers that can resolve one
+       ``clk`` edge on different ``tck`` edges.
+     - serious
+     - Both readers pass the synchronized pair on only once it has read the same on two edges, and AHB-Lite loads the busy
+       and done views together.
+     - ``test=mbist`` (MBIST_STATUS in every ``hclk`` cycle, MBIST_STAT captured throughout the run)
+   * - L10
+     - ``rst_n`` alone cleared done and the fail bits, and the command acknowledge and result, on the same edge, while the
+       ``hclk`` and ``tck`` readers still saw done or the acknowledge. A failing run read as passing, and a failing command
+       as succeeding.
+     - serious
+     - The fail bits and the command result have no reset. They hold until the next run's clear step or the next command's
+       start, and the readers keep the fail bits that they took while done was seen.
+     - ``test=mbist_traffic`` (``rst_n`` between two ``hclk`` edges after a failing run, MBIST_STATUS in every cycle and
+       MBIST_STAT), ``test=resets`` (READ_COUNTER of index 16 across ``rst_n``, finished before the reset and after the walk)
+   * - L11
+     - STATUS.core_ready read 1 while MBIST drained, since the core clears its ready only in the clear step after the drain.
+     - minor
+     - STATUS hides core ready while MBIST is busy.
+     - ``test=mbist`` (STATUS during a drain held by the write responses)

@@ -210,3 +210,58 @@ specified. Data registers shift from bit 0, and ``tdo`` changes on the falling e
 
 The fail bits are valid only while done reads 1. Which macro each fail bit stands for is given in the interface
 specification, section MBIST, which also states how a run behaves when it is started from both the TAP and AHB-Lite.
+
+
+Bench tests of status, edge reports and resets
+----------------------------------------------
+
+The self-checking testbench (``tb/rpe_tb.sv``) runs the case files that ``model/gen_cases.py`` writes to ``tests/cases``
+(``make cases``), one run per file as ``make bench`` lists them. Besides the scoreboard that every run keeps, the runs
+below hold directed tests of MBIST status through AHB-Lite and the TAP, of results and status across ``rst_n`` alone,
+and of edge reports under a held completion port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - run
+     - test
+     - stimulus and check
+   * - ``test=reorder``
+     - edge reports with the merge buffer full
+     - Connections 160 to 171 each have one 40,000-byte buffer at their edge, and connection 0 is closed. A round sends 40
+       in-order segments of 1 to 300 bytes, each to a random connection, with ``cpl_ready`` low. After 50 to 800 cycles
+       ``cpl_ready`` is high in 30% of cycles for 50 to 400 cycles and then always. At the end of each of 16 rounds the
+       block is idle, and the last EDGE report of every connection must equal its edge. An EDGE report of a closed
+       connection, or one that does not pass the connection's last report, fails at once.
+   * - ``test=sequence``
+     - retransmission over a held range
+     - Connection 54 is opened at 0x21581800 with two 36,000-byte buffers from the edge, and the range 1000+1000 is placed
+       and left idle. With every write response held, the bytes from the edge are sent again at full rate (1,000 bytes,
+       then 9,000-byte segments up to 72,000), and after 3,000 cycles the responses are given 2 to 6 cycles apart. No
+       EDGE report may pass the answered bytes, the last report must be the edge plus 72,000, and both buffers must
+       complete as DONE with their bytes.
+   * - ``test=mbist``
+     - MBIST status in every ``hclk`` cycle
+     - A run is started from AHB-Lite, and MBIST_STATUS is read in every ``hclk`` cycle from the start write until 32
+       reads after done, while MBIST_STAT is captured through the TAP over and over. Every read must be 0x00000001 until
+       it shows done alone. A capture may show the previous run's done until it shows busy, and never busy and done
+       together or neither.
+   * - ``test=mbist``
+     - STATUS during a held drain
+     - Connection 5 has two 3,000-byte buffers, and their 6,000 bytes are written with every response held when a run is
+       started from AHB-Lite. STATUS is read every 1,000 cycles for 30,000 cycles and must read 0x00000004 (MBIST busy,
+       core not ready), and MBIST_STATUS must then read 0x00000001. The responses are given, both buffers must complete in
+       the drain, and the run must end within 25,000 cycles of that release.
+   * - ``test=mbist_traffic``
+     - MBIST status across ``rst_n``
+     - After the run that finds the stuck cell in descriptor macro 3, ``rst_n`` alone is asserted midway between two
+       rising edges of ``hclk`` while MBIST_STATUS is read in every ``hclk`` cycle, and MBIST_STAT is captured 4 to 6 ns
+       later. A read or the capture that shows done must show fail bit 8 (0x01000006 and 0x0806), and the last read,
+       about 100 ns after the pin falls, must show done 0.
+   * - ``test=resets``
+     - command result across ``rst_n``
+     - READ_COUNTER of index 16 is written, and ``rst_n`` alone is asserted 4 to 19 cycles after the CMD write and
+       released 1 to 8 cycles later, once for each delay. Busy reading 0 before the clear walk ends shows a command that
+       finished before the reset, and busy reading 1 until then one carried out after the walk. The sweep must give both,
+       and every command must end with fail 1 and RESULT0 = 0.

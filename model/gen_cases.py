@@ -52,6 +52,8 @@ EXPECT_SWEEP = 0x27
 FRAMING_FLOOD = 0x28
 SEG_REPEAT = 0x29
 FABRIC_SWEEP = 0x2A
+STATUS_RESET = 0x2B
+COMMAND_RESET = 0x2C
 
 SEG_BAD_CSUM = 1 << 0
 SEG_TLAST_EARLY = 1 << 1
@@ -91,6 +93,8 @@ MBIST_FROM_TAP = 1 << 1
 MBIST_FIGURE = 1 << 2
 MBIST_RESTART_WHILE_BUSY = 1 << 3
 MBIST_IN_WALK = 1 << 4
+MBIST_EVERY_CYCLE = 1 << 5
+MBIST_HELD_DRAIN = 1 << 6
 
 COUNTED = [rm.SEGMENTS_PLACED, rm.CHECKSUM_ERRORS, rm.FRAMING_ERRORS, rm.DUPLICATES, rm.CLOSED_DROPS,
            rm.WINDOW_DROPS, rm.NOPAGE_DROPS, rm.REFUSED_POSTS, rm.RANGES_DROPPED, rm.ABORTED_SEGMENTS]
@@ -174,8 +178,8 @@ class Case:
         self.buf_done = [0] * rm.CONNECTIONS
         self.slack = {}
 
-    def mbist(self, flags):
-        self.op(MBIST, flags=flags)
+    def mbist(self, flags, hold=0):
+        self.op(MBIST, arg=hold, flags=flags)
         self.model.mbist()
         self.mapped = set()
 
@@ -423,7 +427,7 @@ def latency():
 
 def mbist():
     c = Case("mbist")
-    c.op(WATCHDOG, arg=140000)
+    c.op(WATCHDOG, arg=220000)
     c.reset()
     c.modes(axi=1, cpl=1, gaps=0)
     c.op(TAP_IDCODE, flags=3, note="IDCODE from Test-Logic-Reset, BYPASS")
@@ -446,6 +450,21 @@ def mbist():
     c.op(MBIST, flags=MBIST_FROM_AHB | MBIST_IN_WALK)
     c.core_reset()
     c.op(EXPECT_MBIST, arg=200, flags=3)
+    c.comment("a run from AHB with MBIST_STATUS read in every hclk cycle and MBIST_STAT captured through the TAP meanwhile")
+    c.mbist(MBIST_FROM_AHB | MBIST_EVERY_CYCLE)
+    c.comment("a run whose drain is held by write responses that are not given: STATUS shows MBIST busy alone")
+    c.comment("through 30,000 cycles, then the responses are given and the run finishes")
+    conn = 5
+    rcv = 0x00500000
+    c.op(AXI_MODE, arg=4)
+    c.open(conn, rcv)
+    c.post(conn, rcv, 3000)
+    c.post(conn, rcv + 3000, 3000)
+    stream(c, conn, rcv, 6000, 3000)
+    c.sync()
+    c.mbist(MBIST_FROM_AHB | MBIST_HELD_DRAIN, hold=30000)
+    c.op(AXI_MODE, arg=1)
+    c.op(CPL_MODE, arg=1)
     c.comment("the state is cleared and traffic runs after the runs")
     for conn in (0, 255):
         c.check_state(conn)
@@ -1050,6 +1069,31 @@ def reorder():
     c.quiet()
     c.check_state(old)
 
+    c.comment("edge reports of twelve connections while the completion port is held, then ready in 30% of cycles, then")
+    c.comment("always ready, in each round: every last report is the edge, and none for a connection that did not advance")
+    rng = random.Random(2)
+    conns = list(range(160, 172))
+    c.modes(axi=0, cpl=0, gaps=0)
+    for conn in conns:
+        rcv = 0x0C000000 + conn * 0x100000
+        c.open(conn, rcv)
+        c.post(conn, rcv, 40000)
+    c.quiet()
+    for _ in range(16):
+        c.op(CPL_MODE, arg=2)
+        for _ in range(40):
+            conn = rng.choice(conns)
+            c.seg(conn, c.model.conns[conn].rcv_nxt, rng.randint(1, 300))
+        c.wait(rng.randint(50, 800))
+        c.op(CPL_MODE, arg=3)
+        c.wait(rng.randint(50, 400))
+        c.op(CPL_MODE, arg=0)
+        c.quiet(100)
+        for conn in conns:
+            c.check_edge(conn)
+    for conn in conns:
+        c.close(conn)
+
     c.check_counters()
     c.check_counters([rm.BYTES_PLACED, rm.PIECES_WRITTEN])
     c.finish()
@@ -1356,7 +1400,7 @@ def anon():
 
 def sequence():
     c = Case("sequence")
-    c.op(WATCHDOG, arg=40000)
+    c.op(WATCHDOG, arg=60000)
     c.reset()
     c.modes(axi=1, cpl=1, gaps=1)
 
@@ -1414,6 +1458,31 @@ def sequence():
         c.check_edge(conn)
         c.close(conn)
         c.quiet()
+
+    # The range's edge update reaches the lookup long after rcv_nxt has passed its end, so the model holds it
+    # back as well.
+    c.comment("a range 1000+1000 held, then a retransmission from rcv_nxt over two 36,000-byte buffers at full rate while")
+    c.comment("every write response is held for 3,000 cycles: no EDGE report passes the answered bytes")
+    conn = 54
+    rcv = 0x21581800
+    c.open(conn, rcv)
+    c.post(conn, rcv, 36000)
+    c.post(conn, rcv + 36000, 36000)
+    c.seg(conn, rcv + 1000, 1000)
+    c.quiet()
+    c.op(SEG_MODE, arg=0)
+    c.op(AXI_MODE, arg=4)
+    c.defer(True)
+    c.seg(conn, rcv, 1000)
+    stream(c, conn, rcv + 1000, 71000, 9000)
+    c.wait(3000)
+    c.op(AXI_MODE, arg=5)
+    c.settle()
+    c.defer(False)
+    c.quiet()
+    c.modes(axi=1, cpl=1, gaps=1)
+    c.check_state(conn)
+    c.check_edge(conn)
 
     c.check_counters()
     c.check_counters([rm.BYTES_PLACED, rm.PIECES_WRITTEN])
@@ -1719,6 +1788,11 @@ def resets():
     c.quiet()
     c.check_state(1)
     c.check_counters()
+
+    c.comment("READ_COUNTER of index 16 with rst_n alone 4 to 19 cycles after its CMD write, released 1 to 8 cycles later")
+    c.op(COMMAND_RESET, seq=4, length=16, arg=16, note="16 resets, each command fails with RESULT0 = 0")
+    c.core_reset()
+    c.check_counters()
     c.finish()
     return c
 
@@ -1750,6 +1824,11 @@ def mbist_traffic():
     c.seg(conn, rcv, 9000)
     c.quiet()
     c.check_state(conn)
+
+    c.comment("rst_n alone while MBIST_STATUS, with done and the stuck cell's fail bit, is read in every hclk cycle, and")
+    c.comment("MBIST_STAT captured through the TAP 5 ns after the pin falls")
+    c.op(STATUS_RESET, arg=20)
+    c.core_reset()
 
     c.comment("R9: MBIST from AHB and TAP together during traffic on three connections")
     c.op(STRICT, arg=0)

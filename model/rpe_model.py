@@ -335,26 +335,25 @@ class Model:
             for r in c.ranges:
                 if serial(r[0], edge) <= 0:
                     c.outstanding = True
-                    self.updates.append((conn, r[1] & 0xFFFF))
+                    self.updates.append((conn, r[1]))
                     break
         return []
 
     def settle(self):
         out = []
         while self.updates:
-            conn, end16 = self.updates.popleft()
-            out += self.edge_update(conn, end16)
+            conn, edge = self.updates.popleft()
+            out += self.edge_update(conn, edge)
         return out
 
-    def edge_update(self, conn, end16):
+    def edge_update(self, conn, edge):
         c = self.conns[conn]
         if not c.open:
             return []
-        delta = (end16 - (c.rcv_nxt & 0xFFFF)) & 0xFFFF
         old_rcv = c.rcv_nxt
-        if 0 < delta <= WINDOW:
+        if serial(edge, c.rcv_nxt) > 0:
             old_anon_end = add(c.rcv_nxt, c.anon_off)
-            c.rcv_nxt = add(c.rcv_nxt, delta)
+            c.rcv_nxt = edge
             c.anon_off = max(0, serial(old_anon_end, c.rcv_nxt))
         pops = self.pops(conn)
         out = self.edge_record(conn, c.rcv_nxt, c.rcv_nxt != old_rcv, True, None)

@@ -409,6 +409,7 @@ module rpe_tb;
     mark_seen = 0;
     mark_cycle = 0;
     b_fixed_delay = 0;
+    b_next_cycle = 0;
     b_fixed_count = 0;
     foreach (counter_adjust[i])
       counter_adjust[i] = 0;
@@ -811,6 +812,7 @@ module rpe_tb;
     case (cpl_mode)
       0: cpl_ready <= #(SKEW) 1;
       1: cpl_ready <= #(SKEW) ($urandom_range(0, 2) != 0);
+      3: cpl_ready <= #(SKEW) ($urandom_range(0, 9) < 3);
       default: cpl_ready <= #(SKEW) 0;
     endcase
   end
@@ -1048,12 +1050,13 @@ module rpe_tb;
   int stall_left;
   int b_fixed_delay;
   int b_fixed_count;
+  longint b_next_cycle;                 // first cycle of the next response in mode 5
   burst_entry b_commit_q[$];
 
   // modes: 0 always ready, 1 random with stalls, 2 random with slow responses, 3 no new address,
-  // 4 always ready with every response held
+  // 4 always ready with every response held, 5 always ready with responses 2 to 6 cycles apart
   function automatic bit ready_draw(input bit address);
-    if (axi_mode == 0 || axi_mode == 4)
+    if (axi_mode == 0 || axi_mode >= 4)
       return 1;
     if (axi_mode == 3 && address)
       return 0;
@@ -1073,7 +1076,7 @@ module rpe_tb;
       b_fixed_count--;
       return b_fixed_delay;
     end
-    if (axi_mode == 0 || axi_mode == 4)
+    if (axi_mode == 0 || axi_mode >= 4)
       return 1;
     if (axi_mode >= 2)
       return $urandom_range(150, 300);
@@ -1093,6 +1096,7 @@ module rpe_tb;
       aw_hold <= 0;
       w_hold <= 0;
       stall_left = 0;
+      b_next_cycle = 0;
     end
     else begin
       // held channels
@@ -1116,9 +1120,11 @@ module rpe_tb;
       if (axi_bvalid && axi_bready && b_q.size() > 0) begin
         b_commit_q.push_back(b_q[0]);
         void'(b_q.pop_front());
+        if (axi_mode == 5)
+          b_next_cycle = cycle + longint'($urandom_range(2, 6));
       end
       if (!(axi_bvalid && !axi_bready)) begin
-        if (b_q.size() > 0 && b_q[0].due <= cycle && axi_mode != 4) begin
+        if (b_q.size() > 0 && b_q[0].due <= cycle && axi_mode != 4 && (axi_mode != 5 || cycle >= b_next_cycle)) begin
           axi_bvalid <= #(SKEW) 1;
           axi_bresp <= #(SKEW) b_q[0].resp;
         end
@@ -1316,6 +1322,42 @@ module rpe_tb;
 
   task automatic ahb_read(input logic [15:0] addr, output logic [31:0] data);
     ahb_access(0, addr, 32'h0, data);
+  endtask
+
+  // READS IN EVERY HCLK CYCLE
+  // Address phases follow each other with no idle cycle, so that a read of addr ends at every rising edge.
+  // With start_write set, a write of wdata to start_write goes first, and the first read follows in its data phase.
+  task automatic ahb_stream_start(input logic [15:0] addr, input bit start_write = 0, input logic [15:0] write_addr = 0,
+                                  input logic [31:0] wdata = 0);
+    @(posedge hclk);
+    #(SKEW);
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hsize = 3'd2;
+    if (start_write) begin
+      ahb_haddr = write_addr;
+      ahb_hwrite = 1;
+      @(posedge hclk);
+      #(SKEW);
+      ahb_hwdata = wdata;
+    end
+    ahb_haddr = addr;
+    ahb_hwrite = 0;
+    @(posedge hclk);
+  endtask
+
+  task automatic ahb_stream_next(output logic [31:0] value);
+    @(posedge hclk);
+    value = ahb_hrdata;
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+      fail($sformatf("hreadyout %0b hresp %0b in a read of %04x", ahb_hreadyout, ahb_hresp, ahb_haddr));
+  endtask
+
+  task automatic ahb_stream_stop();
+    #(SKEW);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    @(posedge hclk);
   endtask
 
   // The address phase is put on the bus while another slave holds ahb_hready low for stretch cycles and
@@ -1967,6 +2009,59 @@ module rpe_tb;
     end
   endtask
 
+  // A counter read of an index above 15, with rst_n asserted first_delay + k clk cycles after its CMD write in trial
+  // k and released 1 to 8 cycles later. The command either finished before the reset or is carried out after the
+  // clear walk, which busy tells apart, and either way it must fail with RESULT0 = 0.
+  task automatic command_across_reset(input int first_delay, input int trials, input logic [31:0] index);
+    logic [31:0] status;
+    logic [31:0] result0;
+    int early_count;
+    int late_count;
+    early_count = 0;
+    late_count = 0;
+    for (int k = 0; k < trials; k++) begin
+      longint start;
+      bit early;
+      string outcome;
+      do ahb_read(REG_CMD_STATUS, status); while (status[0]);
+      ahb_write(REG_CMD_ARG0, index);
+      ahb_write(REG_CMD, {16'h0, 8'h0, 4'h0, CMD_READ_COUNTER});
+      repeat (first_delay + k) @(posedge clk);
+      #(SKEW);
+      rst_n = 0;
+      clear_after_core_reset();
+      repeat (1 + k % 8) @(posedge clk);
+      #(SKEW);
+      rst_n = 1;
+      ports_quiet_until = cycle + WALK_CYCLES;
+
+      start = cycle;
+      do begin
+        ahb_read(REG_CMD_STATUS, status);
+        if (cycle - start > 20000)
+          fatal("READ_COUNTER not finished 20000 cycles after rst_n");
+      end while (status[0]);
+      early = (cycle < ports_quiet_until);
+      if (early) begin
+        early_count++;
+        outcome = "finished before the reset";
+      end
+      else begin
+        late_count++;
+        outcome = "carried out after the clear walk";
+      end
+      ahb_read(REG_CMD_RESULT0, result0);
+      if (status != 32'h2 || result0 != 0)
+        fail($sformatf("READ_COUNTER of index %0d with rst_n %0d cycles after the CMD write (%s): CMD_STATUS %08x RESULT0 %08x, expected fail and 0",
+                       index, first_delay + k, outcome, status, result0));
+      wait_core_ready(20000);
+    end
+    $display("- READ_COUNTER across rst_n: %0d finished before the reset, %0d carried out after the clear walk", early_count, late_count);
+    if (early_count == 0 || late_count == 0)
+      fail($sformatf("case timing: READ_COUNTER across rst_n gave %0d commands finished before the reset and %0d after the walk, both are needed",
+                     early_count, late_count));
+  endtask
+
   // MBIST
 
   // The SRAM models read +sram_fault themselves. The bench finds the fail bit of the one macro whose
@@ -2031,7 +2126,191 @@ module rpe_tb;
       fail("MBIST_STATUS.busy never seen during a run");
   endtask
 
-  task automatic do_mbist(input logic [15:0] flags);
+  // MBIST_STATUS is read in every hclk cycle from the start write until 32 reads after done, while MBIST_STAT is
+  // captured through the TAP over and over. Every read must show busy alone until it shows done alone. The TAP
+  // must have MBIST_STAT selected.
+  task automatic mbist_every_cycle(input longint start, output longint done_cycle, output logic [31:0] done_status);
+    logic [31:0] value;
+    int reads;
+    int busy_reads;
+    int after_done;
+    int bad_reads;
+    bit ahb_over;
+    reads = 0;
+    busy_reads = 0;
+    after_done = -1;
+    bad_reads = 0;
+    ahb_over = 0;
+    done_cycle = 0;
+    done_status = 0;
+    fork
+      begin
+        ahb_stream_start(REG_MBIST_STATUS, 1, REG_MBIST_CONTROL, 32'h1);
+        while (after_done < 32) begin
+          ahb_stream_next(value);
+          reads++;
+          if (after_done < 0 && value == 32'h1) begin
+            busy_reads++;
+          end
+          else if (after_done < 0 && busy_reads > 0 && value[1:0] == 2'b10 && value[2] == (value[27:16] != 0)
+                   && value[15:3] == 0 && value[31:28] == 0) begin
+            done_status = value;
+            done_cycle = cycle;
+            after_done = 0;
+          end
+          else if (after_done >= 0 && value == done_status) begin
+            after_done++;
+          end
+          else begin
+            bad_reads++;
+            if (bad_reads <= 4)
+              fail($sformatf("MBIST_STATUS %08x in hclk cycle %0d after the start write, after %0d reads of busy, expected busy alone until done alone",
+                             value, reads, busy_reads));
+            if (after_done >= 0)
+              after_done++;
+          end
+          if (cycle - start > 60000)
+            fatal("MBIST not done 60000 cycles after its start");
+        end
+        ahb_stream_stop();
+        ahb_over = 1;
+        $display("- MBIST_STATUS read in every hclk cycle: %0d reads of busy, then done (%08x)", busy_reads, done_status);
+      end
+      begin
+        logic [63:0] dout;
+        bit seen_busy;
+        bit seen_done;
+        int captures;
+        seen_busy = 0;
+        seen_done = 0;
+        captures = 0;
+        // a capture before the start has crossed may still show the done of the run before
+        while (!(ahb_over && seen_done) && captures < 200) begin
+          tap_dr(15, 0, dout, 0);
+          captures++;
+          if (dout[1:0] == 2'b01)
+            seen_busy = 1;
+          if (dout[1:0] == 2'b10 && seen_busy)
+            seen_done = 1;
+          if (dout[1:0] == 2'b00 || dout[1:0] == 2'b11 || (dout[1:0] == 2'b01 && seen_done)
+              || (dout[1] && dout[2] != (dout[14:3] != 0)))
+            fail($sformatf("TAP MBIST_STAT %04x in capture %0d after the start, expected busy alone until done alone",
+                           dout[14:0], captures));
+        end
+        $display("- TAP MBIST_STAT captured %0d times during the run", captures);
+        if (!seen_busy || !seen_done)
+          fail($sformatf("TAP MBIST_STAT did not show busy and then done in %0d captures", captures));
+      end
+    join
+  endtask
+
+  // The ports hold the drain, so the test has not begun when STATUS is read. After hold cycles the AXI4 slave
+  // and the completion port become always ready, and the run goes on.
+  task automatic held_drain(input int hold);
+    logic [31:0] status;
+    longint from;
+    int bad;
+    from = cycle;
+    bad = 0;
+    while (cycle - from < hold) begin
+      repeat ((hold < 1000) ? hold : 1000) @(posedge clk);
+      ahb_read(REG_STATUS, status);
+      if (status[2])
+        mbist_window = 1;
+      if (status != 32'h4) begin
+        bad++;
+        if (bad <= 3)
+          fail($sformatf("STATUS %08x %0d cycles into an MBIST drain held by the ports, expected 00000004",
+                         status, cycle - from));
+      end
+    end
+    ahb_read(REG_MBIST_STATUS, status);
+    if (status != 32'h1)
+      fail($sformatf("MBIST_STATUS %08x %0d cycles into an MBIST drain held by the ports, expected 00000001",
+                     status, cycle - from));
+    axi_mode = 0;
+    cpl_mode = 0;
+  endtask
+
+  // rst_n alone while MBIST_STATUS is read in every hclk cycle. The pin falls midway between two rising edges of
+  // hclk, and MBIST_STAT is captured at the tck edge 4 to 6 ns later. Each read and the capture must show done
+  // with the fail bits of the run, or done 0.
+  task automatic status_across_reset(input int hold);
+    logic [31:0] want;
+    logic [14:0] tap_want;
+    logic [31:0] reads[$];
+    realtime read_ns[$];
+    realtime fall_ns;
+    realtime capture_ns;
+    logic [14:0] captured;
+    int bad;
+    want = {4'd0, mbist_fail, 13'd0, mbist_fail != 0, 2'b10};
+    tap_want = {mbist_fail, mbist_fail != 0, 2'b10};
+    tap_ir(IR_MBIST_STAT);
+    fork
+      begin
+        logic [31:0] value;
+        ahb_stream_start(REG_MBIST_STATUS);
+        repeat (80) begin
+          ahb_stream_next(value);
+          reads.push_back(value);
+          read_ns.push_back($realtime);
+        end
+        ahb_stream_stop();
+      end
+      begin
+        bit bit_out;
+        realtime target;
+        tap_clock(1, 0, bit_out);
+        tap_clock(0, 0, bit_out);
+        @(negedge tck);
+        tms = 0;
+        // hclk rises at odd nanoseconds
+        target = $realtime + 5.0;
+        target = 2.0 * $floor((target + 1.0) / 2.0);
+        #(target - $realtime);
+        rst_n = 0;
+        fall_ns = $realtime;
+        @(posedge tck);
+        capture_ns = $realtime;
+        for (int i = 0; i < 15; i++) begin
+          tap_clock(i == 14, 0, bit_out);
+          captured[i] = bit_out;
+        end
+        tap_clock(1, 0, bit_out);
+        tap_clock(0, 0, bit_out);
+      end
+    join
+
+    bad = 0;
+    foreach (reads[i]) begin
+      if ((read_ns[i] < fall_ns && reads[i] != want) || (reads[i][1] && reads[i] != want) || (!reads[i][1] && reads[i][0])) begin
+        bad++;
+        if (bad <= 4)
+          fail($sformatf("MBIST_STATUS %08x read %0.1f ns after rst_n fell, expected %08x or done 0", reads[i],
+                         read_ns[i] - fall_ns, want));
+      end
+    end
+    if (reads[$][1])
+      fail($sformatf("MBIST_STATUS still shows done %0.1f ns after rst_n fell", read_ns[$] - fall_ns));
+    foreach (reads[i])
+      if (i == 0 || reads[i] != reads[i - 1])
+        $display("- MBIST_STATUS across rst_n: %08x from %0.1f ns", reads[i], read_ns[i] - fall_ns);
+    $display("- MBIST_STAT captured %0.1f ns after rst_n fell: %04x", capture_ns - fall_ns, captured);
+    if (captured[1] ? (captured != tap_want) : captured[0])
+      fail($sformatf("TAP MBIST_STAT %04x captured %0.1f ns after rst_n fell, expected %04x or done 0", captured,
+                     capture_ns - fall_ns, tap_want));
+
+    flush_drivers();
+    clear_after_core_reset();
+    repeat (hold) @(posedge clk);
+    #(SKEW);
+    rst_n = 1;
+    ports_quiet_until = cycle + WALK_CYCLES;
+    wait_core_ready(20000);
+  endtask
+
+  task automatic do_mbist(input logic [15:0] flags, input int hold);
     longint start;
     longint done_cycle;
     logic [31:0] status;
@@ -2068,6 +2347,11 @@ module rpe_tb;
         end
       join
     end
+    else if (flags[MBIST_FROM_AHB] && flags[MBIST_EVERY_CYCLE]) begin
+      tap_ir(IR_MBIST_STAT);
+      start = cycle;
+      mbist_every_cycle(start, done_cycle, status);
+    end
     else if (flags[MBIST_FROM_AHB]) begin
       start = cycle;
       ahb_write(REG_MBIST_CONTROL, 32'h1);
@@ -2079,7 +2363,17 @@ module rpe_tb;
       tap_finish_update();
     end
 
-    mbist_poll_done(start, done_cycle, status, flags[MBIST_RESTART_WHILE_BUSY]);
+    // a drain held by the ports is not counted in the run's time
+    if (flags[MBIST_HELD_DRAIN]) begin
+      held_drain(hold);
+      start = cycle;
+    end
+    if (!flags[MBIST_EVERY_CYCLE])
+      mbist_poll_done(start, done_cycle, status, flags[MBIST_RESTART_WHILE_BUSY]);
+    if (flags[MBIST_HELD_DRAIN])
+      for (int c = 0; c < 256; c++)
+        if (expect_q[c].size() > 0)
+          fail($sformatf("completion %s not given in the drain before the MBIST test", cpl_word_text(expect_q[c][0])));
     // a start in the walk waits for the walk to end first
     if (flags[MBIST_IN_WALK])
       start = start + WALK_CYCLES - 300;
@@ -2427,7 +2721,13 @@ module rpe_tb;
         end
 
         OP_MBIST:
-          do_mbist(flags);
+          do_mbist(flags, int'(arg));
+
+        OP_STATUS_RESET:
+          status_across_reset(int'(arg));
+
+        OP_COMMAND_RESET:
+          command_across_reset(int'(seq), int'(len), arg);
 
         OP_EXPECT_MBIST:
           expect_mbist_idle(int'(arg), flags[0], flags[1]);

@@ -47,6 +47,8 @@ package rpe_tb_pkg;
   localparam logic [7:0] OP_FRAMING_FLOOD = 8'h28;
   localparam logic [7:0] OP_SEG_REPEAT = 8'h29;
   localparam logic [7:0] OP_FABRIC_SWEEP = 8'h2A;
+  localparam logic [7:0] OP_STATUS_RESET = 8'h2B;
+  localparam logic [7:0] OP_COMMAND_RESET = 8'h2C;
 
   // SEG FLAGS
   localparam int SEG_BAD_CSUM = 0;
@@ -92,6 +94,8 @@ package rpe_tb_pkg;
   localparam int MBIST_FIGURE = 2;
   localparam int MBIST_RESTART_WHILE_BUSY = 3;
   localparam int MBIST_IN_WALK = 4;
+  localparam int MBIST_EVERY_CYCLE = 5;
+  localparam int MBIST_HELD_DRAIN = 6;
 
   // COMPLETION STATUS
   localparam logic [1:0] ST_DONE = 2'd0;
