@@ -190,26 +190,31 @@ module rpe_complete
   logic         c1_valid;
   job_t         c1_job;
   logic [127:0] c1_row;
+  logic         c1_pend_read;            // pending flag of the job in C1, read in R
+  logic         c1_from_c2;              // the job in W left C2 as this job left R
   logic         c1_pend;                 // slot 0 of c1_row holds a pending update's high half
   logic [127:0] c1_row_eff;              // c1_row with slot 0's start as a range below the end
   logic         c2_valid;
   job_t         c2_job;
   logic [127:0] c2_row;
   logic [15:0]  c2_high;                 // high half of a pending update's end, from slot 0
+  logic [15:0]  c2_high_next;            // edge_high + 1
+  logic [SLOTS-1:0] c2_end_wrap;         // slot end below the edge's low half
+  logic         c2_range_wrap;           // new range end below the edge's low half
   logic         c2_write;
   logic [SLOTS-1:0] c2_keep;
   logic [SLOTS-1:0] c2_touch;
   logic [SLOTS-1:0] c2_low;              // start at or below the edge
   logic [SLOTS-1:0] c2_before;           // start before the new range
   logic [SLOTS-1:0] c2_beyond;           // end beyond the new range
-  logic [127:0] new_row;                 // row after C2's merge
-  logic [127:0] row_out;                 // row that C2 hands to W
-  logic         pend_set;                // C2 leaves its connection's update pending
+  logic [127:0] new_row;                 // row that C2 hands to W
   logic         w_valid;
   logic         w_write;
   logic         w_close;
   logic [7:0]   w_conn;
   logic [127:0] w_row;
+  logic [15:0]  w_high;                  // straddle end's high half, kept in slot 0 while pending
+  logic [127:0] w_row_out;               // row that W writes
 
   // ADMISSION
   // A job may not read the row while the job now in C2 is about to write it, and a job of the
@@ -378,7 +383,7 @@ module rpe_complete
     .ce         (ram_ce),
     .we         (w_write),
     .addr       (ram_addr),
-    .wdata      (w_row),
+    .wdata      (w_row_out),
     .rdata      (ram_rdata),
     .bist       (ranges_bist),
     .fail       (fail)
@@ -420,9 +425,9 @@ module rpe_complete
     if (r_valid) begin
       c1_job <= r_job;
       if (c1_forward) begin
-        c1_row <= row_out;
+        c1_row <= new_row;
       end else begin
-        c1_row <= r_bypass ? w_row : ram_rdata;
+        c1_row <= r_bypass ? w_row_out : ram_rdata;
       end
     end
   end
@@ -431,21 +436,24 @@ module rpe_complete
   // While a connection's edge update is pending, the start field of slot 0, which holds the range at the
   // edge, carries the high half of that range's end instead, so that the update posted later carries the
   // whole edge. Such a start is needed only as at or below the edge, which any value from 32 KB below the
-  // end up to the edge is, so C1 reads it as the end minus 32 KB. R reads the pending flag of its
-  // connection for C1, with the values that C2 and W are about to write forwarded.
+  // end up to the edge is, so C1 reads it as the end minus 32 KB. W writes the high half into the row,
+  // and a job that takes its row from C2 takes the flag and the high half from W in C1. R reads the
+  // pending flag of its connection, with the value that W is about to write forwarded.
   always_ff @(posedge clk) begin
     if (!core_rst_n || flag_clear) begin
-      c1_pend <= 1'b0;
+      c1_pend_read <= 1'b0;
+      c1_from_c2 <= 1'b0;
     end else if (r_valid) begin
-      if (c2_valid && (c2_job.conn == r_job.conn)) begin
-        c1_pend <= pend_set;
-      end else if (w_flag_write && (w_conn == r_job.conn)) begin
-        c1_pend <= w_pending;
+      c1_from_c2 <= c2_valid && (c2_job.conn == r_job.conn);
+      if (w_flag_write && (w_conn == r_job.conn)) begin
+        c1_pend_read <= w_pending;
       end else begin
-        c1_pend <= pending[r_job.conn];
+        c1_pend_read <= pending[r_job.conn];
       end
     end
   end
+
+  assign c1_pend = c1_from_c2 ? w_pending : c1_pend_read;
 
   always_comb begin
     c1_row_eff = c1_row;
@@ -491,6 +499,7 @@ module rpe_complete
   logic [SLOTS-1:0] slot_low;
   logic [SLOTS-1:0] slot_before;
   logic [SLOTS-1:0] slot_beyond;
+  logic [SLOTS-1:0] slot_wrap;
   logic             row_write;
 
   always_comb begin
@@ -514,6 +523,7 @@ module rpe_complete
       end_to_new_end = c1_job.range_end - end_value;
 
       end_above = !end_past[15];
+      slot_wrap[i] = end_value < c1_job.edge_low;
       slot_live[i] = start_value != end_value;
       slot_low[i] = (start_value == c1_job.edge_low) || start_offset[15];
       slot_keep[i] = slot_live[i] && end_above;
@@ -548,7 +558,10 @@ module rpe_complete
     if (c1_valid) begin
       c2_job <= c1_job;
       c2_row <= c1_row_eff;
-      c2_high <= c1_row[15:0];
+      c2_high <= c1_from_c2 ? w_high : c1_row[15:0];
+      c2_high_next <= c1_job.edge_high + 16'd1;
+      c2_end_wrap <= slot_wrap;
+      c2_range_wrap <= c1_job.range_end < c1_job.edge_low;
       c2_keep <= slot_keep;
       c2_touch <= slot_touch;
       c2_low <= slot_low;
@@ -566,6 +579,7 @@ module rpe_complete
   logic             straddle;
   logic [15:0]      straddle_end;
   logic [15:0]      straddle_high;        // high half of the whole straddle end
+  logic             straddle_wrap;        // straddle end's low half below the edge's
 
   always_comb begin
     logic [15:0] union_start;
@@ -575,9 +589,13 @@ module rpe_complete
     logic        insert_found;
     logic        insert_ok;
     logic [1:0]  straddle_slot;
+    logic        union_wrap;
+    logic [SLOTS-1:0] merged_wrap;
 
+    // Each end's wrap against the edge's low half was found in C1 and follows its end through the merge.
     union_start = c2_job.range_start;
     union_end = c2_job.range_end;
+    union_wrap = c2_range_wrap;
     union_low = 1'b0;
     for (int i = 0; i < SLOTS; i++) begin
       if (c2_touch[i] && c2_before[i]) begin
@@ -586,6 +604,7 @@ module rpe_complete
       end
       if (c2_touch[i] && c2_beyond[i]) begin
         union_end = slot_end(c2_row, i);
+        union_wrap = c2_end_wrap[i];
       end
     end
 
@@ -609,13 +628,16 @@ module rpe_complete
 
     merged_row = '0;
     merged_low = '0;
+    merged_wrap = '0;
     for (int i = 0; i < SLOTS; i++) begin
       if (insert_ok && (insert_slot == 2'(i))) begin
         merged_row[32*i +: 32] = {union_end, union_low ? c2_job.edge_low : union_start};
         merged_low[i] = union_low;
+        merged_wrap[i] = union_wrap;
       end else if (c2_keep[i] && !c2_touch[i]) begin
         merged_row[32*i +: 32] = {slot_end(c2_row, i), c2_low[i] ? c2_job.edge_low : slot_start(c2_row, i)};
         merged_low[i] = c2_low[i];
+        merged_wrap[i] = c2_end_wrap[i];
       end
     end
 
@@ -626,6 +648,7 @@ module rpe_complete
       end
     end
 
+    straddle_wrap = merged_wrap[straddle_slot];
     new_row = merged_row;
     new_row[31:0] = merged_row[32*straddle_slot +: 32];
     // Constant slot positions: a written part-select with a variable start comes back from Yosys as a
@@ -668,19 +691,16 @@ module rpe_complete
   assign still_outstanding = c2_outstanding && !((c2_job.kind == RANGE_EDGE) && c2_job.from_update);
   assign post_wanted = c2_valid && core_ready && straddle && !still_outstanding;
   assign post = post_wanted && !update_full;
-  assign pend_set = post_wanted && update_full;
 
   // The straddle end lies at most 32 KB above the edge of an EDGE job, so its high half is the edge's,
   // plus one where the low half wrapped. A scan takes the half that the pending row kept.
   always_comb begin
     if (c2_job.kind == RANGE_SCAN) begin
       straddle_high = c2_high;
+    end else if (straddle_wrap) begin
+      straddle_high = c2_high_next;
     end else begin
-      straddle_high = c2_job.edge_high + {15'd0, straddle_end < c2_job.edge_low};
-    end
-    row_out = new_row;
-    if (pend_set) begin
-      row_out[15:0] = straddle_high;
+      straddle_high = c2_job.edge_high;
     end
   end
 
@@ -800,7 +820,15 @@ module rpe_complete
   always_ff @(posedge clk) begin
     if (c2_valid) begin
       w_conn <= c2_job.conn;
-      w_row <= row_out;
+      w_row <= new_row;
+      w_high <= straddle_high;
+    end
+  end
+
+  always_comb begin
+    w_row_out = w_row;
+    if (w_pending) begin
+      w_row_out[15:0] = w_high;
     end
   end
 
