@@ -87,13 +87,66 @@ proc rpe_feeds_in_order {leaf_nets} {
 
 # The flow that closes timing in its own stages (make CLOSURE=flow): the feed is chosen by the
 # wire that it adds, the distance from the macro's pin to the nearest cell on the net above the
-# leaves (its driver or one of its leaf buffers), over every macro and net at once, shortest
-# first, with at most per_net macro buffers on a net. On r21's tree the greedy order left
-# descriptor macro 1, whose pin lies on the core's top edge beside five other macros' pins, the
-# net whose nearest cell stood 106 um away; the global router took that feed onto M4 and M5
-# (6.0 kOhm extracted), its clock came 120 ps late at SS, and insertion and skew missed their
-# limits at every corner. On the same tree this choice, with two macros a net, puts every macro
-# within 50 um of its net's nearest cell.
+# leaves (its driver or one of its leaf buffers), with at most per_net macro buffers on a net.
+# The longest such distance is made as short as any choice allows, and within that bound the
+# pairs are taken shortest first. Shortest first alone, two macros a net, left the last macros
+# the far nets: on r21's tree descriptor macro 1, beside five other macros' pins on the core's top
+# edge, got a net 106 um away, which the global router took onto M4 and M5 (120 ps late at SS), and
+# on r24's tree descriptor macro 3 got one 61 um away, whose clock came 13 ps after r23's and set
+# the skew at 95 ps on the global-route estimate. With three a net, every descriptor macro takes
+# a net within 38 um on that tree.
+
+# Whether every macro not in fixed can take a net of allowed (macro -> nets), each net holding at
+# most per_net macros with those in fixed, by augmenting paths over the nets' places.
+proc rpe_feeds_fit {macros allowed fixed per_net} {
+  set ::rpe_fit_allowed $allowed
+  set ::rpe_fit_owner {}
+  set ::rpe_fit_per_net $per_net
+  dict for {macro net} $fixed {
+    for {set place 0} {$place < $per_net} {incr place} {
+      if {![dict exists $::rpe_fit_owner "$net $place"]} {
+        dict set ::rpe_fit_owner "$net $place" $macro
+        break
+      }
+    }
+  }
+  foreach macro $macros {
+    if {[dict exists $fixed $macro]} {
+      continue
+    }
+    set ::rpe_fit_seen {}
+    if {![rpe_feeds_augment $macro]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc rpe_feeds_augment {macro} {
+  if {![dict exists $::rpe_fit_allowed $macro]} {
+    return 0
+  }
+  foreach net [dict get $::rpe_fit_allowed $macro] {
+    for {set place 0} {$place < $::rpe_fit_per_net} {incr place} {
+      set key "$net $place"
+      if {[dict exists $::rpe_fit_seen $key]} {
+        continue
+      }
+      dict set ::rpe_fit_seen $key 1
+      if {![dict exists $::rpe_fit_owner $key]} {
+        dict set ::rpe_fit_owner $key $macro
+        return 1
+      }
+      set other [dict get $::rpe_fit_owner $key]
+      if {![dict exists $::rpe_fit_fixed $other] && [rpe_feeds_augment $other]} {
+        dict set ::rpe_fit_owner $key $macro
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc rpe_feeds_by_wire {leaf_nets per_net} {
   global rpe_macro_clock_pins
   set block [ord::get_db_block]
@@ -135,16 +188,57 @@ proc rpe_feeds_by_wire {leaf_nets per_net} {
   }
   # Ties go by macro and net name, so that the choice does not follow the database's order.
   set pairs [lsort -integer -index 0 [lsort -index 2 [lsort -index 1 $pairs]]]
+  set macros {}
+  foreach entry $rpe_macro_clock_pins {
+    lappend macros [lindex $entry 0]
+  }
+
+  # Shortest bound on the longest distance.
+  set ::rpe_fit_fixed {}
+  set bound -1
+  set tried -1
+  foreach pair $pairs {
+    set limit [lindex $pair 0]
+    if {$limit == $tried} {
+      continue
+    }
+    set tried $limit
+    set allowed {}
+    foreach candidate $pairs {
+      if {[lindex $candidate 0] <= $limit} {
+        dict lappend allowed [lindex $candidate 1] [lindex $candidate 2]
+      }
+    }
+    if {[rpe_feeds_fit $macros $allowed {} $per_net]} {
+      set bound $limit
+      break
+    }
+  }
+  if {$bound < 0} {
+    utl::error FLW 934 "no feed of the SRAM clock pins with at most $per_net macros a net"
+  }
+  utl::info FLW 939 [format "longest feed distance %.1f um" [expr {$bound / double($dbu)}]]
+
+  # Shortest first within the bound, each pair kept only if the rest still fit.
   set chosen {}
+  set fixed {}
   set count {}
   foreach pair $pairs {
     lassign $pair distance inst_name parent
-    if {[dict exists $chosen $inst_name] || ([dict exists $count $parent] && [dict get $count $parent] >= $per_net)} {
+    if {$distance > $bound || [dict exists $chosen $inst_name] ||
+        ([dict exists $count $parent] && [dict get $count $parent] >= $per_net)} {
       continue
     }
-    dict set chosen $inst_name [list $parent $distance]
-    dict incr count $parent
+    dict set fixed $inst_name $parent
+    set ::rpe_fit_fixed $fixed
+    if {[rpe_feeds_fit $macros $allowed $fixed $per_net]} {
+      dict set chosen $inst_name [list $parent $distance]
+      dict incr count $parent
+    } else {
+      dict unset fixed $inst_name
+    }
   }
+  set ::rpe_fit_fixed {}
   set feeds {}
   foreach entry $rpe_macro_clock_pins {
     lassign $entry inst_name pin_name
@@ -159,7 +253,7 @@ proc rpe_feeds_by_wire {leaf_nets per_net} {
 }
 
 if {[info exists ::env(RPE_CLOSURE)] && $::env(RPE_CLOSURE) eq "flow"} {
-  set feeds [rpe_feeds_by_wire $leaf_nets 2]
+  set feeds [rpe_feeds_by_wire $leaf_nets 3]
 } else {
   set feeds [rpe_feeds_in_order $leaf_nets]
 }
