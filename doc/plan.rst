@@ -964,9 +964,11 @@ block again. ``make CLOSURE=flow`` keeps the stages up to placement and closes t
    layout). On the placement estimate the trunk change takes the latest sink from 365.6 to 338.0 ps at SS (r20, against
    release 1.0's tree step on the same placement), the ECO's 27.6 ps. Each SRAM clock buffer is fed from the net above
    the leaves whose nearest cell (its driver or a leaf buffer) lies nearest the macro's clock pin, chosen over every
-   macro and net at once, shortest first, with two macros a net at most (``flow/sram_clocks.tcl``, from r22). Release
-   1.0's order, macro by macro with one macro a net, left descriptor macro 1 on a net whose nearest cell stood 106 um
-   away (r21); the choice by wire puts every macro within 50 um on the same tree.
+   macro and net at once with three macros a net at most: the longest of these distances is made as short as any choice
+   allows, and within that bound the pairs are taken shortest first (``flow/sram_clocks.tcl``). Release 1.0's order,
+   macro by macro with one macro a net, left descriptor macro 1 on a net whose nearest cell stood 106 um away (r21).
+   Shortest first with two macros a net (r22 and r23) left descriptor macro 3 of r24's tree 61 um away and 95 ps of
+   skew on the global-route estimate; the present choice puts every descriptor macro within 38 um on that tree.
 #. The global-route step routes the nets of the tree above the leaves again on M6 and M7 after the first global routing
    and after every incremental routing in it (``flow/clock_routes.tcl``, from r22): a comb (a trunk on M6 or M7 through
    the median of the pins, stubs on the other layer) where that is no longer than the global router's route, and
