@@ -235,6 +235,35 @@ proc rpe_upper_clock_nets {block} {
       lappend nets [$net getName]
     }
   }
+  return [concat $nets [rpe_far_sram_clock_nets $block 10.0]]
+}
+
+# A macro whose clock pin faces a channel without rows has its clock buffer on the nearest row
+# beyond the next macro (clock_procs.tcl), and the wire between them was left on M2 to M4. On r24's
+# global routes descriptor macro 3's buffer stood 31 um from its pin, the wire took 27.7 ps at SS and
+# the pin's clock came 20.6 ps after the latest register's, so the clock missed its skew limit
+# (90.7 ps against 80). Such a net, with its buffer more than limit_um from its pin, is moved up
+# like the upper nets: the macros obstruct only M1 to M4, so M5 to M7 pass over their edge.
+proc rpe_far_sram_clock_nets {block limit_um} {
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_sram_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set pin [$iterm getBBox]
+        set cell [$inst getBBox]
+        set distance [expr {(abs(([$pin xMin] + [$pin xMax]) - ([$cell xMin] + [$cell xMax])) \
+          + abs(([$pin yMin] + [$pin yMax]) - ([$cell yMin] + [$cell yMax]))) / 2.0 / $dbu}]
+        if {$distance > $limit_um} {
+          lappend nets [$net getName]
+        }
+      }
+    }
+  }
   return $nets
 }
 
