@@ -262,3 +262,16 @@ version.
      - 0 router violations; no routing marker; DRC deck and LVS pass
      - 14,529 (routed)
      - r23_release_1_1.rst
+   * - r24
+     - 0db201c
+     - ``make signoff`` from a fresh clone, restarted from the stage each change touched (176b799, 0db201c, 9e68a6a,
+       720c4ce; 8 threads): the repairs' own paths worst after the tree step at first; then the clock's gate stopped
+       two starts at descriptor macro 3's 31 um SRAM feed (skew 95.2 and 90.7 ps at SS); with far feeds on M6 and M7
+       the gate passed (312.1 / 76.3 ps at SS) and detailed routing started
+     - +45.0 global-route estimate
+     - \-
+     - +10.0 global-route estimate
+     - 0
+     - \-
+     - \-
+     - r24_functional_repairs.rst

@@ -9,6 +9,31 @@ and carries scan, March C- memory BIST on its twelve SRAM macros, and an IEEE 11
 
 ![layout](runs/r23_routed.png)
 
+## Repairs after release 1.1
+
+This checkout's RTL carries five functional repairs of release 1.1's RTL, each found at the block's ports and each
+tested by a directed case inside the bench's twelve runs (review table, L7 to L11; test description, section Bench
+tests of status, edge reports and resets):
+
+- an edge update carries the whole 32-bit edge, so a stale update changes nothing however far the lookup has run
+  ahead (the 16-bit update was a known limitation of release 1.1);
+- a full edge report buffer no longer loses a newer report of the connection whose report leaves in that cycle, nor
+  sends a report of connection 0 at edge 0;
+- MBIST_STATUS and the TAP's MBIST_STAT never show neither busy nor done, or half of a change, after a start;
+- after `rst_n` alone a read that shows MBIST done shows that run's fail bits, and a command finished before the reset
+  reports its own outcome;
+- STATUS.core_ready reads 0 while MBIST drains or runs.
+
+Each new case fails on release 1.1's RTL and passes on this one, and CI's sign-off run (lock, design, bench, coverage
+and mutants) passes on it. The flow closure also changed for it: SRAM clock feeds are chosen with a bound on the
+longest distance, and a feed whose buffer stands more than 10 um from its pin is routed on M6 and M7 (record r24).
+
+The repaired RTL is not signed off yet. r24 (record r24) is its `make signoff` from a fresh clone: the fourth attempt
+passed the clock's gate on the global-route estimate (312.1 / 76.3 ps at SS) and was in detailed routing when this
+checkout was written. Until a run of this RTL gives SIGNOFF PASS, the signed layout, the picture, `runs/signoff.csv`,
+the integration notes' figures and the results below are release 1.1's, of the RTL before the repairs, and
+`signoff/pending` lists the bench's runs on the netlists (`rpe:gatesim`) as not yet run on netlists of this RTL.
+
 ## Release 1.1
 
 Release 1.1 is commit a6a64e2 with run r23, and `make signoff` builds its flow (`CLOSURE=flow`, the default from this
@@ -82,7 +107,7 @@ marked (estimate) rest on the SRAMs' typical-only views, derated, or on the spec
 | size | about 50,000 instances (estimate; ceiling 100,000 in the limits) | 96,127 cells after synthesis; 100,759 standard cells routed, over twice the estimate (sign-off's size check judges the synthesized netlist) | sign-off, size |
 | DRC, LVS | clean | router: 0 violations; sign-off's routing check: no marker, open or short; LVS passes; the DRC deck passes on the 135 of 672 windows that sign-off checks (120,096 markers of 19 rules that stock blocks also break are counted, not judged) | sign-off, routing, drc, lvs |
 
-The pending list, `signoff/pending`, holds four rows of the project's own, the aims of release 1.1 that r23 missed: setup at SS under r19's +4.7 ps, routed cells over r19's 100,165, the ECO's routing of the whole block, and `make signoff` over 3 h. No sign-off check is pending.
+The pending list, `signoff/pending`, holds four rows of the project's own, the aims of release 1.1 that r23 missed: setup at SS under r19's +4.7 ps, routed cells over r19's 100,165, the ECO's routing of the whole block, and `make signoff` over 3 h. One sign-off row stands for the repaired RTL: `rpe:gatesim`, whose bench runs have not yet run on netlists of that RTL.
 
 ## Status
 
@@ -90,8 +115,8 @@ The pending list, `signoff/pending`, holds four rows of the project's own, the a
 |---|---|---|
 | specification | interface, plan, review table, scan and TAP description, tester conditions, integration notes; the protocol models' rules are in the plan; RTL freeze and outline | |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
-| RTL and bench | RTL frozen at 07e5ff4; twelve bench runs pass; line coverage 99.6% (2,380 of 2,389), branch coverage 99.5% (1,026 of 1,031) (r23's `make signoff`) | sign-off's twelve bench runs take 20 to 22 s on an idle machine (47.5 s were measured under load) against its 40 s guide; the errors run (282,636 cycles) cannot be shorter while the closed-drop counter passes 65,535, because 65,536 lookups take four cycles each with four comparators, and drops back to back lengthen it (348,147 cycles); an edge update carries only 16 bits of the edge (a known limitation in the plan) |
-| mutants | 29 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (r23's `make signoff`) | survivors: 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture taken in every step of a command (its inputs hold from the capture step to the command's last step, so the mutant changes nothing the bench sees; a check that `make bench` binds into the lookup tests this in every run, 155,701 steps over the twelve runs, and fails when the state word is registered every cycle; sign-off's flat mutant runs cannot carry the bind; not proved, and not checked with eight comparators) |
+| RTL and bench | RTL frozen at 07e5ff4 for releases 1.0 and 1.1, then the five repairs (0db201c); twelve bench runs pass, with a directed case for each repair; line coverage 99.6% (2,440 of 2,450), branch coverage 99.4% (1,048 of 1,054) (CI's sign-off run on 0db201c) | the repaired RTL is not laid out and signed yet (r24); `make bench` took 24 s for the twelve runs beside a layout run, and sign-off's bench 61 s in CI on a loaded machine, against its 40 s guide; the errors run (282,636 cycles) cannot be shorter while the closed-drop counter passes 65,535, because 65,536 lookups take four cycles each with four comparators, and drops back to back lengthen it (348,147 cycles); the TAP half of the MBIST status case cannot fail in Verilator, whose two synchronizers never resolve one edge on different `tck` edges |
+| mutants | 28 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (CI's sign-off run on 0db201c) | survivors: 16, the TAP's MBIST request without its reset (a request that `trst_n` cuts short may start one run or none, so the bench's ports cannot tell the two apart, and in two-state simulation the flop starts at 0; `make resetsim` starts it unknown but was not run on this mutant); 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture taken in every step of a command (its inputs hold from the capture step to the command's last step, so the mutant changes nothing the bench sees; a check that `make bench` binds into the lookup tests this in every run, 155,701 steps over the twelve runs, and fails when the state word is registered every cycle; sign-off's flat mutant runs cannot carry the bind; not proved, and not checked with eight comparators) |
 | flow | release 1.1 (`CLOSURE=flow`, the default; r23 from a fresh clone): the tree that release 1.0's ECO left built in the tree step (trunk of two buffers, output ports buffered), SRAM clock feeds chosen by the wire they add, leaves judged again, the upper clock nets' global routes rebuilt on M6 and M7, timing repaired at SS, TT and FF on global-route parasitics, the clock's targets checked on the global-route estimate before detailed routing, one detailed routing of the block and one timing ECO round (697 added and 5 resized cells, hold to 12 ps) with up to five routing attempts against DRT-1231; release 1.0 (`CLOSURE=eco`) reproduces r13 to r19 | r23's ECO still routes on the whole routed block (3,800 s, one attempt lost to DRT-1231 at a scan enable pin) and its routing took 8.5 ps of setup (+2.2 ps signed, r19 +4.7); 100,759 routed standard cells against r19's 100,165, mostly the ECO's hold buffers; `make signoff` 3 h 55 min against the 3 h aimed at; the global-route estimate reads setup 46.6 ps optimistic on average at SS, about 18 ps of it in the pins' via stacks, which the estimate does not model (record r23); why the global router leaves upper clock nets off their clock layers is not found (the flow rebuilds their routes instead) |
 | own scripts | floorplan, chain and placed-design checks, `make resetsim`, `mbistsim`, `scansim`, `targets`, all passing in r23's `make signoff`; each seen to fail on a fault planted in a copy (sign-off's faults check: 6 faults in every run, 4 netlist-simulation faults at a release, tried on r18's identical build) | the scan enable tree (2.88% of routed signal wire) is reported apart from the 4% scan wiring figure, which is held to the chains; counted together the two would exceed 4% |
 | hand-off | release 1.1 (a6a64e2, r23): `signoff run --release` passes; `make handoff` writes GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, flat SDC for the four modes, the chain definition and the TAP instruction map, and `make handoff-check` reads each back (see the integration notes, section Views as read) | the timing models carry no on-chip variation and only the latest clock-to-output, so hold at the top must be judged flat; the IDCODE manufacturer field is 0 until integration sets it in the RTL; the GDS refers to the SRAM macros without their layouts |
