@@ -37,7 +37,8 @@ Attempts
    * - 4
      - 720c4ce
      - Far SRAM clock feeds moved up to M6 and M7 in the global-route step (below): the gate passes, and the
-       global-route step ends at +45.0 ps setup and +10.0 ps hold on its estimate, as r23's did.
+       global-route step ends at +45.0 ps setup and +10.0 ps hold on its estimate, as r23's did. Detailed routing,
+       the finish stage and the ECO's repair ran; the run was stopped at the start of the ECO's routing (below).
 
 The clock's gate on the global-route estimate (``build/targets_grt``)::
 
@@ -64,3 +65,36 @@ nets (the macros obstruct only M1 to M4).
 On attempt 4 the feed's global route runs on M6 from the buffer at x = 165.6 um to x = 185.0 um and on to the pin at
 195.8 um, with M7 jogs and via stacks at both ends (``clock_routes_after.txt`` in the results folder), and the pin's
 clock comes 14.4 ps earlier at SS than on attempt 3.
+
+Routed layout and the ECO's repair
+----------------------------------
+
+Stage times of attempt 4 and of the stages that it kept, as ``make`` printed them (s)::
+
+    synth 164   floorplan 144   global-place 439   place 417   cts 310 (attempt 3)   global-route 1402
+    route 5105  finish 421      eco-repair 639
+
+Detailed routing of the block (85 min) ended with 808,201 um of wire and one violation, which its last iterations
+did not clear (``5_route_drc.rpt``)::
+
+    violation type: Metal Spacing
+        srcs: inst:u_lookup.u_state.u_ram net:u_lookup.u_desc3.ram_rdata\[30\]
+        bbox = (131.6160, 119.0400) - (131.6340, 119.0560) on Layer M3
+
+an M3 wire of descriptor macro 3's read data 16 nm inside the spacing of the state macro's top edge. The ECO's
+routing, which runs the router again on the whole block, had not reached it. The ECO's repair read the routed layout
+on its own extraction::
+
+    ECO before                 setup    14.3 ps       0.0 ps    0 | hold    -5.4 ps    -20.6 ps    7 | slew   0 cap   0 | cells 100841 SLVT 2228
+    ECO after hold repair      setup    14.3 ps       0.0 ps    0 | hold    12.0 ps      0.0 ps    0 | slew   0 cap   0 | cells 101562 SLVT 2228
+    ECO cells: 723 added, 1 resized, 0 threshold swaps, 0 removed
+
+Against r23's (setup -11.0 ps and hold -11.2 ps before its ECO, +10.7 ps after its repair) the routed layout meets
+setup without a repair, and the ECO adds only hold buffers. The picture ``runs/r24_routed.png`` is ``make
+layout-image`` of this routed layout before the ECO (``LAYOUT_GDS`` of the ``base`` variant).
+
+The run was stopped at the start of the ECO's routing, because the routing, the ECO's GDS and sign-off (about 1 h 30
+min with them) could not end within the session. Not run on the repaired RTL: the ECO's routing, ``signoff run``,
+the own scripts (``resetsim``, ``mbistsim``, ``scansim``, floorplan and chain checks on the layout) and ``make
+targets``. The stages up to the ECO's repair are kept in that clone's build folder, and ``make signoff`` resumes
+from the ECO's routing where the inputs' content is unchanged.

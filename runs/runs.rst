@@ -267,11 +267,12 @@ version.
      - ``make signoff`` from a fresh clone, restarted from the stage each change touched (176b799, 0db201c, 9e68a6a,
        720c4ce; 8 threads): the repairs' own paths worst after the tree step at first; then the clock's gate stopped
        two starts at descriptor macro 3's 31 um SRAM feed (skew 95.2 and 90.7 ps at SS); with far feeds on M6 and M7
-       the gate passed (312.1 / 76.3 ps at SS) and detailed routing started
-     - +45.0 global-route estimate
-     - \-
-     - +10.0 global-route estimate
+       the gate passed (312.1 / 76.3 ps at SS), the block was routed once and the ECO's repair added 723 cells; stopped
+       before the ECO's routing; sign-off not run
+     - +45.0 global-route estimate; +14.3 on the routed layout's extraction (the ECO's corners)
+     - 0 (routed layout's extraction)
+     - -5.4 on the routed layout's extraction; +12.0 after the ECO's repair
      - 0
-     - \-
+     - 1 router violation (M3 spacing to the state macro's edge)
      - \-
      - r24_functional_repairs.rst

@@ -28,9 +28,11 @@ Each new case fails on release 1.1's RTL and passes on this one, and CI's sign-o
 and mutants) passes on it. The flow closure also changed for it: SRAM clock feeds are chosen with a bound on the
 longest distance, and a feed whose buffer stands more than 10 um from its pin is routed on M6 and M7 (record r24).
 
-The repaired RTL is not signed off yet. r24 (record r24) is its `make signoff` from a fresh clone: the fourth attempt
-passed the clock's gate on the global-route estimate (312.1 / 76.3 ps at SS) and was in detailed routing when this
-checkout was written. Until a run of this RTL gives SIGNOFF PASS, the signed layout, the picture, `runs/signoff.csv`,
+The repaired RTL is not signed off yet. r24 (record r24, picture `runs/r24_routed.png`) is its `make signoff` from a
+fresh clone: the fourth start passed the clock's gate on the global-route estimate (312.1 / 76.3 ps at SS), the block
+was routed once (one M3 spacing violation left at the state macro's edge), and on the routed layout's extraction setup
+read +14.3 ps and hold -5.4 ps, which the ECO's repair took to +12.0 ps with 723 hold buffers. The run was stopped
+before the ECO's routing; that routing, `signoff run`, the own scripts and `make targets` have not run on this RTL. Until a run of this RTL gives SIGNOFF PASS, the signed layout, the picture, `runs/signoff.csv`,
 the integration notes' figures and the results below are release 1.1's, of the RTL before the repairs, and
 `signoff/pending` lists the bench's runs on the netlists (`rpe:gatesim`) as not yet run on netlists of this RTL.
 
