@@ -977,7 +977,10 @@ block again. ``make CLOSURE=flow`` keeps the stages up to placement and closes t
    reached the west quarter's buffer over about 230 um of wire for 88 um of distance, that quarter's registers came
    some 45 ps after the east quarter's at SS, and the tree missed its skew limit on the global-route estimate (registers
    alone 350.2 / 87.1 ps; with the SRAMs 369.3 / 106.3 ps). With the routes rebuilt the same database read 316.4 / 74.9
-   ps. The detailed router follows the guides that these routes give.
+   ps. The detailed router follows the guides that these routes give. An SRAM clock feed whose buffer stands more than
+   10 um from its macro's pin (a pin facing a channel without rows) is moved up in the same way: on r24's routes
+   descriptor macro 3's 31 um feed, left on the lower layers, brought its pin 20.6 ps after the latest register, and on
+   M6 and M7 it came 14.4 ps earlier, which kept the skew at 76.3 ps at SS.
 #. The leaves are judged again at global route, on the global routes' parasitics, from 50 ps at SS, and cut or upsized
    there, each round's edits routed incrementally before the next round reads them (``flow/closure_route.tcl``). The
    global-route estimate shows the wire's part of a leaf's slew that the placement estimate misses: on r20 leaf 293 read
