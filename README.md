@@ -33,8 +33,9 @@ fresh clone: the fourth start passed the clock's gate on the global-route estima
 was routed once (one M3 spacing violation left at the state macro's edge), and on the routed layout's extraction setup
 read +14.3 ps and hold -5.4 ps, which the ECO's repair took to +12.0 ps with 723 hold buffers. The run was stopped
 before the ECO's routing; that routing, `signoff run`, the own scripts and `make targets` have not run on this RTL. Until a run of this RTL gives SIGNOFF PASS, the signed layout, the picture, `runs/signoff.csv`,
-the integration notes' figures and the results below are release 1.1's, of the RTL before the repairs, and
-`signoff/pending` lists the bench's runs on the netlists (`rpe:gatesim`) as not yet run on netlists of this RTL.
+the integration notes' figures and the results below are release 1.1's, of the RTL before the repairs. Sign-off's
+gatesim check (`signoff run --only gatesim -D variant=base`, r24's synthesized netlist and its routed layout's netlist
+before the ECO) passes all twelve bench runs on both netlists from three random starts and from all ones.
 
 ## Release 1.1
 
@@ -109,7 +110,7 @@ marked (estimate) rest on the SRAMs' typical-only views, derated, or on the spec
 | size | about 50,000 instances (estimate; ceiling 100,000 in the limits) | 96,127 cells after synthesis; 100,759 standard cells routed, over twice the estimate (sign-off's size check judges the synthesized netlist) | sign-off, size |
 | DRC, LVS | clean | router: 0 violations; sign-off's routing check: no marker, open or short; LVS passes; the DRC deck passes on the 135 of 672 windows that sign-off checks (120,096 markers of 19 rules that stock blocks also break are counted, not judged) | sign-off, routing, drc, lvs |
 
-The pending list, `signoff/pending`, holds four rows of the project's own, the aims of release 1.1 that r23 missed: setup at SS under r19's +4.7 ps, routed cells over r19's 100,165, the ECO's routing of the whole block, and `make signoff` over 3 h. One sign-off row stands for the repaired RTL: `rpe:gatesim`, whose bench runs have not yet run on netlists of that RTL.
+The pending list, `signoff/pending`, holds four rows of the project's own, the aims of release 1.1 that r23 missed: setup at SS under r19's +4.7 ps, routed cells over r19's 100,165, the ECO's routing of the whole block, and `make signoff` over 3 h.
 
 ## Status
 
