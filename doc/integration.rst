@@ -8,10 +8,13 @@ to the DMA fabric. Each instance is one flat hard block in ASAP7 with twelve SRA
 its own. ``clk`` runs at 1.0625 GHz, ``hclk`` at 500 MHz and ``tck`` at 50 MHz, and the three are asynchronous to each
 other.
 
-The block is signed off on run r23 (release 1.1), one ``make signoff`` from a fresh clone: it gives SIGNOFF PASS and the
-project's own scripts pass. The signed layout is the one timing ECO round on the routed block of the flow closure (flow
-variant ``eco``) of the frozen RTL, and the views below were written from it by ``make handoff``. Measured figures below
-name their run. Release 1.0 (run r19, variant ``eco_hold``) is described by these notes as of its commit, 5602baf.
+The block is signed off on run r24 (release 1.2), the layout of the RTL with the five functional repairs made after
+release 1.1. r24 was built by ``make signoff`` in a clone restarted from the stage that each change touched, not from an
+empty build folder. It gives SIGNOFF PASS and the project's own scripts pass. The signed layout is the one timing ECO
+round on the routed block of the flow closure (flow variant ``eco``), and the views below were written from it by
+``make handoff``. Measured figures below name their run. Release 1.1 (run r23, commit a6a64e2) is the layout of the RTL
+before the repairs, and is described by these notes as of commit 0176bd8. Release 1.0 (run r19, variant ``eco_hold``) is
+described by these notes as of its commit, 5602baf.
 
 The behaviour at the ports and registers is specified in the interface specification, and the design plan derives the
 sizes and budgets used here.
@@ -36,7 +39,7 @@ Signals are routed on M2 to M7 and the supply grid reaches M9. Each group of pin
 its unit, between macro edges that ``flow/pins.tcl`` reads from the placed database, and alternates between the two layers
 of its edge in bit order. Pins are 0.2 um deep, 24 nm wide on M4 and M5 and 32 nm wide on M6 and M7.
 
-.. table:: Pin map of r23's abstract
+.. table:: Pin map of r24's abstract
 
    =====  ====================  ===============  ====  ===============================================================
    edge   stretch (um)          layers (pins)    pins  ports
@@ -70,24 +73,25 @@ pins.
 
 Insertion delay is the late arrival of the rising edge at a sink, counted from the edge at the pin with the pin driven by
 a ``BUFx4_ASAP7_75t_R``, with the 5% late derate, on sign-off's parasitics of each corner (``make targets``). Skew is the
-spread of those arrivals over the 16,563 sinks of ``clk``. The latest sink at all three corners is the register
-``u_complete.outstanding[122]``; every SRAM clock pin arrives before it. The specification's limits are 350 ps of insertion and 80 ps of skew at
-each corner.
+spread of those arrivals over the 16,778 sinks of ``clk``. The latest sink at all three corners is the clock pin of
+descriptor macro 3 (``u_lookup.u_desc3.u_ram/clk``). It arrives 4.9 ps after the latest register at SS, 4.3 ps at TT
+and 3.6 ps at FF, so the table also gives the registers alone. The specification's limits are 350 ps of insertion and
+80 ps of skew at each corner.
 
-.. table:: Clock arrival, run r23 (ps)
+.. table:: Clock arrival, run r24 (ps)
 
    =================================================================  ===========  ===========  ===========
    figure                                                             SS           TT           FF
    =================================================================  ===========  ===========  ===========
-   ``clk`` insertion, latest sink                                     322.7        274.1        251.9
-   ``clk`` skew                                                       67.5         69.3         72.7
-   ``clk`` insertion and skew, registers alone                        322.7, 67.5  274.1, 69.3  251.9, 72.7
-   ``clk`` earliest sink                                              255.2        204.8        179.2
-   ``clk`` mean arrival at the registers (sign-off)                   257.1        210.8        187.7
-   ``clk`` port registers, largest distance from the mean (limit 47)  36.2         38.2         41.0
-   ``hclk`` insertion and skew                                        116.6, 9.3   89.0, 8.8    74.9, 8.8 
-   ``hclk`` mean arrival at the registers (sign-off)                  102.9        77.7         64.9
-   ``tck`` mean arrival at the registers (sign-off)                   85.8         62.9         51.3
+   ``clk`` insertion, latest sink                                     319.6        269.6        245.8
+   ``clk`` skew                                                       71.3         69.9         71.8
+   ``clk`` insertion and skew, registers alone                        314.7, 66.3  265.3, 65.6  242.2, 68.2
+   ``clk`` earliest sink                                              248.4        199.7        174.0
+   ``clk`` mean arrival at the registers (sign-off)                   252.4        206.4        183.4
+   ``clk`` port registers, largest distance from the mean (limit 47)  37.8         38.4         40.2
+   ``hclk`` insertion and skew                                        116.6, 8.4   88.9, 8.4    75.1, 8.7
+   ``hclk`` mean arrival at the registers (sign-off)                  104.4        78.8         65.8
+   ``tck`` mean arrival at the registers (sign-off)                   84.9         62.1         50.9
    =================================================================  ===========  ===========  ===========
 
 The port budgets count from the mean arrival at the block's registers, which sign-off takes midway between the early and
@@ -102,7 +106,7 @@ Port budgets
 The outside delays below are the chip's share of each path, counted from the mean clock arrival at the block's registers.
 Each group's budget covers both directions. Inputs were driven by a ``BUFx4_ASAP7_75t_R`` and outputs loaded with
 5 fF. Minimum delays are 0 in and out, so a path outside the block must take at least the clock skew between its
-register and the block's mean arrival. Hold closed at +5.3 ps at FF (r23).
+register and the block's mean arrival. Hold closed at +7.8 ps at FF (r24).
 
 =====================================  ============  =====  ============  ============================================
 group                                  clock         edge   outside (ps)  left inside (ps)
@@ -120,9 +124,10 @@ constraints take ``trst_n`` as released with ``tms`` high and time it as a ``tck
 ``scan_en`` and ``test_mode`` are static and held by case analysis in all four modes. The tester changes ``scan_en`` only
 between a shift and a capture, one shift period apart.
 
-At r23 the setup slack is +2.2 ps at SS in the func, capture and mbist modes and +589.8 ps in shift. The worst path is
-inside the block (``u_write.stage_word[100]`` to ``u_write.w_entry[3][228]``); the worst output, ``axi_wdata[89]``, has
-+36.6 ps. The chip must still hold each budget exactly, since the paths through the ports were repaired to them.
+At r24 the setup slack is +18.4 ps at SS in the func, capture and mbist modes and +585.5 ps in shift. The worst path is
+inside the block (``u_lookup.f_end_le_low[4]`` to ``u_lookup.u_job_queue.out_data[650]``). The worst output,
+``axi_wdata[93]``, has +25.5 ps. The chip must still hold each budget exactly, since the paths through the ports were
+repaired to them.
 
 
 Resets
@@ -141,7 +146,7 @@ given in the interface specification, section Resets.
    * - ``rst_n``
      - asserted asynchronously. Released through a two-flop synchronizer and twelve registered copies, all on the third
        rising edge of ``clk`` after the pin rises.
-     - the clear walk runs for 2,048 cycles with ``seg_tready`` and ``post_ready`` low. On r23's netlist they rose 2,055
+     - the clear walk runs for 2,048 cycles with ``seg_tready`` and ``post_ready`` low. On r24's netlist they rose 2,055
        cycles after the pin.
    * - ``hresetn``
      - synchronous to ``hclk``, taken from the pin without a synchronizer. ``hclk`` must run while it is low.
@@ -150,7 +155,7 @@ given in the interface specification, section Resets.
      - asynchronous, with ``tck`` running or stopped
      - Test-Logic-Reset with IDCODE selected. The TAP follows ``tms`` from the first rising edge of ``tck``.
 
-No order between the three is required. The four-state netlist simulation (``make resetsim``, passed on r23) starts with
+No order between the three is required. The four-state netlist simulation (``make resetsim``, passed on r24) starts with
 all flops and macro words unknown, releases ``rst_n``, then ``hresetn`` just after the next rising edge of ``hclk``, then
 ``trst_n`` 40 ns later with ``tck`` stopped, and starts ``tck`` 200 ns after that. No control output is unknown.
 
@@ -240,30 +245,30 @@ which is twice the density that the pitch allows, and read 1.29% on VDD and 1.18
 
 The specification allows a static drop of 3% per rail at 1.25 times the larger of two loads, full-rate placement and
 MBIST on all twelve macros at once, at SS (0.63 V). Sign-off measures the drop at the workload's power. Static drop scales
-with current, so the drop is carried over to 1.25 times the larger load by the ratio of the two loads (108.7 / 106.2 =
-1.024), as ``make targets`` does with sign-off's figure. The figures below come from sign-off's power and IR checks of
-r23, fed at the bump points above.
+with current, so the drop is carried over to 1.25 times the larger load by the ratio of the two loads (109.0 / 106.4 =
+1.025), as ``make targets`` does with sign-off's figure. The figures below come from sign-off's power and IR checks of
+r24, fed at the bump points above.
 
-.. table:: Static drop at SS, run r23
+.. table:: Static drop at SS, run r24
 
    ======================================================  ===================
    figure                                                  value
    ======================================================  ===================
-   workload power (sign-off, func mode, workload run)      106.2 mW
-   MBIST load (``make targets``)                           108.7 mW, the larger
-   drop at the workload, VDD                               1.77%, 11.1 mV
-   drop at the workload, VSS                               1.65%, 10.4 mV
-   VDD at 1.25 times the MBIST load, 1.77% × 1.25 × 1.024  2.26%, 14.3 mV
-   VSS at 1.25 times the MBIST load, 1.65% × 1.25 × 1.024  2.11%, 13.3 mV
+   workload power (sign-off, func mode, workload run)      106.4 mW
+   MBIST load (``make targets``)                           109.0 mW, the larger
+   drop at the workload, VDD                               1.90%, 12.0 mV
+   drop at the workload, VSS                               1.57%, 9.9 mV
+   VDD at 1.25 times the MBIST load, 1.90% × 1.25 × 1.025  2.44%, 15.4 mV
+   VSS at 1.25 times the MBIST load, 1.57% × 1.25 × 1.025  2.02%, 12.7 mV
    specification's limit                                   3%, 18.9 mV
-   left for the chip, 3% − 2.26%                           0.74%, 4.6 mV
+   left for the chip, 3% − 2.44%                           0.56%, 3.5 mV
    ======================================================  ===================
 
-The worst VDD point is in the middle of the core at (146.0, 98.6), beside the leaf buffer ``clkbuf_leaf_293`` of the
-``clk`` tree, between the two VDD bump rows, and the worst VSS point on the bottom row at (66.4, 7.0), beside a buffer of
-the ``clk`` tree, at the edge farthest from the VSS bump rows. The drops of the two levels add, so the chip's own
-analysis must keep the drop from its supply to the block's bumps within 0.74% (4.6 mV) at the same load and corner. VSS drops less than VDD, so the same share
-covers it.
+The worst VDD point is in the north half of the core at (146.0, 160.7), beside the buffer ``clk_split_1`` of the ``clk``
+tree, 32 um north of the upper VDD bump row. The worst VSS point is at (66.4, 43.2), beside the buffer
+``clkbuf_5_0__f_clk_trunk_end`` of the ``clk`` tree, 35 um south of the lower VSS bump row. The drops of the two levels
+add, so the chip's own analysis must keep the drop from its supply to the block's bumps within 0.56% (3.5 mV) at the
+same load and corner. VSS drops less than VDD, so the same share covers it.
 
 
 Test
@@ -272,19 +277,19 @@ Test
 Scan
 ~~~~
 
-All flops of ``clk`` and ``hclk`` are ``SDFH`` scan flops on 16 chains. The 64 flops of the TAP and the 14 of the
+All flops of ``clk`` and ``hclk`` are ``SDFH`` scan flops on 16 chains. The 80 flops of the TAP and the 14 of the
 ``rst_n`` synchronizer stay off the chains. ``SDFH`` has only an inverted output, so each stage inverts.
 
-.. table:: Chains, run r23
+.. table:: Chains, run r24
 
    ============================================  ==========================================================
    figure                                        value
    ============================================  ==========================================================
-   scan flops                                    16,771
-   chain lengths                                 1,049 (chains 0 to 2, inverting), 1,048 (chains 3 to 15)
+   scan flops                                    16,991
+   chain lengths                                 1,062 (chains 0 to 14), 1,061 (chain 15, inverting)
    lockup latches                                6, one on each of chains 6 to 11, where it passes from ``hclk`` to ``clk``
-   shift cycles a pattern, at 10 ns              1,049, 10.49 us
-   scan wiring (limit 4%)                        2.52% of routed signal wire
+   shift cycles a pattern, at 10 ns              1,062, 10.62 us
+   scan wiring (limit 4%)                        2.50% of routed signal wire
    shift simulation through all chains           passes (``make scansim``)
    ============================================  ==========================================================
 
@@ -353,8 +358,8 @@ shows the fail bits of that run, also while ``rst_n`` is clearing done, and afte
    11      range table                ``u_complete.u_ranges.u_ram``              256x128
    ======  =========================  =========================================  =======
 
-A run takes 20,631 cycles from the start reaching ``clk`` to done in the testbench, against the specification's
-25,000 (r23).
+A run takes 20,637 cycles from the start reaching ``clk`` to done in the testbench, against the specification's
+25,000 (r24).
 
 MBIST netlist simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,7 +372,7 @@ ports, polls until done, and then reads MBIST_STATUS and MBIST_STAT. It passes w
 exactly the fail bit of the faulted macro (none in a clean run), within 25,000 cycles, and the ports open again after the
 clear walk.
 
-.. table:: MBIST netlist simulation, run r23
+.. table:: MBIST netlist simulation, run r24
 
    ===============  ========  =====================================================  ========================  ======
    run              start     injected fault                                         MBIST_STATUS, MBIST_STAT  cycles
@@ -380,7 +385,7 @@ clear walk.
    descriptor-tap   TAP       descriptor 1 (bit 6), word 0, bit 0 stuck at 0         0x00400006, 0x0206        20,651
    ===============  ========  =====================================================  ========================  ======
 
-All six runs pass on r23's netlist. The simulation is handed off with the netlist and runs on it with
+All six runs pass on r24's netlist. The simulation is handed off with the netlist and runs on it with
 ``make mbistsim NETLIST=path/rpe.v``.
 
 
@@ -392,10 +397,10 @@ These figures rest on views that are not the silicon's and are estimates:
 - The SRAM Liberty views are typical only (0.7 V, 25 C). Sign-off and the hand-off constraints derate them by 10% early
   and late against 5% for cells and wires. Timing figures through a macro rest on them.
 - The MBIST load charges the specification's 3 mW for each 256x128 and 2048x39 macro and 2 mW for the 256x64 (35.0 mW)
-  on top of 73.7 mW of logic and macro views. The workload's 106.2 mW holds 71.0 mW that the macros' typical views give.
-  The static drop rests on both (r23).
+  on top of 74.0 mW of logic and macro views. The workload's 106.4 mW holds 71.1 mW that the macros' typical views give.
+  The static drop rests on both (r24).
 - The workload's activity comes from a simulation without cell delays, so glitch power is left out.
-- One set of RC rules serves all corners, so the wire capacitance is 140.5 pF at SS, TT and FF (r23).
+- One set of RC rules serves all corners, so the wire capacitance is 140.2 pF at SS, TT and FF (r24).
 - The macros have no layout in the kit. DRC and LVS took them as black boxes from their LEF pins.
 
 
@@ -404,15 +409,15 @@ Known limitations
 
 - The block is built with ``LOOKUP_COMPARATORS`` = 4, so it looks up one segment every four cycles. Posts, edge updates
   and commands share the lookup. The bench measured 32,000 placed bytes a kilocycle with 4,096-byte segments, 30,801 with
-  1,460-byte segments and 14,222 with 64-byte segments and a post after every eighth (r23).
-- The block holds 100,759 standard cells after routing (r23), over twice the planned 50,000.
+  1,460-byte segments and 14,222 with 64-byte segments and a post after every eighth (r24).
+- The block holds 101,562 standard cells after routing (r24), over twice the planned 50,000.
 - An MBIST run waits for the drain. A slave that holds back its responses or a held ``cpl_ready`` holds the run.
 - ``hresetn`` has no synchronizer and must be released synchronously to ``hclk``.
 - The kit has no antenna rules, so antennas were not checked. The DRC deck ran on 135 of the die's 672 windows and counts,
-  without judging, 120,096 markers of 19 rules that stock blocks also break. ASAP7 has no LVS deck, so LVS traced the GDS's
-  metal and vias to the cells' pins and extracted no device (r23).
-- ``make finish`` alone gives the layout before the timing ECO, which misses setup and hold by about 11 ps (r23). The
-  hand-off views come from the ``eco`` layout.
+  without judging, 118,770 markers of 19 rules that stock blocks also break. ASAP7 has no LVS deck, so LVS traced the GDS's
+  metal and vias to the cells' pins and extracted no device (r24).
+- ``make finish`` alone gives the layout before the timing ECO. On its own extraction it meets setup at +14.3 ps but
+  misses hold by 5.4 ps (r24). The hand-off views come from the ``eco`` layout.
 
 
 Hand-off views
@@ -446,22 +451,22 @@ without it, so the chip should read the flat files.
 Views as read
 ~~~~~~~~~~~~~
 
-These are the readings of ``make handoff-check`` and of flat timing on the views built from r23's signed layout. Each
-check was seen to fail on a bad copy of its view when it was written, on release 1.0's views; that was not repeated on
-r23's. Views written before the check existed must not be used. Their
+These are the readings of ``make handoff-check`` and of flat timing on the views built from r24's signed layout. Each
+check was seen to fail on a bad copy of its view when it was written, on release 1.0's views. That was not repeated on
+r24's. Views written before the check existed must not be used. Their
 timing models kept the port drivers (the SS model was up to 32 ps off flat timing), and their ``rpe_capture.sdc`` took
 another ``hclk`` reference register.
 
 Netlist, layout and parasitics:
 
-- ``rpe.v`` and ``rpe.gds`` are byte for byte equal to the signed layout's netlist and GDS. ``rpe.v`` holds 100,771
-  instances, the 100,759 standard cells and the 12 macros.
-- ``rpe.gds`` has 239 structures under ``rpe``. The twelve macro instances refer to ``fakeram_256x128`` (9),
+- ``rpe.v`` and ``rpe.gds`` are byte for byte equal to the signed layout's netlist and GDS. ``rpe.v`` holds 101,574
+  instances, the 101,562 standard cells and the 12 macros.
+- ``rpe.gds`` has 241 structures under ``rpe``. The twelve macro instances refer to ``fakeram_256x128`` (9),
   ``fakeram_256x64`` (1) and ``fakeram7_2048x39`` (2), which the file does not define, so the chip's stream-out must
   bring those layouts from the chip's macro library.
 - ``rpe.spef`` is one extraction for all corners and equals sign-off's SPEF of each corner except for the date line.
-  Read with the netlist, every net with a load is annotated. The 56 drivers without parasitics have no load: the unused
-  inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``axi_bresp[0]``, and 52 dummy clock loads of the tree.
+  Read with the netlist, every net with a load is annotated. The 51 drivers without parasitics have no load: the unused
+  inputs ``ahb_haddr[1:0]``, ``ahb_htrans[0]`` and ``axi_bresp[0]``, and 47 dummy clock loads of the tree.
 
 The abstract was read with the kit's technology LEF into OpenROAD, as a chip floorplan reads it:
 
@@ -483,11 +488,11 @@ Each SDC file was read into a fresh session with ``rpe.v`` and the SS cell libra
   941 ps, ``hclk`` 2 ns, ``tck`` 20 ns, and 10 ns for ``clk`` and ``hclk`` in shift), budgets, case analysis, derates
   and exceptions. The files keep the driving cell and the 5 fF load of the port budgets.
 - The budgets of each clock count from one reference register, chosen at SS and fixed in the files
-  (``u_lookup.u_job_queue.entries[1][433]`` for ``clk``, ``u_regs.result1[7]`` for ``hclk``, ``u_tap.dr_shift[9]``
-  for ``tck``). Sign-off chooses it at each corner and took other registers at TT and FF. The SS register of ``clk``
-  arrives 2.9 ps before the mean of the ``clk`` registers at FF and 1.9 ps before it at TT, and those of ``hclk`` and
-  ``tck`` within 0.4 ps of their means, so timing the block at TT or FF with these files moves the core budgets by up to
-  2.9 ps against sign-off.
+  (``u_write.retire_read[3]`` for ``clk``, ``u_regs.result1[7]`` for ``hclk``, ``u_tap.fail_bits[2]`` for ``tck``).
+  Sign-off chooses it at each corner and took other registers for ``clk`` and ``hclk`` at TT and FF. The SS register of
+  ``clk`` arrives 1.0 ps before the mean of the ``clk`` registers at FF and 0.6 ps before it at TT, and that of ``hclk``
+  within 0.4 ps of its mean. For ``tck`` sign-off took the same register at every corner. Timing the block at TT or FF
+  with these files therefore moves the core budgets by up to 1.0 ps against sign-off.
 
 Each timing model was read on its own, instantiated in a top with every port of ``rpe.v``, and compared on 19 ports with
 flat timing: the netlist with ``rpe.spef`` and the corner's cell libraries, under ``rpe_func.sdc`` with its driving
@@ -497,37 +502,37 @@ may arrive after the edge at the pin, because the block's clock latency lies ins
 
 - Each model is written in a session with one corner's libraries alone: SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
   FF at 0.77 V and 0 C.
-- Setup and hold equal flat timing without derates to 0.1 ps at every corner. The latest clock-to-output reads 0.4 to
-  2.0 ps early, because the model's output tables replace the load of the block's own wire to the pin by the top's load.
+- Setup and hold equal flat timing without derates to 0.1 ps at every corner. The latest clock-to-output reads 0.3 to
+  2.2 ps early, because the model's output tables replace the load of the block's own wire to the pin by the top's load.
   ``make handoff-check`` allows 3.0 ps (``HANDOFF_TOLERANCE``).
 - The models have no on-chip variation. Against sign-off's flat timing with its derates they are optimistic by up to
-  32 ps on input setup, 27 ps on input hold and 38 ps on clock-to-output at SS (22, 18 and 22 ps at FF). The chip must
+  31 ps on input setup, 26 ps on input hold and 34 ps on clock-to-output at SS (19, 17 and 23 ps at FF). The chip must
   add this, by derating the models' arcs or by margin.
 - A model keeps only the latest clock-to-output. The earliest clock-to-output that a top reads from it is therefore up to
-  433 ps (SS), 305 ps (TT) and 228 ps (FF) later than the block's real earliest path, each time on ``ahb_hrdata[0]``.
+  360 ps (SS), 248 ps (TT) and 185 ps (FF) later than the block's real earliest path, each time on ``ahb_hrdata[0]``.
   Hold at the chip's registers fed by the block must not be judged on the models. It needs flat timing or a margin for
   each output.
 - VDD and VSS appear as plain inputs without arcs, not as ``pg_pin``. The models carry no ``max_transition``,
   ``max_capacitance`` or leakage.
-- The clock pins carry the block's latency for the chip's tree, latest sink, rising and falling: ``clk`` 297.4 and 324.0 ps
-  at SS, 254.7 and 280.1 ps at TT, 235.4 and 259.4 ps at FF, and at SS ``hclk`` 82.2 and 87.6 ps and ``tck`` 54.9 to
-  68.6 ps. These are without the port driver and without derates, so they are not the insertion of the clock table.
+- The clock pins carry the block's latency for the chip's tree, latest sink, rising and falling: ``clk`` 294.4 and 320.1 ps
+  at SS, 250.4 and 273.8 ps at TT, 229.6 and 251.2 ps at FF, and at SS ``hclk`` 81.5 and 85.9 ps and ``tck`` 56.0 to
+  69.2 ps. These are without the port driver and without derates, so they are not the insertion of the clock table.
 
 In the table below each corner gives the model's figure, then flat timing without derates, then flat timing with
 sign-off's derates (5% on cells and wires, 10% on the macros).
 
-.. table:: Timing model against flat timing on sample ports, run r23 (ps)
+.. table:: Timing model against flat timing on sample ports, run r24 (ps)
 
    =================  =========================  ===================  ===================  ===================
    port               figure                     SS                   TT                   FF
    =================  =========================  ===================  ===================  ===================
-   ``seg_tvalid``     setup                      141.1, 141.1, 171.1  72.4, 72.4, 95.2     35.1, 35.1, 53.9
-   ``seg_tvalid``     hold                       142.9, 142.9, 160.8  122.0, 122.0, 138.0  120.8, 120.8, 137.0
-   ``post_valid``     hold                       99.6, 99.6, 123.6    113.2, 113.2, 132.2  124.9, 124.9, 141.3
-   ``ahb_hsel``       hold                       -35.1, -35.1, -24.8  -6.0, -6.0, 1.4      9.1, 9.1, 15.0
-   ``seg_tready``     clock-to-output, latest    609.2, 611.2, 641.8  462.1, 464.0, 487.2  387.3, 389.1, 408.5
-   ``ahb_hrdata[0]``  clock-to-output, latest    726.8, 728.4, 764.8  508.2, 509.5, 535.0  385.8, 387.3, 406.7
-   ``ahb_hrdata[0]``  clock-to-output, earliest  712.2, 279.0, 265.1  504.6, 199.8, 189.8  383.5, 155.5, 147.7
+   ``seg_tvalid``     setup                      136.7, 136.7, 165.6  67.8, 67.8, 89.6     30.3, 30.3, 48.1
+   ``seg_tvalid``     hold                       121.4, 121.4, 141.7  121.5, 121.5, 137.6  125.9, 125.9, 139.7
+   ``post_valid``     hold                       83.5, 83.5, 106.3    100.0, 100.0, 117.3  112.3, 112.3, 129.7
+   ``ahb_hsel``       hold                       -10.1, -10.1, -1.6   7.7, 7.7, 14.0       16.9, 16.9, 21.9
+   ``seg_tready``     clock-to-output, latest    631.2, 633.2, 664.9  479.4, 481.0, 505.1  395.0, 396.7, 416.5
+   ``ahb_hrdata[0]``  clock-to-output, latest    673.7, 674.1, 707.8  472.0, 472.4, 496.1  355.0, 355.4, 373.2
+   ``ahb_hrdata[0]``  clock-to-output, earliest  649.4, 289.6, 275.2  456.0, 208.5, 198.1  347.7, 162.6, 154.4
    =================  =========================  ===================  ===================  ===================
 
 What was not read:
@@ -536,7 +541,7 @@ What was not read:
 - Only 19 of the 969 ports were compared with flat timing, 11 inputs and 8 outputs from every interface but scan. The
   models cover the functional mode only, so the scan ports, timed in shift, have no model and were not compared.
 - The SDC files were compared with sign-off's constraints at SS only.
-- The chain definition was checked against the netlist's names (16 chains of 1,048 to 1,049 flops and 6 lockup
+- The chain definition was checked against the netlist's names (16 chains of 1,061 to 1,062 flops and 6 lockup
   latches), not traced through it. The shift simulation of the chain table traces it.
 - The TAP map was checked against its generator and the TAP table, and was not simulated.
 - No chip-level run has read the views together, with the abstract in a floorplan or the models in timing.

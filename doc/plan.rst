@@ -1044,6 +1044,11 @@ routed wire (0.94 on 11,648 nets over 20 um), but a third of it lay in vias (med
 estimate with the V1 to V3 via resistance tripled read 28.9 ps optimistic on average, so the missing vias account for
 about 18 ps of the mean. The ECO round mends the rest, at the cost of its routing.
 
+r24 took the repaired RTL through the same flow with the SRAM clock feed changes above and signed it (record r24,
+release 1.2). Its routed layout met setup before the ECO (+14.3 ps on the ECO's extraction), so the ECO added only
+723 hold buffers, and sign-off read setup +18.4 ps at SS, hold +7.8 ps at FF and 319.6 / 71.3 ps of insertion and skew
+at SS.
+
 Power
 -----
 

@@ -6,7 +6,8 @@ SIGNOFF_ARGS="-j 14 --record"`` (``CLOSURE=flow``, 8 threads) in a fresh clone, 
 change touched. The repairs widen the edge update to the whole 32-bit edge (the update queue, the lookup's context and
 its compare, the completion's job and a high-half path in the range pipeline), correct the report buffer's append,
 and add a filter of two flops per reader and a register for the TAP's fail bits. Synthesis gives 96,729 cells
-(8,860 buffers, 17,085 flops, 70,772 logic cells and the 12 macros) against the frozen RTL's 96,127.
+(8,860 buffers, 17,085 flops, 70,772 logic cells and the 12 macros), which sign-off's size check counts as 96,717
+against the frozen RTL's 96,127.
 
 Attempts
 --------
@@ -38,7 +39,12 @@ Attempts
      - 720c4ce
      - Far SRAM clock feeds moved up to M6 and M7 in the global-route step (below): the gate passes, and the
        global-route step ends at +45.0 ps setup and +10.0 ps hold on its estimate, as r23's did. Detailed routing,
-       the finish stage and the ECO's repair ran; the run was stopped at the start of the ECO's routing (below).
+       the finish stage and the ECO's repair ran, and the run was stopped at the start of the ECO's routing.
+   * - 5
+     - 38961dc
+     - The same build folder, every stage up to the ECO's repair kept: the ECO's routing, the ECO's GDS, sign-off,
+       the own scripts and ``make targets`` (below). SIGNOFF PASS. ``signoff/pending`` had lost the ``rpe:gatesim``
+       row, and the stage inputs are 720c4ce's.
 
 The clock's gate on the global-route estimate (``build/targets_grt``)::
 
@@ -90,11 +96,102 @@ on its own extraction::
     ECO cells: 723 added, 1 resized, 0 threshold swaps, 0 removed
 
 Against r23's (setup -11.0 ps and hold -11.2 ps before its ECO, +10.7 ps after its repair) the routed layout meets
-setup without a repair, and the ECO adds only hold buffers. The picture ``runs/r24_routed.png`` is ``make
-layout-image`` of this routed layout before the ECO (``LAYOUT_GDS`` of the ``base`` variant).
+setup without a repair, and the ECO adds only hold buffers.
 
-The run was stopped at the start of the ECO's routing, because the routing, the ECO's GDS and sign-off (about 1 h 30
-min with them) could not end within the session. Not run on the repaired RTL: the ECO's routing, ``signoff run``,
-the own scripts (``resetsim``, ``mbistsim``, ``scansim``, floorplan and chain checks on the layout) and ``make
-targets``. The stages up to the ECO's repair are kept in that clone's build folder, and ``make signoff`` resumes
-from the ECO's routing where the inputs' content is unchanged.
+The ECO's routing and sign-off
+------------------------------
+
+The ECO's routing ran in a later start of the same ``make signoff SIGNOFF_ARGS="-j 14 --record"``, which kept every
+stage up to the ECO's repair (``inputs unchanged``). It took one attempt (2,250 s; the four pins of
+``flow/eco_access_pins.txt`` routed again, no DRT-1231) and ended with 0 violations and 808,730 um of wire. The M3
+spacing violation of the base routing is gone from the ECO's layout, whose router markers and sign-off's routing check
+both read 0. The ECO's GDS took 304 s. Then::
+
+    SIGNOFF PASS rpe: 30 passed; not applicable: antenna, rebuilt, levels, record
+    floorplan-check  PASS    resetsim  PASS    mbistsim  PASS    scansim  PASS    targets  PASS
+
+Sign-off took 24 min 39 s with the own scripts beside it, and ``make targets`` 4 min 51 s after it. ``record`` is not
+applicable in a run that writes the record: the 22 figures went to ``runs/signoff.csv``, committed from this run.
+The picture ``runs/r24_routed.png`` is ``make layout-image`` of the signed layout (the ``eco`` variant's GDS). It
+equals the picture drawn before the ECO byte for byte, since the picture draws no wiring.
+Before the ECO's routing, sign-off's gatesim check alone (``-D variant=base``) passed the twelve bench runs on the
+synthesized netlist and on the routed netlist before the ECO, from three random starts and from all ones (24 of 24).
+
+.. list-table:: r24 against r23, sign-off and ``make targets``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - r23 (release 1.1)
+     - r24
+   * - setup at SS (func, capture, mbist)
+     - +2.2 ps
+     - +18.4 ps (``u_lookup.f_end_le_low[4]`` to ``u_lookup.u_job_queue.out_data[650]``)
+   * - worst output at SS
+     - +36.6 ps (``axi_wdata[89]``)
+     - +25.5 ps (``axi_wdata[93]``)
+   * - hold at SS, TT, FF
+     - +26.6, +14.2, +5.3 ps
+     - +29.1, +17.5, +7.8 ps
+   * - clock insertion / skew at SS, TT, FF
+     - 322.7 / 67.5, 274.1 / 69.3, 251.9 / 72.7 ps
+     - 319.6 / 71.3, 269.6 / 69.9, 245.8 / 71.8 ps
+   * - latest ``clk`` sink
+     - ``u_complete.outstanding[122]``
+     - ``u_lookup.u_desc3.u_ram/clk`` (registers alone 314.7 / 66.3 ps at SS)
+   * - clock slew at TT
+     - 48.7 ps
+     - 48.5 ps
+   * - IR drop at the workload, VDD / VSS
+     - 1.77% / 1.65%
+     - 1.90% / 1.57% (2.44% at 1.25 times the MBIST load of 109.0 mW)
+   * - standard cells routed, SLVT
+     - 100,759, 1,821 (1.81%)
+     - 101,562, 2,228 (2.19%)
+   * - cells after synthesis (sign-off's size check)
+     - 96,127
+     - 96,717
+   * - signal wire
+     - 806,735 um
+     - 808,731 um
+   * - scan chains, chain wiring
+     - 1,048 and 1,049 flops, 2.52%
+     - 1,061 and 1,062 flops, 2.50% (enable tree 2.94%)
+   * - MBIST cycles in the bench
+     - 20,631
+     - 20,637
+   * - mutants, coverage
+     - 29 of 30 and 19 of 20; lines 99.6%
+     - 28 of 30 and 19 of 20; lines 99.6% (2,440 of 2,450), branches 99.4%
+
+Setup closes 16.2 ps better than r23's, because the routed layout already met setup before the ECO and the ECO added
+only hold buffers (its routing gained 4.1 ps on the repair's +14.3 ps, where r23's lost 8.5 ps). The SRAM clock pin of
+descriptor macro 3 is now the latest ``clk`` sink at every corner, 4.9 ps after the latest register at SS, on the M6
+feed described above. The bench counts MBIST to the done that it reads at the ports, which now passes the agreement filter's two flops;
+the six cycles more were not traced further.
+
+Release run and hand-off views
+------------------------------
+
+``signoff run signoff/rpe.toml -D variant=eco -D frozen_start=base/6_final.odb --release -j 10`` on r24's build at
+38961dc, with an ``--out`` of its own (``build/signoff/release``) and the ``runs/signoff.csv`` that the first run
+wrote, gives::
+
+    SIGNOFF PASS rpe: 31 passed; not applicable: antenna, rebuilt, levels
+
+in 35 min 9 s. The record check holds the layout to ``runs/signoff.csv`` (24 of 24), the faults check catches 10 of
+10 planted faults (4 of them netlist-simulation faults, planted only at a release) and gatesim passes 24 of 24.
+
+``make handoff`` (8 min 57 s) wrote the views from the ``eco`` layout and ``make handoff-check`` (2 min 48 s) passed
+every part (FILES, LEF, SDC for the four modes, TIMING flat and view at SS, TT and FF). ``rpe.v`` holds 101,574
+instances (101,562 standard cells and 12 macros), the chains hold 1,061 and 1,062 flops, and the LEF's 969 signal
+pins are r23's. The integration notes carry the views' figures.
+
+Still open
+----------
+
+- 101,562 routed standard cells against the 100,165 that release 1.1 aimed at (723 of them the ECO's hold buffers).
+- The ECO still routes on the whole routed block (2,250 s).
+- The stages to the signed GDS add up to 3 h 13 min, and sign-off with the own scripts and targets to 29 min more,
+  against the 3 h aimed at. r24 was not run from an empty build folder in one start.
+- The bench's MBIST figure grew by six cycles (20,637), which was not traced to its flops.

@@ -265,14 +265,15 @@ version.
    * - r24
      - 0db201c
      - ``make signoff`` from a fresh clone, restarted from the stage each change touched (176b799, 0db201c, 9e68a6a,
-       720c4ce; 8 threads): the repairs' own paths worst after the tree step at first; then the clock's gate stopped
-       two starts at descriptor macro 3's 31 um SRAM feed (skew 95.2 and 90.7 ps at SS); with far feeds on M6 and M7
-       the gate passed (312.1 / 76.3 ps at SS), the block was routed once and the ECO's repair added 723 cells; stopped
-       before the ECO's routing; sign-off not run
-     - +45.0 global-route estimate; +14.3 on the routed layout's extraction (the ECO's corners)
-     - 0 (routed layout's extraction)
-     - -5.4 on the routed layout's extraction; +12.0 after the ECO's repair
+       720c4ce, then 38961dc; 8 threads): the repairs' own paths worst after the tree step at first; then the clock's
+       gate stopped two starts at descriptor macro 3's 31 um SRAM feed (skew 95.2 and 90.7 ps at SS); with far feeds
+       on M6 and M7 the gate passed (312.1 / 76.3 ps at SS), the block was routed once, the ECO's repair added 723
+       cells and its routing took one attempt; ``signoff run``, own scripts and ``make targets`` pass (release 1.2)
+     - +45.0 global-route estimate; +14.3 on the routed layout's extraction (the ECO's corners); +18.4 sign-off
+     - 0 sign-off
+     - -5.4 on the routed layout's extraction; +12.0 after the ECO's repair; +7.8 sign-off (FF)
      - 0
-     - 1 router violation (M3 spacing to the state macro's edge)
-     - \-
+     - 1 router violation after the base routing (M3 spacing to the state macro's edge); 0 after the ECO's routing;
+       no routing marker; DRC deck and LVS pass
+     - 14,644 (routed)
      - r24_functional_repairs.rst

@@ -7,13 +7,13 @@ buffers, cuts the segment at buffer and 4 KB page edges, translates IO pages to 
 posted buffer go to anonymous pages. It serves 256 connections, places 32 bytes a cycle at 1.0625 GHz (272 Gb/s) in ASAP7,
 and carries scan, March C- memory BIST on its twelve SRAM macros, and an IEEE 1149.1 TAP.
 
-![layout](runs/r23_routed.png)
+![layout](runs/r24_routed.png)
 
-## Repairs after release 1.1
+## Release 1.2
 
-This checkout's RTL carries five functional repairs of release 1.1's RTL, each found at the block's ports and each
-tested by a directed case inside the bench's twelve runs (review table, L7 to L11; test description, section Bench
-tests of status, edge reports and resets):
+Release 1.2 is run r24 (record r24, picture `runs/r24_routed.png`): the layout of the RTL with five functional
+repairs of release 1.1's RTL, each found at the block's ports and each tested by a directed case inside the bench's
+twelve runs (review table, L7 to L11; test description, section Bench tests of status, edge reports and resets):
 
 - an edge update carries the whole 32-bit edge, so a stale update changes nothing however far the lookup has run
   ahead (the 16-bit update was a known limitation of release 1.1);
@@ -24,23 +24,33 @@ tests of status, edge reports and resets):
   reports its own outcome;
 - STATUS.core_ready reads 0 while MBIST drains or runs.
 
-Each new case fails on release 1.1's RTL and passes on this one, and CI's sign-off run (lock, design, bench, coverage
-and mutants) passes on it. The flow closure also changed for it: SRAM clock feeds are chosen with a bound on the
-longest distance, and a feed whose buffer stands more than 10 um from its pin is routed on M6 and M7 (record r24).
+Each new case fails on release 1.1's RTL and passes on this one. The flow closure changed for it too: SRAM clock feeds
+are chosen with a bound on the longest distance, and a feed whose buffer stands more than 10 um from its pin is routed
+on M6 and M7.
 
-The repaired RTL is not signed off yet. r24 (record r24, picture `runs/r24_routed.png`) is its `make signoff` from a
-fresh clone: the fourth start passed the clock's gate on the global-route estimate (312.1 / 76.3 ps at SS), the block
-was routed once (one M3 spacing violation left at the state macro's edge), and on the routed layout's extraction setup
-read +14.3 ps and hold -5.4 ps, which the ECO's repair took to +12.0 ps with 723 hold buffers. The run was stopped
-before the ECO's routing; that routing, `signoff run`, the own scripts and `make targets` have not run on this RTL. Until a run of this RTL gives SIGNOFF PASS, the signed layout, the picture, `runs/signoff.csv`,
-the integration notes' figures and the results below are release 1.1's, of the RTL before the repairs. Sign-off's
-gatesim check (`signoff run --only gatesim -D variant=base`, r24's synthesized netlist and its routed layout's netlist
-before the ECO) passes all twelve bench runs on both netlists from three random starts and from all ones.
+r24 is `make signoff SIGNOFF_ARGS="-j 14 --record"` in a fresh clone, restarted from the stage that each change
+touched (its stage inputs are those of 720c4ce), at 8 threads. It gives
+`SIGNOFF PASS rpe: 30 passed; not applicable: antenna, rebuilt, levels, record`, with the floorplan check,
+`resetsim`, `mbistsim`, `scansim` and `make targets` passing. `signoff run signoff/rpe.toml --release` on r24's
+build at 38961dc, with an `--out` of its own, gives `SIGNOFF PASS rpe: 31 passed; not applicable: antenna, rebuilt,
+levels` (35 min at `-j 10`; the record check holds it to `runs/signoff.csv`, 24 of 24, the faults check catches 10
+of 10 and gatesim passes the twelve runs on both netlists). `make handoff` and `make handoff-check` pass on it, and the
+integration notes (`doc/integration.rst`) describe this block for the chip team.
+
+Against release 1.1 (r23) it signs with setup +18.4 ps at SS (r23 +2.2), hold +7.8 ps at FF (+5.3), insertion and
+skew 319.6 / 71.3 ps at SS (322.7 / 67.5), and 101,562 routed standard cells (100,759). Its routed layout met setup
+before the ECO (+14.3 ps on its own extraction), so the ECO added only hold buffers (723), and the ECO's routing took
+one attempt of 38 min. Three aims of release 1.1 are still missed and stand in `signoff/pending` (below).
+
+To rebuild it from a checkout: `make signoff SIGNOFF_ARGS="-j 14"` (r24's stages to the signed GDS add up to 3 h 13
+min, then about 25 min of sign-off with the own scripts beside it and 5 min of `make targets`), then `make handoff`
+(r24: 9 min with its check 3 min), which writes the hand-off views into `build/handoff` and reads each one back.
+`FLOW_CORES` must stay 8 for the stages to repeat. r24 was not run from an empty build folder in one start.
 
 ## Release 1.1
 
-Release 1.1 is commit a6a64e2 with run r23, and `make signoff` builds its flow (`CLOSURE=flow`, the default from this
-release on): the tree that release 1.0's ECO left is built in the tree step, the leaves are judged again and timing is
+Release 1.1 is commit a6a64e2 with run r23, and brought the flow that `make signoff` still builds (`CLOSURE=flow`, the
+default from this release on): the tree that release 1.0's ECO left is built in the tree step, the leaves are judged again and timing is
 repaired at SS, TT and FF on global-route parasitics, the clock's targets are checked on the global-route estimate
 before detailed routing, the block is routed once, and one timing ECO round mends what the extraction finds, routed
 again on the routed block (plan, section Closure in the flow). r23 is one `make signoff CLOSURE=flow SIGNOFF_ARGS="-j 14 --record"`
@@ -48,23 +58,21 @@ from a fresh clone with an empty build folder, at 8 threads on an idle machine: 
 `SIGNOFF PASS rpe: 30 passed; not applicable: antenna, rebuilt, levels, record`, with the floorplan check, `resetsim`,
 `mbistsim`, `scansim` and `make targets` passing (record r23). `signoff run signoff/rpe.toml --release` on r23's build
 at that commit, with an `--out` of its own, gives
-`SIGNOFF PASS rpe: 31 passed; not applicable: antenna, rebuilt, levels` (37 min at `-j 10`; the record check holds it to `runs/signoff.csv`, 24 of 24, and the faults check catches 10 of 10). The picture is r23's signed layout
-(`make layout-image`): the twelve macros, the standard-cell area, the clock trunk from the southwest corner and the pin
-groups.
+`SIGNOFF PASS rpe: 31 passed; not applicable: antenna, rebuilt, levels` (37 min at `-j 10`; the record check holds it to `runs/signoff.csv`, 24 of 24, and the faults check catches 10 of 10). Its picture is
+`runs/r23_routed.png` (`make layout-image`: the twelve macros, the standard-cell area, the clock trunk from the
+southwest corner and the pin groups).
 
 Against release 1.0 (r19) it signs with setup +2.2 ps at SS (r19 +4.7), hold +5.3 ps at FF (+4.8), insertion and skew
 322.7 / 67.5 ps at SS (340.7 / 71.4), 274.1 / 69.3 at TT and 251.9 / 72.7 at FF, clock slew 48.7 ps at TT (57.7), and
 routes the block once from empty plus the ECO's routing on the routed block (r19: three routings). Four of the
-release's aims are missed and stand in `signoff/pending`: setup at SS under r19's +4.7 ps (the ECO's routing took
+release's aims were missed: setup at SS under r19's +4.7 ps (the ECO's routing took
 8.5 ps from its repair's +10.7 ps), 100,759 routed standard cells against r19's 100,165 (690 hold buffers of the ECO's
 12 ps margin), the ECO's routing still runs on the whole block (63 min with one attempt lost to DRT-1231), and
-`make signoff` took 3 h 55 min against 3 h (r19's rebuild: 4 h 05 min on an idle machine).
+`make signoff` took 3 h 55 min against 3 h (r19's rebuild: 4 h 05 min on an idle machine). r24 met the first; the other three stand in `signoff/pending`.
 
-To rebuild it from a checkout: `make signoff SIGNOFF_ARGS="-j 14"` (r23: 3 h 25 min to the signed GDS, of which the base
-flow took 2 h 9 min and the timing ECO 1 h 15 min, then about 22 min of sign-off with the own scripts beside it and
-5 min of `make targets`), then `make handoff` (r23: 10 min), which writes the hand-off views into `build/handoff` and
-reads each one back. `FLOW_CORES` must stay 8 for the stages to repeat. This checkout differs from a6a64e2 in the default of `CLOSURE`, the documents and one more pin in `flow/eco_access_pins.txt` (where r23's first ECO routing attempt stopped), which its ECO routing now starts with as r23's second, passing attempt did. The integration notes (`doc/integration.rst`)
-describe release 1.1's block for the chip team.
+r23 took 3 h 25 min to the signed GDS (base flow 2 h 9 min, timing ECO 1 h 15 min), then about 22 min of sign-off with
+the own scripts beside it and 5 min of `make targets`; `make handoff` took 10 min. Release 1.1's RTL is the frozen RTL
+of 07e5ff4, and its integration notes are those of commit 0176bd8. A checkout of a6a64e2 rebuilds it.
 
 ## Release 1.0
 
@@ -87,30 +95,33 @@ The RTL is frozen at 07e5ff4, and the outline was set from its measured area aft
 
 ## Targets and results
 
-Every figure below is from r23's `make signoff` (release 1.1) (sign-off and the own scripts in it), with the specification's corners:
-setup at SS (0.63 V, 100 C), hold at SS, TT and FF, with 5% derates on cells and nets and 10% on the macros. Figures
-marked (estimate) rest on the SRAMs' typical-only views, derated, or on the specification's estimated macro powers.
+Every figure below is from r24's `make signoff` (release 1.2) (sign-off and the own scripts in it), with the
+specification's corners: setup at SS (0.63 V, 100 C), hold at SS, TT and FF, with 5% derates on cells and nets and 10%
+on the macros. Figures marked (estimate) rest on the SRAMs' typical-only views, derated, or on the specification's
+estimated macro powers.
 
-| target | specification | measured on r23 | from |
+| target | specification | measured on r24 | from |
 |---|---|---|---|
-| clock | 1.0625 GHz (941 ps) at SS in every mode, setup uncertainty 3% | func, capture and mbist: setup +2.2 ps at SS (`u_write.stage_word[100]` to `u_write.w_entry[3][228]`), +129.4 ps at TT, +164.9 ps at FF; shift (100 MHz): +589.8 ps at SS; TNS 0 (paths into and out of the macros: estimate) | sign-off, slack |
-| hold | no violation in any mode at any corner, hold uncertainty 8 ps | +26.6 ps at SS, +14.2 ps at TT, +5.3 ps at FF, the same in every mode | sign-off, slack |
+| clock | 1.0625 GHz (941 ps) at SS in every mode, setup uncertainty 3% | func, capture and mbist: setup +18.4 ps at SS (`u_lookup.f_end_le_low[4]` to `u_lookup.u_job_queue.out_data[650]`), +114.3 ps at TT, +160.3 ps at FF; shift (100 MHz): +585.5 ps at SS; TNS 0 (paths into and out of the macros: estimate) | sign-off, slack |
+| hold | no violation in any mode at any corner, hold uncertainty 8 ps | +29.1 ps at SS, +17.5 ps at TT, +7.8 ps at FF, the same in every mode | sign-off, slack |
 | input budgets | segment stream 330 ps, post port 420 ps, AHB-Lite 900 ps | constrained as given in every mode (sign-off's sdc and constrained checks pass) and met within the setup and hold figures above | sign-off, sdc, constrained, slack |
-| output budgets | AXI4 write 515 ps, completion 420 ps, AHB-Lite 900 ps | the same; worst output +36.6 ps at SS (`axi_wdata[89]`) | sign-off, slack |
-| insertion delay, skew | at most 350 ps and 80 ps at every corner | routed, extracted, with the 5% late derate: SS 322.7 / 67.5 ps, TT 274.1 / 69.3, FF 251.9 / 72.7; the latest sink is the register `u_complete.outstanding[122]` at every corner, every SRAM clock pin before it | `make targets` |
-| clock slew | 60 ps at TT (limit of the specification's limits file) | 48.7 ps, no clock pin over, in every mode | sign-off, clocks |
-| SLVT share | at most 28% of instances | 1.81% of standard cells (1,821 of 100,759) | `make targets` |
-| static IR drop | at most 3% per rail at 1.25 times the larger of the workload and MBIST loads (macro powers: estimate) | at the workload (106.2 mW at SS): VDD 1.77% (11.1 mV), VSS 1.65%, fed at 12 bumps a supply at the 50 um pitch; 2.26% at 1.25 times the larger load, the MBIST load of 108.7 mW (estimate) | sign-off, ir; `make targets` |
-| scan | 16 chains within 1%, a lockup latch at each clock change, scan wiring at most 4% of routed signal wire | 16 chains of 1,048 and 1,049 flops, 6 lockup latches, at most one clock change each; chain wiring 2.52% (the scan enable tree, counted apart, is 2.88%); the shift simulation through every chain of the netlist passes | `make targets`, `make scansim` |
-| MBIST | March C- on all twelve macros at speed, within 25,000 cycles, per-macro pass and fail through the TAP and AHB-Lite | 20,631 cycles in the bench; 20,651 to 20,666 in the six netlist simulations, each injected macro fault read as its own fail bit through both ports | sign-off bench; `make mbistsim` |
+| output budgets | AXI4 write 515 ps, completion 420 ps, AHB-Lite 900 ps | the same; worst output +25.5 ps at SS (`axi_wdata[93]`) | sign-off, slack |
+| insertion delay, skew | at most 350 ps and 80 ps at every corner | routed, extracted, with the 5% late derate: SS 319.6 / 71.3 ps, TT 269.6 / 69.9, FF 245.8 / 71.8; the latest sink is descriptor macro 3's clock pin at every corner (registers alone: SS 314.7 / 66.3 ps) | `make targets` |
+| clock slew | 60 ps at TT (limit of the specification's limits file) | 48.5 ps, no clock pin over, in every mode | sign-off, clocks |
+| SLVT share | at most 28% of instances | 2.19% of standard cells (2,228 of 101,562) | `make targets` |
+| static IR drop | at most 3% per rail at 1.25 times the larger of the workload and MBIST loads (macro powers: estimate) | at the workload (106.4 mW at SS): VDD 1.90% (12.0 mV), VSS 1.57%, fed at 12 bumps a supply at the 50 um pitch; 2.44% at 1.25 times the larger load, the MBIST load of 109.0 mW (estimate) | sign-off, ir; `make targets` |
+| scan | 16 chains within 1%, a lockup latch at each clock change, scan wiring at most 4% of routed signal wire | 16 chains of 1,061 and 1,062 flops, 6 lockup latches, at most one clock change each; chain wiring 2.50% (the scan enable tree, counted apart, is 2.94%); the shift simulation through every chain of the netlist passes | `make targets`, `make scansim` |
+| MBIST | March C- on all twelve macros at speed, within 25,000 cycles, per-macro pass and fail through the TAP and AHB-Lite | 20,637 cycles in the bench; 20,651 to 20,666 in the six netlist simulations, each injected macro fault read as its own fail bit through both ports | sign-off bench; `make mbistsim` |
 | placement rate | 32 bytes a cycle | 32,000 bytes per 1,000 cycles (4,096-byte segments) | sign-off bench, test=workload |
 | lookup to first AXI4 address | at most 10 cycles | 10 | sign-off bench, test=latency |
 | outline, edges, clock entry | 3:2 at 54% starting utilization; intake west, AXI4 east, post and completion north, AHB-Lite, TAP and scan south; clock at the southwest corner | die 311.04 x 207.36 um (64,497 um2); every pin on its edge; the trunk starts at the southwest corner | floorplan check; hand-off LEF check |
 | layers | signals on M1 to M7, power on M8 and M9 from bumps at 50 um pitch | routing on M2 to M7; M8 and M9 straps, 24 bump sites (12 a supply) in a staggered array at the 50 um pitch | sign-off, routing and grid |
-| size | about 50,000 instances (estimate; ceiling 100,000 in the limits) | 96,127 cells after synthesis; 100,759 standard cells routed, over twice the estimate (sign-off's size check judges the synthesized netlist) | sign-off, size |
-| DRC, LVS | clean | router: 0 violations; sign-off's routing check: no marker, open or short; LVS passes; the DRC deck passes on the 135 of 672 windows that sign-off checks (120,096 markers of 19 rules that stock blocks also break are counted, not judged) | sign-off, routing, drc, lvs |
+| size | about 50,000 instances (estimate; ceiling 100,000 in the limits) | 96,717 cells after synthesis; 101,562 standard cells routed, over twice the estimate (sign-off's size check judges the synthesized netlist) | sign-off, size |
+| DRC, LVS | clean | router: 0 violations; sign-off's routing check: no marker, open or short; LVS passes; the DRC deck passes on the 135 of 672 windows that sign-off checks (118,770 markers of 19 rules that stock blocks also break are counted, not judged) | sign-off, routing, drc, lvs |
 
-The pending list, `signoff/pending`, holds four rows of the project's own, the aims of release 1.1 that r23 missed: setup at SS under r19's +4.7 ps, routed cells over r19's 100,165, the ECO's routing of the whole block, and `make signoff` over 3 h.
+The pending list, `signoff/pending`, holds three rows of the project's own, the aims of release 1.1 that r24 still
+misses: routed cells over r19's 100,165, the ECO's routing of the whole block, and `make signoff` over 3 h. Sign-off
+has no row there.
 
 ## Status
 
@@ -118,11 +129,11 @@ The pending list, `signoff/pending`, holds four rows of the project's own, the a
 |---|---|---|
 | specification | interface, plan, review table, scan and TAP description, tester conditions, integration notes; the protocol models' rules are in the plan; RTL freeze and outline | |
 | protocol models | `make model`: both Murphi models pass, each fault variant fails | the models leave out sequence wrap, errors, reset and MBIST (see the plan) |
-| RTL and bench | RTL frozen at 07e5ff4 for releases 1.0 and 1.1, then the five repairs (0db201c); twelve bench runs pass, with a directed case for each repair; line coverage 99.6% (2,440 of 2,450), branch coverage 99.4% (1,048 of 1,054) (CI's sign-off run on 0db201c) | the repaired RTL is not laid out and signed yet (r24); `make bench` took 24 s for the twelve runs beside a layout run, and sign-off's bench 61 s in CI on a loaded machine, against its 40 s guide; the errors run (282,636 cycles) cannot be shorter while the closed-drop counter passes 65,535, because 65,536 lookups take four cycles each with four comparators, and drops back to back lengthen it (348,147 cycles); the TAP half of the MBIST status case cannot fail in Verilator, whose two synchronizers never resolve one edge on different `tck` edges |
-| mutants | 28 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (CI's sign-off run on 0db201c) | survivors: 16, the TAP's MBIST request without its reset (a request that `trst_n` cuts short may start one run or none, so the bench's ports cannot tell the two apart, and in two-state simulation the flop starts at 0; `make resetsim` starts it unknown but was not run on this mutant); 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture taken in every step of a command (its inputs hold from the capture step to the command's last step, so the mutant changes nothing the bench sees; a check that `make bench` binds into the lookup tests this in every run, 155,701 steps over the twelve runs, and fails when the state word is registered every cycle; sign-off's flat mutant runs cannot carry the bind; not proved, and not checked with eight comparators) |
-| flow | release 1.1 (`CLOSURE=flow`, the default; r23 from a fresh clone): the tree that release 1.0's ECO left built in the tree step (trunk of two buffers, output ports buffered), SRAM clock feeds chosen by the wire they add, leaves judged again, the upper clock nets' global routes rebuilt on M6 and M7, timing repaired at SS, TT and FF on global-route parasitics, the clock's targets checked on the global-route estimate before detailed routing, one detailed routing of the block and one timing ECO round (697 added and 5 resized cells, hold to 12 ps) with up to five routing attempts against DRT-1231; release 1.0 (`CLOSURE=eco`) reproduces r13 to r19 | r23's ECO still routes on the whole routed block (3,800 s, one attempt lost to DRT-1231 at a scan enable pin) and its routing took 8.5 ps of setup (+2.2 ps signed, r19 +4.7); 100,759 routed standard cells against r19's 100,165, mostly the ECO's hold buffers; `make signoff` 3 h 55 min against the 3 h aimed at; the global-route estimate reads setup 46.6 ps optimistic on average at SS, about 18 ps of it in the pins' via stacks, which the estimate does not model (record r23); why the global router leaves upper clock nets off their clock layers is not found (the flow rebuilds their routes instead) |
-| own scripts | floorplan, chain and placed-design checks, `make resetsim`, `mbistsim`, `scansim`, `targets`, all passing in r23's `make signoff`; each seen to fail on a fault planted in a copy (sign-off's faults check: 6 faults in every run, 4 netlist-simulation faults at a release, tried on r18's identical build) | the scan enable tree (2.88% of routed signal wire) is reported apart from the 4% scan wiring figure, which is held to the chains; counted together the two would exceed 4% |
-| hand-off | release 1.1 (a6a64e2, r23): `signoff run --release` passes; `make handoff` writes GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, flat SDC for the four modes, the chain definition and the TAP instruction map, and `make handoff-check` reads each back (see the integration notes, section Views as read) | the timing models carry no on-chip variation and only the latest clock-to-output, so hold at the top must be judged flat; the IDCODE manufacturer field is 0 until integration sets it in the RTL; the GDS refers to the SRAM macros without their layouts |
+| RTL and bench | RTL frozen at 07e5ff4 for releases 1.0 and 1.1, then the five repairs (0db201c), laid out and signed as release 1.2 (r24); twelve bench runs pass, with a directed case for each repair, and pass on r24's synthesized and signed netlists from three random starts and all ones (sign-off's gatesim); line coverage 99.6% (2,440 of 2,450), branch coverage 99.4% (1,048 of 1,054) (r24's sign-off) | `make bench` took 24 s for the twelve runs beside a layout run, and sign-off's bench 61 s in CI on a loaded machine, against its 40 s guide; the errors run (282,636 cycles) cannot be shorter while the closed-drop counter passes 65,535, because 65,536 lookups take four cycles each with four comparators, and drops back to back lengthen it (348,147 cycles); the TAP half of the MBIST status case cannot fail in Verilator, whose two synchronizers never resolve one edge on different `tck` edges |
+| mutants | 28 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (r24's sign-off and release runs) | survivors: 16, the TAP's MBIST request without its reset (a request that `trst_n` cuts short may start one run or none, so the bench's ports cannot tell the two apart, and in two-state simulation the flop starts at 0; `make resetsim` starts it unknown but was not run on this mutant); 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture taken in every step of a command (its inputs hold from the capture step to the command's last step, so the mutant changes nothing the bench sees; a check that `make bench` binds into the lookup tests this in every run, 155,701 steps over the twelve runs, and fails when the state word is registered every cycle; sign-off's flat mutant runs cannot carry the bind; not proved, and not checked with eight comparators) |
+| flow | release 1.2 (`CLOSURE=flow`, the default; r24, restarted from the stage each change touched) and release 1.1 (r23 from a fresh clone): the tree that release 1.0's ECO left built in the tree step (trunk of two buffers, output ports buffered), SRAM clock feeds chosen with a bound on the longest distance (r24; by the wire they add in r23), far feeds routed on M6 and M7 (r24), leaves judged again, the upper clock nets' global routes rebuilt on M6 and M7, timing repaired at SS, TT and FF on global-route parasitics, the clock's targets checked on the global-route estimate before detailed routing, one detailed routing of the block and one timing ECO round (r24: 723 added and 1 resized cells, hold to 12 ps, its routing in one attempt) with up to five routing attempts against DRT-1231; release 1.0 (`CLOSURE=eco`) reproduces r13 to r19 | the ECO still routes on the whole routed block (r24: 2,250 s; r23: 3,800 s with one attempt lost to DRT-1231); 101,562 routed standard cells (r24) against r19's 100,165, of which 723 are the ECO's hold buffers; r24's stages add up to 3 h 13 min and its sign-off with targets to 29 min, against the 3 h aimed at for `make signoff`, and r24 was not run from an empty build folder in one start; the global-route estimate reads setup 46.6 ps optimistic on average at SS, about 18 ps of it in the pins' via stacks, which the estimate does not model (record r23); why the global router leaves upper clock nets off their clock layers is not found (the flow rebuilds their routes instead) |
+| own scripts | floorplan, chain and placed-design checks, `make resetsim`, `mbistsim`, `scansim`, `targets`, all passing in r24's `make signoff`; each seen to fail on a fault planted in a copy (sign-off's faults check: 6 faults in every run, 4 netlist-simulation faults at a release, tried on r18's identical build) | the scan enable tree (2.94% of routed signal wire on r24) is reported apart from the 4% scan wiring figure, which is held to the chains; counted together the two would exceed 4% |
+| hand-off | release 1.2 (r24, at 38961dc): `signoff run --release` passes; `make handoff` writes GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, flat SDC for the four modes, the chain definition and the TAP instruction map, and `make handoff-check` reads each back (see the integration notes, section Views as read) | the timing models carry no on-chip variation and only the latest clock-to-output, so hold at the top must be judged flat; the IDCODE manufacturer field is 0 until integration sets it in the RTL; the GDS refers to the SRAM macros without their layouts |
 
 ## Layout of the repository
 
@@ -157,7 +168,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` with its asap7 platform, Verilator, Icarus
 | `make resetsim`, `mbistsim`, `scansim` | netlist simulations (`NETLIST=...`, by default the final netlist) |
 | `make targets` | the specification's targets that `signoff` does not measure: clock insertion and skew at each corner, SLVT share, outline, chains, scan wiring, the MBIST load against the workload |
 | `make handoff` | GDS, scan-inserted netlist, LEF, Liberty for each corner (one session a corner, no driving cells), SPEF, flat SDC for each mode, chain definition and TAP instruction map, then `make handoff-check`, which reads each view back against the signed layout and flat timing |
-| `make signoff` | every stage to GDS, the `signoff` command with the own scripts that read only the layout beside it, then `make targets`, with a verdict for each (hours, outside CI); `CLOSURE=flow` (the default) builds release 1.1: timing closed before detailed routing and the layout of one timing ECO round signed; `CLOSURE=eco` builds release 1.0 (two ECO rounds) |
+| `make signoff` | every stage to GDS, the `signoff` command with the own scripts that read only the layout beside it, then `make targets`, with a verdict for each (hours, outside CI); `CLOSURE=flow` (the default) builds release 1.2's flow (that of release 1.1 with the SRAM clock feed changes): timing closed before detailed routing and the layout of one timing ECO round signed; `CLOSURE=eco` builds release 1.0 (two ECO rounds) |
 | `make eco` | the timing ECO on the final database against its own extraction in a session of its own (or `ECO_SPEF=path/%.spef`): slow leaves cut, far SRAM clock buffers upsized, the leaf buffers of the earliest registers made smaller while the clock spread at FF is over 78 ps, unbuffered output ports buffered, then design, setup and hold repair (hold to 12 ps with `CLOSURE=flow`), routed again on the routed block in the flow variant `eco`; it takes out the trunk's last buffer where it stands beside the tree's root (release 1.0's trunk of three) |
 | `make eco-hold` | release 1.0's hold round on the timing ECO's routed layout (`ECO_HOLD_SPEF=path/%.spef` or its own extraction): hold repair alone to a 5 ps margin, in the flow variant `eco_hold` (`SIGNED_VARIANT` chooses the layout that `make signoff` and `make handoff` take) |
 | `make compare-estimates` | the slack of the tree step's placement estimate and of the global-route estimate against the routed layout's own extraction, endpoint by endpoint (setup at SS, hold at FF) |
