@@ -167,8 +167,9 @@ synthesized netlist and on the routed netlist before the ECO, from three random 
 Setup closes 16.2 ps better than r23's, because the routed layout already met setup before the ECO and the ECO added
 only hold buffers (its routing gained 4.1 ps on the repair's +14.3 ps, where r23's lost 8.5 ps). The SRAM clock pin of
 descriptor macro 3 is now the latest ``clk`` sink at every corner, 4.9 ps after the latest register at SS, on the M6
-feed described above. The bench counts MBIST to the done that it reads at the ports, which now passes the agreement filter's two flops;
-the six cycles more were not traced further.
+feed described above. The bench counts MBIST to the done that it reads at the ports. Read from the RTL, the agreement filter puts done on
+the register view two ``hclk`` edges later than before (4 ns, 4.3 ``clk`` cycles), and the poll's read spacing rounds
+that up; this was not traced in simulation.
 
 Release run and hand-off views
 ------------------------------
@@ -194,4 +195,5 @@ Still open
 - The ECO still routes on the whole routed block (2,250 s).
 - The stages to the signed GDS add up to 3 h 13 min, and sign-off with the own scripts and targets to 29 min more,
   against the 3 h aimed at. r24 was not run from an empty build folder in one start.
-- The bench's MBIST figure grew by six cycles (20,637), which was not traced to its flops.
+- The bench's MBIST figure grew by six cycles (20,637); the filter's two ``hclk`` edges account for it on reading the
+  RTL, not in a traced simulation.
