@@ -101,6 +101,9 @@ module rpe_regs
   // drained, whatever rst_n does, and done reaches the views two edges after the fail bits are taken, so a
   // read never shows done without the fail bits of its run. Done is also hidden while a start from this
   // side is in its handshake, because the core clears it only once the request has crossed.
+  // The filter, the views and the fail bits follow the core's state and have no hresetn reset, like the
+  // synchronizers in front of them: hresetn would clear what the core still holds, and the first transfer
+  // after it would read the state of the filter's restart instead of the core's.
   logic        mbist_pending;
   logic [1:0]  pair_sync;
   logic [1:0]  pair_last;
@@ -112,25 +115,16 @@ module rpe_regs
   assign pair_sync = {busy_sync, done_sync};
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      pair_last <= '0;
-      pair_stable <= '0;
-      busy_view <= 1'b0;
-      done_view <= 1'b0;
-    end else begin
-      pair_last <= pair_sync;
-      if (pair_sync == pair_last) begin
-        pair_stable <= pair_sync;
-      end
-      busy_view <= pair_stable[1];
-      done_view <= pair_stable[0];
+    pair_last <= pair_sync;
+    if (pair_sync == pair_last) begin
+      pair_stable <= pair_sync;
     end
+    busy_view <= pair_stable[1];
+    done_view <= pair_stable[0];
   end
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      fail_bits <= '0;
-    end else if (done_sync) begin
+    if (done_sync) begin
       fail_bits <= mbist_fail;
     end
   end
