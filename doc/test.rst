@@ -265,3 +265,13 @@ and of edge reports under a held completion port.
        released 1 to 8 cycles later, once for each delay. Busy reading 0 before the clear walk ends shows a command that
        finished before the reset, and busy reading 1 until then one carried out after the walk. The sweep must give both,
        and every command must end with fail 1 and RESULT0 = 0.
+   * - ``test=resets``
+     - MBIST status across ``hresetn``
+     - Connection 12 has one 3,000-byte buffer at its edge, and its bytes are written with every response held before a
+       run is started from AHB-Lite. ``hresetn`` alone is pulsed 24 times at each of four points: before the run, 2,000
+       cycles into the held drain, 1,000 cycles into the March after the responses are given and the buffer completes,
+       and after the run and its clear walk. A pulse lasts 1 to 12 ``hclk`` cycles, and five reads of MBIST_STATUS or
+       STATUS follow back to back, the first with its address phase in the first cycle after ``hresetn`` rises. Every
+       read must show the state at that point (0x00000000 and 0x00000001 before the run, 0x00000001 and 0x00000004
+       during it, done with the run's fail bits and 0x00000009 after it). At each point ``trst_n`` alone is pulsed too,
+       and the first Capture-DR of MBIST_STAT, reached by the shortest path, must show the same busy, done and fail bits.

@@ -54,6 +54,7 @@ SEG_REPEAT = 0x29
 FABRIC_SWEEP = 0x2A
 STATUS_RESET = 0x2B
 COMMAND_RESET = 0x2C
+STATUS_FABRIC_RESET = 0x2D
 
 SEG_BAD_CSUM = 1 << 0
 SEG_TLAST_EARLY = 1 << 1
@@ -1793,6 +1794,20 @@ def resets():
     c.op(COMMAND_RESET, seq=4, length=16, arg=16, note="16 resets, each command fails with RESULT0 = 0")
     c.core_reset()
     c.check_counters()
+
+    c.comment("hresetn alone before an MBIST run, while its drain waits for held write responses, in the March and after")
+    c.comment("the run, each pulse followed by five reads of MBIST_STATUS or STATUS from the first cycle; trst_n alone at")
+    c.comment("each of these points, followed by the first capture of MBIST_STAT")
+    conn = 12
+    rcv = 0x0C000000
+    c.op(AXI_MODE, arg=4)
+    c.open(conn, rcv)
+    c.post(conn, rcv, 3000)
+    c.seg(conn, rcv, 3000)
+    c.sync()
+    c.op(STATUS_FABRIC_RESET, arg=2000, note="MBIST started, drain held for 2000 cycles")
+    c.model.mbist()
+    c.mapped = set()
     c.finish()
     return c
 

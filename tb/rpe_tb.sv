@@ -320,6 +320,7 @@ module rpe_tb;
   longint ports_quiet_until;
   bit mbist_window;
   logic [11:0] mbist_fail;              // fail bits of the last run, kept until the next start or rst_n
+  bit mbist_ended;                      // a run has ended since the last start or rst_n
   int fault_macro;                      // fail bit of the macro named by +sram_fault, -1 without one
   longint fault_cycles;                 // rising clk edges that the fault lasts, 0 for the whole run
   int faulted_runs;
@@ -401,6 +402,7 @@ module rpe_tb;
     ports_quiet_until = 0;
     mbist_window = 0;
     mbist_fail = 0;
+    mbist_ended = 0;
     faulted_runs = 0;
     rst_low_cycles = 0;
     rst_high_edges = 0;
@@ -1832,6 +1834,7 @@ module rpe_tb;
   task automatic clear_after_core_reset();
     clear_core_state();
     mbist_fail = 0;
+    mbist_ended = 0;
     aw_q.delete();
     b_q.delete();
     b_commit_q.delete();
@@ -2310,6 +2313,152 @@ module rpe_tb;
     wait_core_ready(20000);
   endtask
 
+  // hresetn low for length hclk cycles, then five reads of addr back to back, the first with its address phase in the
+  // first cycle after hresetn rises
+  task automatic reads_after_fabric_reset(input int length, input logic [15:0] addr, output logic [31:0] reads[5]);
+    @(posedge hclk);
+    #(SKEW);
+    hresetn = 0;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    repeat (length) @(posedge hclk);
+    #(SKEW);
+    hresetn = 1;
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = addr;
+    ahb_hwrite = 0;
+    ahb_hsize = 3'd2;
+    @(posedge hclk);
+    for (int i = 0; i < 5; i++) begin
+      if (i == 4) begin
+        #(SKEW);
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+      end
+      @(posedge hclk);
+      reads[i] = ahb_hrdata;
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
+        fail($sformatf("hreadyout %0b hresp %0b in read %0d of %04x after hresetn", ahb_hreadyout, ahb_hresp, i, addr));
+    end
+  endtask
+
+  // Pulse k is 1 + 5k mod 12 cycles long, so that no two pulses in a row are equal and each length reads both
+  // registers once.
+  task automatic pulses_fabric_reset(input string state, input logic [31:0] want_mbist, input logic [31:0] want_status);
+    int wrong;
+    wrong = 0;
+    for (int k = 0; k < 24; k++) begin
+      int length;
+      bit status_register;
+      string name;
+      logic [31:0] want;
+      logic [31:0] reads[5];
+      string text;
+      bit bad;
+      length = 1 + (5 * k) % 12;
+      status_register = (k % 2 == 1) != (k >= 12);
+      name = status_register ? "STATUS" : "MBIST_STATUS";
+      want = status_register ? want_status : want_mbist;
+      reads_after_fabric_reset(length, status_register ? REG_STATUS : REG_MBIST_STATUS, reads);
+      text = "";
+      bad = 0;
+      foreach (reads[i]) begin
+        text = {text, $sformatf(" %08x", reads[i])};
+        if (reads[i] != want)
+          bad = 1;
+      end
+      if (bad) begin
+        wrong++;
+        if (wrong <= 4)
+          fail($sformatf("%s after the %0d-cycle hresetn pulse %s: reads%s, expected %08x in every read", name, length,
+                         state, text, want));
+      end
+    end
+    $display("- hresetn %s: 24 pulses, %0d with a wrong read", state, wrong);
+  endtask
+
+  // From Test-Logic-Reset by the shortest path to Capture-DR of MBIST_STAT
+  task automatic tap_status_from_reset(output logic [14:0] status);
+    bit bit_out;
+    tap_clock(0, 0, bit_out);
+    tap_clock(1, 0, bit_out);
+    tap_clock(1, 0, bit_out);
+    tap_clock(0, 0, bit_out);
+    tap_clock(0, 0, bit_out);
+    for (int i = 0; i < 4; i++)
+      tap_clock(i == 3, IR_MBIST_STAT[i], bit_out);
+    tap_clock(1, 0, bit_out);
+    tap_clock(1, 0, bit_out);
+    tap_clock(0, 0, bit_out);
+    tap_clock(0, 0, bit_out);
+    for (int i = 0; i < 15; i++) begin
+      tap_clock(i == 14, 0, bit_out);
+      status[i] = bit_out;
+    end
+    tap_clock(1, 0, bit_out);
+    tap_clock(0, 0, bit_out);
+  endtask
+
+  task automatic tap_after_reset(input string state, input logic [14:0] want);
+    logic [14:0] captured;
+    @(posedge tck);
+    #3.0 trst_n = 0;
+    #5.0 trst_n = 1;
+    tap_status_from_reset(captured);
+    $display("- MBIST_STAT captured first after trst_n %s: %04x", state, captured);
+    if (captured != want)
+      fail($sformatf("TAP MBIST_STAT %04x in the first capture after trst_n %s, expected %04x", captured, state, want));
+  endtask
+
+  // hresetn pulses, then a trst_n pulse, before a run, while its drain waits for held write responses, during the
+  // March and after it has ended. The bench knows the state from the ports alone: busy from the start write until
+  // done, and the drain over once its completions have been taken.
+  task automatic status_across_fabric_reset(input int hold);
+    logic [31:0] want;
+    logic [31:0] status;
+    longint start;
+    longint release_cycle;
+    longint done_cycle;
+
+    want = mbist_ended ? {4'd0, mbist_fail, 13'd0, mbist_fail != 0, 2'b10} : 32'h0;
+    pulses_fabric_reset("before the run", want, {28'd0, mbist_ended, 3'b001});
+    tap_after_reset("before the run", {want[27:16], want[2:0]});
+
+    start = cycle;
+    ahb_write(REG_MBIST_CONTROL, 32'h1);
+    repeat (hold) @(posedge clk);
+    mbist_window = 1;
+    pulses_fabric_reset("with the drain held by write responses", 32'h1, 32'h4);
+    tap_after_reset("with the drain held by write responses", 15'h0001);
+
+    axi_mode = 0;
+    cpl_mode = 0;
+    release_cycle = cycle;
+    for (int c = 0; c < 256; c++)
+      while (expect_q[c].size() > 0) begin
+        @(posedge clk);
+        if (cycle - release_cycle > 20000)
+          fatal($sformatf("completion %s not given in the drain", cpl_word_text(expect_q[c][0])));
+      end
+    repeat (1000) @(posedge clk);
+    pulses_fabric_reset("in the March", 32'h1, 32'h4);
+    tap_after_reset("in the March", 15'h0001);
+
+    mbist_poll_done(release_cycle, done_cycle, status, 0);
+    if (done_cycle - release_cycle >= MBIST_LIMIT)
+      fail($sformatf("MBIST took %0d cycles after the drain was released", done_cycle - release_cycle));
+    mbist_fail = fault_expected(start, done_cycle);
+    mbist_ended = 1;
+    want = {4'd0, mbist_fail, 13'd0, mbist_fail != 0, 2'b10};
+    if (status != want)
+      fail($sformatf("MBIST_STATUS %08x after a run, expected %08x", status, want));
+    wait_core_ready(20000);
+    clear_core_state();
+    pulses_fabric_reset("after the run", want, 32'h9);
+    tap_after_reset("after the run", {want[27:16], want[2:0]});
+  endtask
+
   task automatic do_mbist(input logic [15:0] flags, input int hold);
     longint start;
     longint done_cycle;
@@ -2386,6 +2535,7 @@ module rpe_tb;
                        MBIST_IDLE_CYCLES, MBIST_IDLE_SLACK));
     end
     mbist_fail = fault_expected(start, done_cycle);
+    mbist_ended = 1;
     $display("- MBIST run from cycle %0d to %0d, fail bits %03x", start, done_cycle, status[27:16]);
     if (status[0] || !status[1] || status[2] != (mbist_fail != 0) || status[27:16] != mbist_fail)
       fail($sformatf("MBIST_STATUS %08x after a run, expected done with fail bits %03x", status, mbist_fail));
@@ -2725,6 +2875,9 @@ module rpe_tb;
 
         OP_STATUS_RESET:
           status_across_reset(int'(arg));
+
+        OP_STATUS_FABRIC_RESET:
+          status_across_fabric_reset(int'(arg));
 
         OP_COMMAND_RESET:
           command_across_reset(int'(seq), int'(len), arg);
