@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work against the specification's targets alone. Concrete cases were worked through
 it and its budgets recomputed, and only faults shown by a failing case were kept (R1 to R13). The extensions of the plan
-(connection reuse, anonymous placement, edge reporting, MBIST start) were then checked the same way (S1 to S6). L1 to L11 came
+(connection reuse, anonymous placement, edge reporting, MBIST start) were then checked the same way (S1 to S6). L1 to L12 came
 after the RTL, from the protocol models, the testbench, a top-level simulation, a reading of the interface specification
 against the RTL and directed cases at the block's ports. Every fix below is now in the design plan or the interface specification. Later changes to the
 architecture are reviewed the same way and added here.
@@ -273,3 +273,14 @@ table collar's fail bit held clear (``make mbistsim``), and a drop at the worklo
      - minor
      - STATUS hides core ready while MBIST is busy.
      - ``test=mbist`` (STATUS during a drain held by the write responses)
+   * - L12
+     - After ``hresetn`` alone, the first two transfers read MBIST_STATUS as neither busy nor done and STATUS with core
+       ready set while MBIST drained or ran, because the filter and views of L9 restarted from zero while the core's
+       state behind their synchronizers held.
+     - serious
+     - The filter, the busy and done views and the fail bits have no ``hresetn`` reset, like the synchronizers in front
+       of them.
+     - ``test=resets`` (24 ``hresetn`` pulses of 1 to 12 cycles before, during the held drain, during the March and
+       after a run, five reads from the first cycle after each), ``test=mbist_traffic`` (the same after the failing run,
+       and ``hresetn`` low at the third ``hclk`` edge after ``rst_n`` falls, where a reset of the fail bits alone would
+       show done without them)

@@ -155,7 +155,9 @@ given in the interface specification, section Resets.
      - asynchronous, with ``tck`` running or stopped
      - Test-Logic-Reset with IDCODE selected. The TAP follows ``tms`` from the first rising edge of ``tck``.
 
-No order between the three is required. The four-state netlist simulation (``make resetsim``, passed on r24) starts with
+No order between the three is required. STATUS and MBIST_STATUS show the core's state from the fifth rising edge of
+``hclk`` after a rising edge of ``clk`` with ``rst_n`` low, because their synchronizers and views have no reset, so a
+system that reads them early after power-up holds ``hresetn`` low that long. The four-state netlist simulation (``make resetsim``, passed on r24) starts with
 all flops and macro words unknown, releases ``rst_n``, then ``hresetn`` just after the next rising edge of ``hclk``, then
 ``trst_n`` 40 ns later with ``tck`` stopped, and starts ``tck`` 200 ns after that. No control output is unknown.
 
@@ -340,7 +342,8 @@ has drained, which needs the AXI4 slave to answer and ``cpl_ready`` to be given.
 Through AHB-Lite a run is started by writing 1 to MBIST_CONTROL (0x0030) bit 0, and MBIST_STATUS (0x0034) gives busy in
 bit 0, done in bit 1, any fail in bit 2 and fail[11:0] in bits 27:16. Through the TAP, MBIST_CTRL starts a run and
 MBIST_STAT gives the same status. The fail bits are valid only while done reads 1. A read or capture that shows done
-shows the fail bits of that run, also while ``rst_n`` is clearing done, and after a start busy or done always reads 1.
+shows the fail bits of that run, also while ``rst_n`` is clearing done, and after a start busy or done always reads 1,
+also in the first transfer after ``hresetn`` alone.
 
 .. table:: Fail bit of each macro
 

@@ -1129,7 +1129,9 @@ An Update-DR of MBIST_CTRL with 1 while the previous TAP request is still being 
 Resets
 ------
 
-No port accepts a transfer while the logic behind it is in reset. Each domain can be reset alone.
+No port accepts a transfer while the logic behind it is in reset. Each domain can be reset alone. STATUS and MBIST_STATUS
+take the core's state through synchronizers and registers that no reset clears, so at power-up they show it from the
+fifth rising edge of ``hclk`` after a rising edge of ``clk`` with ``rst_n`` low.
 
 ``rst_n`` alone
     The data path, queues, counters and MBIST state are reset. Staged segments, writes in flight and completions not yet
@@ -1143,7 +1145,8 @@ No port accepts a transfer while the logic behind it is in reset. Each domain ca
 
 ``hresetn`` alone
     The registers return to their reset values at the first rising edge of ``hclk`` with ``hresetn`` low, and the core keeps
-    running. While ``hresetn`` is low, ``ahb_hreadyout`` is 1, transfers are ignored and reads return 0. The first transfer
+    running. While ``hresetn`` is low, ``ahb_hreadyout`` is 1 and transfers are ignored, and from that first edge on reads
+    return 0. A read whose data phase is under way when ``hresetn`` falls returns the register. The first transfer
     after ``hresetn`` rises is answered normally, a write takes effect, and STATUS and MBIST_STATUS show the current state.
 
     A command in progress may or may not be carried out by the core, and its result is lost. CMD_STATUS.busy reads 0 after

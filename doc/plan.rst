@@ -384,7 +384,9 @@ follows the pin, so capture controls it.
 
 The ``hclk`` flops reset synchronously from the ``hresetn`` pin itself. AHB-Lite releases HRESETn synchronously to HCLK, so
 the pin is timed as an ``hclk`` input with the AHB-Lite budget, and the slave answers a transfer in the first cycle after the
-release, which a synchronizer would have lost. ``test_mode`` does not touch it.
+release, which a synchronizer would have lost. ``test_mode`` does not touch it. The flops that carry the core's state into
+``hclk`` are left out of it: the synchronizers, the MBIST busy and done filter and views, and the fail bits. They hold the
+core's state through ``hresetn``, so the first read after it shows that state.
 
 ``tck`` may be stopped while ``trst_n`` is low, so the TAP's flops and the ``tck`` side of its crossings reset asynchronously
 from ``trst_n`` and stay off the chains. A reset of each domain alone and the first access after it are specified in the

@@ -254,11 +254,21 @@ and of edge reports under a held completion port.
        core not ready), and MBIST_STATUS must then read 0x00000001. The responses are given, both buffers must complete in
        the drain, and the run must end within 25,000 cycles of that release.
    * - ``test=mbist_traffic``
-     - MBIST status across ``rst_n``
-     - After the run that finds the stuck cell in descriptor macro 3, ``rst_n`` alone is asserted midway between two
-       rising edges of ``hclk`` while MBIST_STATUS is read in every ``hclk`` cycle, and MBIST_STAT is captured 4 to 6 ns
-       later. A read or the capture that shows done must show fail bit 8 (0x01000006 and 0x0806), and the last read,
-       about 100 ns after the pin falls, must show done 0.
+     - MBIST fail bits across ``hresetn``
+     - After the run that finds the stuck cell in descriptor macro 3, ``hresetn`` alone is pulsed 24 times for 1 to 12
+       ``hclk`` cycles. Five reads of MBIST_STATUS or STATUS follow each pulse back to back, the first with its address
+       phase in the first cycle after ``hresetn`` rises. Every read of MBIST_STATUS must give 0x01000006 (done with fail
+       bit 8) and every read of STATUS 0x00000009.
+   * - ``test=mbist_traffic``
+     - MBIST status across ``rst_n`` and ``hresetn``
+     - Later in the same run, ``rst_n`` is asserted midway between two rising edges of ``hclk`` while MBIST_STATUS is
+       read in every ``hclk`` cycle, and MBIST_STAT is captured 4 to 6 ns later. ``hresetn`` is low at the third rising
+       edge of ``hclk`` after the pin falls, with no transfer offered, and the reads go on from the first cycle after it
+       rises. A read or the capture that shows done must show fail bit 8 (0x01000006 and 0x0806), and the last read,
+       about 100 ns after the pin falls, must show done 0. At the end of the run this is repeated with ``hresetn`` low
+       at edge 1, after the R9 run, which ends without a fail bit because the fault lasts 28,000 ``clk`` cycles. Edge 3
+       is the one that checks a fail bit: at edges 2 and 3 the synchronized done has already fallen while the first read
+       after ``hresetn`` can still show done, and edges 2 and 4 to 7 are not run.
    * - ``test=resets``
      - command result across ``rst_n``
      - READ_COUNTER of index 16 is written, and ``rst_n`` alone is asserted 4 to 19 cycles after the CMD write and

@@ -55,6 +55,7 @@ FABRIC_SWEEP = 0x2A
 STATUS_RESET = 0x2B
 COMMAND_RESET = 0x2C
 STATUS_FABRIC_RESET = 0x2D
+FABRIC_PULSES = 0x2E
 
 SEG_BAD_CSUM = 1 << 0
 SEG_TLAST_EARLY = 1 << 1
@@ -1816,7 +1817,7 @@ def resets():
 
 def mbist_traffic():
     c = Case("mbist_traffic")
-    c.op(WATCHDOG, arg=200000)
+    c.op(WATCHDOG, arg=400000)
     c.reset()
     c.modes(axi=1, cpl=1, gaps=0)
 
@@ -1827,6 +1828,9 @@ def mbist_traffic():
     c.post(conn, rcv, 9000)
     c.seg(conn, rcv, 9000, flags=SEG_PARTIAL, arg=100, model=False)
     c.mbist(MBIST_FROM_AHB | MBIST_RESTART_WHILE_BUSY)
+    c.comment("hresetn alone for 1 to 12 hclk cycles, each pulse followed by five reads of MBIST_STATUS or STATUS, which")
+    c.comment("must show done with the stuck cell's fail bit")
+    c.op(FABRIC_PULSES, note="24 pulses after the run")
     c.model.intake_error("aborted")
     c.open(conn, rcv)
     c.post(conn, rcv, 9000)
@@ -1840,9 +1844,12 @@ def mbist_traffic():
     c.quiet()
     c.check_state(conn)
 
-    c.comment("rst_n alone while MBIST_STATUS, with done and the stuck cell's fail bit, is read in every hclk cycle, and")
-    c.comment("MBIST_STAT captured through the TAP 5 ns after the pin falls")
-    c.op(STATUS_RESET, arg=20)
+    # The fault lasts only through the first run, so this is the only point of the hresetn sweep that sees a fail
+    # bit. At edge 3 the synchronized done has fallen while the first read after the release still shows done,
+    # whether the synchronizer first samples done low at the first or at the second hclk edge after the pin falls.
+    c.comment("rst_n while MBIST_STATUS, with done and the stuck cell's fail bit, is read in every hclk cycle, MBIST_STAT")
+    c.comment("captured through the TAP 5 ns after the pin falls, and hresetn low at the third hclk edge after it")
+    c.op(STATUS_RESET, length=3, arg=20)
     c.core_reset()
 
     c.comment("R9: MBIST from AHB and TAP together during traffic on three connections")
@@ -1890,6 +1897,10 @@ def mbist_traffic():
             c.quiet(100)
     c.op(EXPECT_RACE, first, 0, k, flags=1, note="post-first outcomes seen")
     c.check_counters([rm.REFUSED_POSTS])
+
+    c.comment("rst_n with hresetn low at the first hclk edge after it, while the R9 run's done still stands")
+    c.op(STATUS_RESET, length=1, arg=20, note="hresetn low at hclk edge 1 after rst_n")
+    c.core_reset()
     c.finish()
     return c
 

@@ -2235,20 +2235,24 @@ module rpe_tb;
     cpl_mode = 0;
   endtask
 
-  // rst_n alone while MBIST_STATUS is read in every hclk cycle. The pin falls midway between two rising edges of
-  // hclk, and MBIST_STAT is captured at the tck edge 4 to 6 ns later. Each read and the capture must show done
-  // with the fail bits of the run, or done 0.
-  task automatic status_across_reset(input int hold);
+  // rst_n while MBIST_STATUS is read in every hclk cycle. The pin falls midway between two rising edges of hclk,
+  // and MBIST_STAT is captured at the tck edge 4 to 6 ns later. Each read and the capture must show done with the
+  // fail bits of the run, or done 0. With pulse_edge above 0, hresetn is also low at that rising edge of hclk after
+  // the fall, with no transfer offered, and the reads go on from the first cycle after it rises.
+  task automatic status_across_reset(input int hold, input int pulse_edge);
     logic [31:0] want;
     logic [14:0] tap_want;
     logic [31:0] reads[$];
     realtime read_ns[$];
+    realtime fall_due;
     realtime fall_ns;
     realtime capture_ns;
+    realtime rise_ns;
     logic [14:0] captured;
     int bad;
     want = {4'd0, mbist_fail, 13'd0, mbist_fail != 0, 2'b10};
     tap_want = {mbist_fail, mbist_fail != 0, 2'b10};
+    fall_due = 0;
     tap_ir(IR_MBIST_STAT);
     fork
       begin
@@ -2271,6 +2275,7 @@ module rpe_tb;
         // hclk rises at odd nanoseconds
         target = $realtime + 5.0;
         target = 2.0 * $floor((target + 1.0) / 2.0);
+        fall_due = target;
         #(target - $realtime);
         rst_n = 0;
         fall_ns = $realtime;
@@ -2283,8 +2288,31 @@ module rpe_tb;
         tap_clock(1, 0, bit_out);
         tap_clock(0, 0, bit_out);
       end
+      begin
+        // hresetn moves SKEW after a rising edge of hclk, so for edge 1 it falls just before rst_n does
+        if (pulse_edge > 0) begin
+          wait (fall_due > 0);
+          #(fall_due - 1.0 + SKEW - $realtime);
+          repeat (pulse_edge - 1) begin
+            @(posedge hclk);
+            #(SKEW);
+          end
+          hresetn = 0;
+          ahb_hsel = 0;
+          ahb_htrans = 2'b00;
+          @(posedge hclk);
+          #(SKEW);
+          hresetn = 1;
+          ahb_hsel = 1;
+          ahb_htrans = 2'b10;
+          rise_ns = $realtime;
+        end
+      end
     join
 
+    if (pulse_edge > 0)
+      $display("- hresetn low at rising edge %0d of hclk after rst_n fell, high from %0.1f ns", pulse_edge,
+               rise_ns - fall_ns);
     bad = 0;
     foreach (reads[i]) begin
       if ((read_ns[i] < fall_ns && reads[i] != want) || (reads[i][1] && reads[i] != want) || (!reads[i][1] && reads[i][0])) begin
@@ -2874,7 +2902,15 @@ module rpe_tb;
           do_mbist(flags, int'(arg));
 
         OP_STATUS_RESET:
-          status_across_reset(int'(arg));
+          status_across_reset(int'(arg), int'(len));
+
+        OP_FABRIC_PULSES: begin
+          logic [31:0] want;
+          if (!mbist_ended)
+            fail("case error: hresetn pulses after a run, but no run has ended");
+          want = {4'd0, mbist_fail, 13'd0, mbist_fail != 0, 2'b10};
+          pulses_fabric_reset($sformatf("after a run with fail bits %03x", mbist_fail), want, 32'h9);
+        end
 
         OP_STATUS_FABRIC_RESET:
           status_across_fabric_reset(int'(arg));

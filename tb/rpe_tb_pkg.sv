@@ -50,6 +50,7 @@ package rpe_tb_pkg;
   localparam logic [7:0] OP_STATUS_RESET = 8'h2B;
   localparam logic [7:0] OP_COMMAND_RESET = 8'h2C;
   localparam logic [7:0] OP_STATUS_FABRIC_RESET = 8'h2D;
+  localparam logic [7:0] OP_FABRIC_PULSES = 8'h2E;
 
   // SEG FLAGS
   localparam int SEG_BAD_CSUM = 0;
