@@ -277,3 +277,17 @@ version.
        no routing marker; DRC deck and LVS pass
      - 14,644 (routed)
      - r24_functional_repairs.rst
+   * - r25
+     - 3bbab45
+     - ``make signoff`` from a fresh clone with an empty build folder in two starts (8 threads; release 1.3): the clock's
+       gate stopped the first at the global-route estimate (skew 85.5 ps at SS); the second, with ``ROUTE_GATE=``,
+       routed the block once, the ECO's repair added 689 cells and its routing took three attempts (DRT-1231 twice);
+       ``signoff run``, own scripts and ``make targets`` pass (skew 78.0 ps at SS)
+     - +34.0 global-route estimate; -1.9 on the routed layout's extraction (the ECO's corners); +10.0 after the ECO's
+       repair; +7.3 sign-off
+     - 0 sign-off
+     - -8.2 on the routed layout's extraction; +12.0 after the ECO's repair; +9.2 sign-off (FF)
+     - 0
+     - 0 router violations after the base routing and after the ECO's routing; no routing marker; DRC deck and LVS pass
+     - 14,672 (routed)
+     - r25_hresetn_status.rst
