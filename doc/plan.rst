@@ -1051,6 +1051,13 @@ release 1.2). Its routed layout met setup before the ECO (+14.3 ps on the ECO's 
 723 hold buffers, and sign-off read setup +18.4 ps at SS, hold +7.8 ps at FF and 319.6 / 71.3 ps of insertion and skew
 at SS.
 
+r25 took the RTL with the MBIST status registers out of the ``hresetn`` reset through the same flow (record r25,
+release 1.3). Its synthesis mapped the lookup differently, and the global-route estimate read 85.5 ps of skew at SS,
+so the clock's gate stopped the build and the block was routed with ``ROUTE_GATE=``. The ECO's skew step held the
+spread at FF to 78 ps, and sign-off read setup +7.3 ps at SS, hold +9.2 ps at FF and 330.3 / 78.0 ps of insertion and
+skew at SS. The gate reads the estimate about 7 ps above the routed skew on r25, so it stops runs that would meet the
+target, and its margin is not yet set from a measure.
+
 Power
 -----
 
