@@ -8,13 +8,15 @@ to the DMA fabric. Each instance is one flat hard block in ASAP7 with twelve SRA
 its own. ``clk`` runs at 1.0625 GHz, ``hclk`` at 500 MHz and ``tck`` at 50 MHz, and the three are asynchronous to each
 other.
 
-The block is signed off on run r24 (release 1.2), the layout of the RTL with the five functional repairs made after
-release 1.1. r24 was built by ``make signoff`` in a clone restarted from the stage that each change touched, not from an
-empty build folder. It gives SIGNOFF PASS and the project's own scripts pass. The signed layout is the one timing ECO
-round on the routed block of the flow closure (flow variant ``eco``), and the views below were written from it by
-``make handoff``. Measured figures below name their run. Release 1.1 (run r23, commit a6a64e2) is the layout of the RTL
-before the repairs, and is described by these notes as of commit 0176bd8. Release 1.0 (run r19, variant ``eco_hold``) is
-described by these notes as of its commit, 5602baf.
+The block is signed off on run r25 (release 1.3). Its RTL differs from release 1.2 only in ``rpe_regs``, where the MBIST
+status filter, the busy and done views and the fail bits no longer reset on ``hresetn``. r25 was built by ``make signoff``
+in a fresh clone from an empty build folder, in two starts. The clock's gate on the global-route estimate stopped the
+first. The second ran with ``ROUTE_GATE=`` from detailed routing on and kept the earlier stages. It gives SIGNOFF PASS
+and the project's own scripts pass. The signed layout is the one timing ECO round on the routed block of the flow closure
+(flow variant ``eco``). Measured figures below name their run. Release 1.2 (run r24, commit 139a39e) is the layout of the
+RTL before this change, and is described by these notes as of commit 139a39e. Release 1.1 (run r23, commit a6a64e2) is
+the layout of the RTL before the five functional repairs of release 1.2, and is described by these notes as of commit
+0176bd8. Release 1.0 (run r19, variant ``eco_hold``) is described by these notes as of its commit, 5602baf.
 
 The behaviour at the ports and registers is specified in the interface specification, and the design plan derives the
 sizes and budgets used here.
@@ -74,24 +76,24 @@ pins.
 Insertion delay is the late arrival of the rising edge at a sink, counted from the edge at the pin with the pin driven by
 a ``BUFx4_ASAP7_75t_R``, with the 5% late derate, on sign-off's parasitics of each corner (``make targets``). Skew is the
 spread of those arrivals over the 16,778 sinks of ``clk``. The latest sink at all three corners is the clock pin of
-descriptor macro 3 (``u_lookup.u_desc3.u_ram/clk``). It arrives 4.9 ps after the latest register at SS, 4.3 ps at TT
-and 3.6 ps at FF, so the table also gives the registers alone. The specification's limits are 350 ps of insertion and
+descriptor macro 3 (``u_lookup.u_desc3.u_ram/clk``). It arrives 4.8 ps after the latest register at SS, 4.0 ps at TT
+and 3.2 ps at FF, so the table also gives the registers alone. The specification's limits are 350 ps of insertion and
 80 ps of skew at each corner.
 
-.. table:: Clock arrival, run r24 (ps)
+.. table:: Clock arrival, run r25 (ps)
 
    =================================================================  ===========  ===========  ===========
    figure                                                             SS           TT           FF
    =================================================================  ===========  ===========  ===========
-   ``clk`` insertion, latest sink                                     319.6        269.6        245.8
-   ``clk`` skew                                                       71.3         69.9         71.8
-   ``clk`` insertion and skew, registers alone                        314.7, 66.3  265.3, 65.6  242.2, 68.2
-   ``clk`` earliest sink                                              248.4        199.7        174.0
-   ``clk`` mean arrival at the registers (sign-off)                   252.4        206.4        183.4
-   ``clk`` port registers, largest distance from the mean (limit 47)  37.8         38.4         40.2
-   ``hclk`` insertion and skew                                        116.6, 8.4   88.9, 8.4    75.1, 8.7
-   ``hclk`` mean arrival at the registers (sign-off)                  104.4        78.8         65.8
-   ``tck`` mean arrival at the registers (sign-off)                   84.9         62.1         50.9
+   ``clk`` insertion, latest sink                                     330.3        280.5        257.5
+   ``clk`` skew                                                       78.0         76.1         77.4
+   ``clk`` insertion and skew, registers alone                        325.5, 73.2  276.5, 72.1  254.3, 74.2
+   ``clk`` earliest sink                                              252.4        204.4        180.1
+   ``clk`` mean arrival at the registers (sign-off)                   254.8        208.7        185.6
+   ``clk`` port registers, largest distance from the mean (limit 47)  40.7         42.0         44.4
+   ``hclk`` insertion and skew                                        118.2, 10.1  90.4, 9.6    76.7, 9.7
+   ``hclk`` mean arrival at the registers (sign-off)                  104.1        78.6         65.9
+   ``tck`` mean arrival at the registers (sign-off)                   84.9         62.3         51.0
    =================================================================  ===========  ===========  ===========
 
 The port budgets count from the mean arrival at the block's registers, which sign-off takes midway between the early and
@@ -106,7 +108,7 @@ Port budgets
 The outside delays below are the chip's share of each path, counted from the mean clock arrival at the block's registers.
 Each group's budget covers both directions. Inputs were driven by a ``BUFx4_ASAP7_75t_R`` and outputs loaded with
 5 fF. Minimum delays are 0 in and out, so a path outside the block must take at least the clock skew between its
-register and the block's mean arrival. Hold closed at +7.8 ps at FF (r24).
+register and the block's mean arrival. Hold closed at +9.2 ps at FF (r25).
 
 =====================================  ============  =====  ============  ============================================
 group                                  clock         edge   outside (ps)  left inside (ps)
@@ -124,9 +126,9 @@ constraints take ``trst_n`` as released with ``tms`` high and time it as a ``tck
 ``scan_en`` and ``test_mode`` are static and held by case analysis in all four modes. The tester changes ``scan_en`` only
 between a shift and a capture, one shift period apart.
 
-At r24 the setup slack is +18.4 ps at SS in the func, capture and mbist modes and +585.5 ps in shift. The worst path is
-inside the block (``u_lookup.f_end_le_low[4]`` to ``u_lookup.u_job_queue.out_data[650]``). The worst output,
-``axi_wdata[93]``, has +25.5 ps. The chip must still hold each budget exactly, since the paths through the ports were
+At r25 the setup slack is +7.3 ps at SS in the func, capture and mbist modes and +577.6 ps in shift. The worst path is
+inside the block (``u_lookup.c_state[35]`` to ``u_lookup.u_job_queue.entries[0][248]``). The worst output,
+``axi_wdata[111]``, has +26.4 ps. The chip must still hold each budget exactly, since the paths through the ports were
 repaired to them.
 
 
@@ -146,7 +148,7 @@ given in the interface specification, section Resets.
    * - ``rst_n``
      - asserted asynchronously. Released through a two-flop synchronizer and twelve registered copies, all on the third
        rising edge of ``clk`` after the pin rises.
-     - the clear walk runs for 2,048 cycles with ``seg_tready`` and ``post_ready`` low. On r24's netlist they rose 2,055
+     - the clear walk runs for 2,048 cycles with ``seg_tready`` and ``post_ready`` low. On r25's netlist they rose 2,055
        cycles after the pin.
    * - ``hresetn``
      - synchronous to ``hclk``, taken from the pin without a synchronizer. ``hclk`` must run while it is low.
@@ -157,7 +159,7 @@ given in the interface specification, section Resets.
 
 No order between the three is required. STATUS and MBIST_STATUS show the core's state from the fifth rising edge of
 ``hclk`` after a rising edge of ``clk`` with ``rst_n`` low, because their synchronizers and views have no reset, so a
-system that reads them early after power-up holds ``hresetn`` low that long. The four-state netlist simulation (``make resetsim``, passed on r24) starts with
+system that reads them early after power-up holds ``hresetn`` low that long. The four-state netlist simulation (``make resetsim``, passed on r25) starts with
 all flops and macro words unknown, releases ``rst_n``, then ``hresetn`` just after the next rising edge of ``hclk``, then
 ``trst_n`` 40 ns later with ``tck`` stopped, and starts ``tck`` 200 ns after that. No control output is unknown.
 
@@ -247,30 +249,30 @@ which is twice the density that the pitch allows, and read 1.29% on VDD and 1.18
 
 The specification allows a static drop of 3% per rail at 1.25 times the larger of two loads, full-rate placement and
 MBIST on all twelve macros at once, at SS (0.63 V). Sign-off measures the drop at the workload's power. Static drop scales
-with current, so the drop is carried over to 1.25 times the larger load by the ratio of the two loads (109.0 / 106.4 =
-1.025), as ``make targets`` does with sign-off's figure. The figures below come from sign-off's power and IR checks of
-r24, fed at the bump points above.
+with current, so the drop is carried over to 1.25 times the larger load by the ratio of the two loads (109.4 / 106.6 =
+1.027), as ``make targets`` does with sign-off's figure. The figures below come from sign-off's power and IR checks of
+r25, fed at the bump points above.
 
-.. table:: Static drop at SS, run r24
+.. table:: Static drop at SS, run r25
 
    ======================================================  ===================
    figure                                                  value
    ======================================================  ===================
-   workload power (sign-off, func mode, workload run)      106.4 mW
-   MBIST load (``make targets``)                           109.0 mW, the larger
-   drop at the workload, VDD                               1.90%, 12.0 mV
-   drop at the workload, VSS                               1.57%, 9.9 mV
-   VDD at 1.25 times the MBIST load, 1.90% × 1.25 × 1.025  2.44%, 15.4 mV
-   VSS at 1.25 times the MBIST load, 1.57% × 1.25 × 1.025  2.02%, 12.7 mV
+   workload power (sign-off, func mode, workload run)      106.6 mW
+   MBIST load (``make targets``)                           109.4 mW, the larger
+   drop at the workload, VDD                               1.98%, 12.5 mV
+   drop at the workload, VSS                               1.64%, 10.3 mV
+   VDD at 1.25 times the MBIST load, 1.98% × 1.25 × 1.027  2.54%, 16.0 mV
+   VSS at 1.25 times the MBIST load, 1.64% × 1.25 × 1.027  2.10%, 13.2 mV
    specification's limit                                   3%, 18.9 mV
-   left for the chip, 3% − 2.44%                           0.56%, 3.5 mV
+   left for the chip, 3% − 2.54%                           0.46%, 2.9 mV
    ======================================================  ===================
 
-The worst VDD point is in the north half of the core at (146.0, 160.7), beside the buffer ``clk_split_1`` of the ``clk``
-tree, 32 um north of the upper VDD bump row. The worst VSS point is at (66.4, 43.2), beside the buffer
-``clkbuf_5_0__f_clk_trunk_end`` of the ``clk`` tree, 35 um south of the lower VSS bump row. The drops of the two levels
-add, so the chip's own analysis must keep the drop from its supply to the block's bumps within 0.56% (3.5 mV) at the
-same load and corner. VSS drops less than VDD, so the same share covers it.
+The worst VDD point is at the north edge of the core at (145.8, 204.9), beside the hold buffer ``hold24303`` on the input
+``post_seq[3]``, 76 um north of the upper VDD bump row. The worst VSS point is at (16.5, 59.4), beside the buffer
+``clk_split_26`` of the ``clk`` tree, 19 um south of the lower VSS bump row. The drops of the two levels add, so the
+chip's own analysis must keep the drop from its supply to the block's bumps within 0.46% (2.9 mV) at the same load and
+corner. VSS drops less than VDD, so the same share covers it.
 
 
 Test
@@ -282,7 +284,7 @@ Scan
 All flops of ``clk`` and ``hclk`` are ``SDFH`` scan flops on 16 chains. The 80 flops of the TAP and the 14 of the
 ``rst_n`` synchronizer stay off the chains. ``SDFH`` has only an inverted output, so each stage inverts.
 
-.. table:: Chains, run r24
+.. table:: Chains, run r25
 
    ============================================  ==========================================================
    figure                                        value
@@ -291,7 +293,7 @@ All flops of ``clk`` and ``hclk`` are ``SDFH`` scan flops on 16 chains. The 80 f
    chain lengths                                 1,062 (chains 0 to 14), 1,061 (chain 15, inverting)
    lockup latches                                6, one on each of chains 6 to 11, where it passes from ``hclk`` to ``clk``
    shift cycles a pattern, at 10 ns              1,062, 10.62 us
-   scan wiring (limit 4%)                        2.50% of routed signal wire
+   scan wiring (limit 4%)                        2.51% of routed signal wire
    shift simulation through all chains           passes (``make scansim``)
    ============================================  ==========================================================
 
@@ -362,7 +364,7 @@ also in the first transfer after ``hresetn`` alone.
    ======  =========================  =========================================  =======
 
 A run takes 20,637 cycles from the start reaching ``clk`` to done in the testbench, against the specification's
-25,000 (r24).
+25,000 (r25).
 
 MBIST netlist simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +377,7 @@ ports, polls until done, and then reads MBIST_STATUS and MBIST_STAT. It passes w
 exactly the fail bit of the faulted macro (none in a clean run), within 25,000 cycles, and the ports open again after the
 clear walk.
 
-.. table:: MBIST netlist simulation, run r24
+.. table:: MBIST netlist simulation, run r25
 
    ===============  ========  =====================================================  ========================  ======
    run              start     injected fault                                         MBIST_STATUS, MBIST_STAT  cycles
@@ -388,7 +390,7 @@ clear walk.
    descriptor-tap   TAP       descriptor 1 (bit 6), word 0, bit 0 stuck at 0         0x00400006, 0x0206        20,651
    ===============  ========  =====================================================  ========================  ======
 
-All six runs pass on r24's netlist. The simulation is handed off with the netlist and runs on it with
+All six runs pass on r25's netlist. The simulation is handed off with the netlist and runs on it with
 ``make mbistsim NETLIST=path/rpe.v``.
 
 
@@ -400,10 +402,10 @@ These figures rest on views that are not the silicon's and are estimates:
 - The SRAM Liberty views are typical only (0.7 V, 25 C). Sign-off and the hand-off constraints derate them by 10% early
   and late against 5% for cells and wires. Timing figures through a macro rest on them.
 - The MBIST load charges the specification's 3 mW for each 256x128 and 2048x39 macro and 2 mW for the 256x64 (35.0 mW)
-  on top of 74.0 mW of logic and macro views. The workload's 106.4 mW holds 71.1 mW that the macros' typical views give.
-  The static drop rests on both (r24).
+  on top of 74.4 mW of logic and macro views. The workload's 106.6 mW holds 71.1 mW that the macros' typical views give.
+  The static drop rests on both (r25).
 - The workload's activity comes from a simulation without cell delays, so glitch power is left out.
-- One set of RC rules serves all corners, so the wire capacitance is 140.2 pF at SS, TT and FF (r24).
+- One set of RC rules serves all corners, so the wire capacitance is 142.5 pF at SS, TT and FF (r25).
 - The macros have no layout in the kit. DRC and LVS took them as black boxes from their LEF pins.
 
 
@@ -412,15 +414,15 @@ Known limitations
 
 - The block is built with ``LOOKUP_COMPARATORS`` = 4, so it looks up one segment every four cycles. Posts, edge updates
   and commands share the lookup. The bench measured 32,000 placed bytes a kilocycle with 4,096-byte segments, 30,801 with
-  1,460-byte segments and 14,222 with 64-byte segments and a post after every eighth (r24).
-- The block holds 101,562 standard cells after routing (r24), over twice the planned 50,000.
+  1,460-byte segments and 14,222 with 64-byte segments and a post after every eighth (r25).
+- The block holds 102,035 standard cells after routing (r25), over twice the planned 50,000.
 - An MBIST run waits for the drain. A slave that holds back its responses or a held ``cpl_ready`` holds the run.
 - ``hresetn`` has no synchronizer and must be released synchronously to ``hclk``.
 - The kit has no antenna rules, so antennas were not checked. The DRC deck ran on 135 of the die's 672 windows and counts,
-  without judging, 118,770 markers of 19 rules that stock blocks also break. ASAP7 has no LVS deck, so LVS traced the GDS's
-  metal and vias to the cells' pins and extracted no device (r24).
-- ``make finish`` alone gives the layout before the timing ECO. On its own extraction it meets setup at +14.3 ps but
-  misses hold by 5.4 ps (r24). The hand-off views come from the ``eco`` layout.
+  without judging, 119,141 markers of 19 rules that stock blocks also break. ASAP7 has no LVS deck, so LVS traced the GDS's
+  metal and vias to the cells' pins and extracted no device (r25).
+- ``make finish`` alone gives the layout before the timing ECO. On its own extraction it misses setup by 1.9 ps and hold
+  by 8.2 ps (r25). The hand-off views come from the ``eco`` layout.
 
 
 Hand-off views

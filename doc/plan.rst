@@ -1055,7 +1055,7 @@ r25 took the RTL with the MBIST status registers out of the ``hresetn`` reset th
 release 1.3). Its synthesis mapped the lookup differently, and the global-route estimate read 85.5 ps of skew at SS,
 so the clock's gate stopped the build and the block was routed with ``ROUTE_GATE=``. The ECO's skew step held the
 spread at FF to 78 ps, and sign-off read setup +7.3 ps at SS, hold +9.2 ps at FF and 330.3 / 78.0 ps of insertion and
-skew at SS. The gate reads the estimate about 7 ps above the routed skew on r25, so it stops runs that would meet the
+skew at SS. At FF the gate read 86.3 ps and the routed layout 79.1 ps before the ECO, so the gate stops runs that would meet the
 target, and its margin is not yet set from a measure.
 
 Power
