@@ -13,10 +13,10 @@ status filter, the busy and done views and the fail bits no longer reset on ``hr
 in a fresh clone from an empty build folder, in two starts. The clock's gate on the global-route estimate stopped the
 first. The second ran with ``ROUTE_GATE=`` from detailed routing on and kept the earlier stages. It gives SIGNOFF PASS
 and the project's own scripts pass. The signed layout is the one timing ECO round on the routed block of the flow closure
-(flow variant ``eco``). Measured figures below name their run. Release 1.2 (run r24, commit 139a39e) is the layout of the
-RTL before this change, and is described by these notes as of commit 139a39e. Release 1.1 (run r23, commit a6a64e2) is
-the layout of the RTL before the five functional repairs of release 1.2, and is described by these notes as of commit
-0176bd8. Release 1.0 (run r19, variant ``eco_hold``) is described by these notes as of its commit, 5602baf.
+(flow variant ``eco``). Measured figures below name their run. The pin map and the readings of the hand-off views are
+still those of r24's views. Release 1.2 (run r24, commit 139a39e) is the layout of the RTL before this change, and is
+described by these notes as of commit 139a39e. Release 1.1 (run r23, commit a6a64e2) is the layout of the RTL before the
+five functional repairs of release 1.2, and is described by these notes as of commit 0176bd8. Release 1.0 (run r19, variant ``eco_hold``) is described by these notes as of its commit, 5602baf.
 
 The behaviour at the ports and registers is specified in the interface specification, and the design plan derives the
 sizes and budgets used here.
