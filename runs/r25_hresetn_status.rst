@@ -181,8 +181,20 @@ Release run and hand-off views
 ------------------------------
 
 ``signoff run signoff/rpe.toml -D variant=eco -D frozen_start=base/6_final.odb --release -j 8`` on r25's build, with an
-``--out`` of its own (``build/signoff/release``), and ``make handoff ROUTE_GATE=`` were started after sign-off. Their
-outcome is given below where it was read before this record was committed.
+``--out`` of its own (``build/signoff/release``), and ``make handoff ROUTE_GATE=`` were started after sign-off. The
+release run had passed its checks up to ``ir`` (31 min in) and had not ended when this record was committed, so
+release 1.3 has no release run yet.
+
+``make handoff`` (12 min 40 s) wrote every view from the ``eco`` layout, and ``make handoff-check`` passed FILES, LEF
+and TIMING (flat and view at SS, TT and FF) but failed SDC in all four modes::
+
+    FAIL func differs from the constraints that sign-off read (build/signoff/rpe/timing/func/SS/effective.sdc) (12 lines)
+      hand-off: set_timing_derate -cell_delay -early 0.900000 [get_lib_cells {fakeram_256x128/fakeram_256x128}]
+      sign-off: set_timing_derate -cell_delay -early 0.900000 [get_lib_cells {fakeram_256x64/fakeram_256x64}]
+
+The twelve lines are the macros' early and late derates, the same six lines in another order: sign-off wrote its
+effective constraints with the three macro types in another order than on r24, and the check compares the two files
+line by line. The SDC views were not otherwise judged, and the check was not changed in this release.
 
 Still open
 ----------
@@ -197,5 +209,7 @@ Still open
 - The fail bits across ``hresetn`` are checked at one ``rst_n`` offset (the third ``hclk`` edge) only, since the run's
   injected fault lasts through one MBIST run. The power-up condition for STATUS and MBIST_STATUS is read from the RTL,
   not simulated.
+- No release run of r25 has ended, and ``make handoff-check`` fails on the order of the macro derate lines (above).
+  The integration notes' pin map and hand-off view readings are still r24's (r25's LEF equals r24's byte for byte).
 - With ``LOOKUP_COMPARATORS`` = 8 five bench runs fail on the bench's lookup capture check, which assumes two compare
   passes. No scoreboard check fails there.

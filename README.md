@@ -23,8 +23,8 @@ two starts. The clock's gate on the global-route estimate stopped the first (ske
 second, with `ROUTE_GATE=`, kept every stage up to global routing and ran from detailed routing on. It gives
 `SIGNOFF PASS rpe: 30 passed; not applicable: antenna, rebuilt, levels, record`, with the floorplan check, `resetsim`, `mbistsim`, `scansim` and `make targets` passing.
 Sign-off's gatesim passes the twelve bench runs, the new cases among them, on r25's synthesized and signed
-netlists from three random starts and all ones (24 of 24). The release run and the hand-off views of r25 are described
-in the record r25.
+netlists from three random starts and all ones (24 of 24). No release run of r25 had ended at this commit, and `make handoff-check`
+fails its SDC part on r25 because sign-off wrote the macros' six derate lines in another order (record r25).
 
 Against release 1.2 (r24) it signs with setup +7.3 ps at SS (r24 +18.4), hold +9.2 ps at FF (+7.8), insertion and skew 330.3 / 78.0 ps at SS
 (319.6 / 71.3), and 102,035 routed standard cells (101,562). Its synthesis came out different in the lookup, and the
@@ -136,7 +136,7 @@ has no row there.
 | mutants | 28 of 30 general and 19 of 20 in control logic (bars 85% and 70%) (r25's sign-off) | survivors: 16, the TAP's MBIST request without its reset (a request that `trst_n` cuts short may start one run or none, so the bench's ports cannot tell the two apart, and in two-state simulation the flop starts at 0; `make resetsim` starts it unknown but was not run on this mutant); 10, staging bank 0 read enable stuck at 1 (changes only the W lanes whose strobe is 0, whose data the interface leaves unspecified); 90, lookup capture taken in every step of a command (its inputs hold from the capture step to the command's last step, so the mutant changes nothing the bench sees; a check that `make bench` binds into the lookup tests this in every run, 155,701 steps over the twelve runs, and fails when the state word is registered every cycle; sign-off's flat mutant runs cannot carry the bind; not proved, and not checked with eight comparators) |
 | flow | release 1.3 (`CLOSURE=flow`, the default; r25 from a fresh clone in two starts, the second with `ROUTE_GATE=`), release 1.2 (r24, restarted from the stage each change touched) and release 1.1 (r23 from a fresh clone): the tree that release 1.0's ECO left built in the tree step (trunk of two buffers, output ports buffered), SRAM clock feeds chosen with a bound on the longest distance (r24; by the wire they add in r23), far feeds routed on M6 and M7 (r24), leaves judged again, the upper clock nets' global routes rebuilt on M6 and M7, timing repaired at SS, TT and FF on global-route parasitics, the clock's targets checked on the global-route estimate before detailed routing, one detailed routing of the block and one timing ECO round (r25: 689 added and 3 resized cells and 4 threshold swaps, hold to 12 ps, its routing in three attempts; r24: 723 added, one attempt) with up to five routing attempts against DRT-1231; release 1.0 (`CLOSURE=eco`) reproduces r13 to r19 | the clock's gate on the global-route estimate stopped r25 (skew 85.5 ps at SS), whose signed layout meets the targets (78.0 ps), so `make signoff` and `make handoff` of this release need `ROUTE_GATE=`; the extra 10 ps at descriptor macro 3's pin come from the tree above its feed and were not traced; the ECO still routes on the whole routed block (r25: 5,211 s in three attempts, two lost to DRT-1231; r24: 2,250 s); 102,035 routed standard cells (r25) against r19's 100,165, of which 689 are the ECO's hold buffers; r25's stages from an empty build folder add up to 4 h 10 min and its sign-off with targets to about 37 min, against the 3 h aimed at for `make signoff`; the global-route estimate reads setup 46.6 ps optimistic on average at SS, about 18 ps of it in the pins' via stacks, which the estimate does not model (record r23); why the global router leaves upper clock nets off their clock layers is not found (the flow rebuilds their routes instead) |
 | own scripts | floorplan, chain and placed-design checks, `make resetsim`, `mbistsim`, `scansim`, `targets`, all passing in r25's `make signoff`; each seen to fail on a fault planted in a copy (sign-off's faults check: 6 faults in every run, 4 netlist-simulation faults at a release, tried on r18's identical build) | the scan enable tree (2.92% of routed signal wire on r25) is reported apart from the 4% scan wiring figure, which is held to the chains; counted together the two would exceed 4% |
-| hand-off | release 1.2 (r24, at 38961dc): `signoff run --release` passes; `make handoff` writes GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, flat SDC for the four modes, the chain definition and the TAP instruction map, and `make handoff-check` reads each back (see the integration notes, section Views as read) | the timing models carry no on-chip variation and only the latest clock-to-output, so hold at the top must be judged flat; the IDCODE manufacturer field is 0 until integration sets it in the RTL; the GDS refers to the SRAM macros without their layouts |
+| hand-off | release 1.2 (r24, at 38961dc): `signoff run --release` passes; release 1.3 (r25): `make handoff ROUTE_GATE=` writes the views and `make handoff-check` passes FILES, LEF and TIMING; `make handoff` writes GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, flat SDC for the four modes, the chain definition and the TAP instruction map, and `make handoff-check` reads each back (see the integration notes, section Views as read) | r25 has no ended release run; `make handoff-check` fails its SDC part on r25 only on the order of the macros' derate lines, since it compares line by line; the timing models carry no on-chip variation and only the latest clock-to-output, so hold at the top must be judged flat; the IDCODE manufacturer field is 0 until integration sets it in the RTL; the GDS refers to the SRAM macros without their layouts |
 
 ## Layout of the repository
 
